@@ -1,0 +1,286 @@
+.. ===========================================================================
+.. interface.rst    PIM canceller ports, packets and registers
+.. ===========================================================================
+
+======================================
+Gangjin-PIMC interface specification
+======================================
+
+1. Ports
+========
+
+Every sample port carries one 32-bit IQ sample (I in bits 31:16, Q in bits
+15:0, each 16-bit two's complement), a valid bit and a 2-bit branch tag. The
+ports are listed below with the edge of the outline on which each is placed.
+
+==========================  =====  ==========  ===============  ==========================================
+Port                        Dir    Clock       Edge             Function
+==========================  =====  ==========  ===============  ==========================================
+``clk_core``                in                 south            core clock, 1474.56 MHz
+``clk_fabric``              in                 south            fabric clock, 245.76 MHz
+``rst_core_n``              in     async       south            core reset, active low
+``rst_fabric_n``            in     async       south            fabric reset, active low
+``tx_data[31:0]``           in     clk_core    west             TX sample from the DPD block
+``tx_valid``                in     clk_core    west             TX sample valid
+``tx_branch[1:0]``          in     clk_core    west             TX branch tag
+``rx_in_data[31:0]``        in     clk_core    notch, west      RX sample
+``rx_in_valid``             in     clk_core    notch, west      RX sample valid
+``rx_in_branch[1:0]``       in     clk_core    notch, west      RX branch tag
+``rx_out_data[31:0]``       out    clk_core    notch, south     corrected RX sample
+``rx_out_valid``            out    clk_core    notch, south     corrected sample valid
+``rx_out_branch[1:0]``      out    clk_core    notch, south     corrected sample branch tag
+``slot_strobe``             in     clk_core    south            applies staged settings and commits
+``cfg_in_tdata[31:0]``      in     clk_fabric  south            command stream data
+``cfg_in_tvalid``           in     clk_fabric  south            command stream valid
+``cfg_in_tlast``            in     clk_fabric  south            command stream last beat of a packet
+``cfg_in_tready``           out    clk_fabric  south            command stream ready
+``cfg_out_tdata[31:0]``     out    clk_fabric  south            response stream data
+``cfg_out_tvalid``          out    clk_fabric  south            response stream valid
+``cfg_out_tlast``           out    clk_fabric  south            response stream last beat
+``cfg_out_tready``          in     clk_fabric  south            response stream ready
+``test_mode``               in     static      south            scan test mode
+``scan_en``                 in     both        south            scan shift enable
+``scan_in[15:0]``           in     both        south            scan chain inputs
+``scan_out[15:0]``          out    both        south            scan chain outputs
+==========================  =====  ==========  ===============  ==========================================
+
+``test_mode`` and ``scan_en`` are low in functional operation. The input and
+output budgets are 270 ps (TX), 240 ps (RX in and out), 300 ps (strobe) and
+1.8 ns (configuration) of the respective clock period.
+
+2. Sample timing
+================
+
+2.1 Transmit and receive streams
+--------------------------------
+
+A sample is taken in every cycle in which its valid bit is high. Each branch
+carries one sample every four cycles in normal operation, but the block does
+not rely on the order of the tags. The TX and RX interleaves may differ in
+phase. A valid gap on TX is expected at the same sample position of that
+branch on RX.
+
+2.2 Latency and pairing
+-----------------------
+
+An RX sample on the port in cycle t appears corrected on ``rx_out_*`` in cycle
+t + 4. It is corrected with the estimate of the latest TX sample m of the same
+branch that was on the port in cycle ``t + 1 - L_EST`` or earlier, with
+``L_EST`` = 40. That estimate is formed from the delayed TX samples
+``x[m - D + 1]`` to ``x[m - D - 8]`` (window lags -1 to 8), where D is the bulk
+delay of the weight set that sample m took. The arithmetic is given in the
+block specification, section 4.
+
+When ``rx_in_valid`` is low, ``rx_out_valid`` is low four cycles later and
+``rx_out_data`` and ``rx_out_branch`` hold their last values. After core reset
+all three are zero.
+
+2.3 Slot strobe
+---------------
+
+A strobe on the port in cycle t applies to TX and RX samples on the port in
+cycle t + 1 and later. It copies the staged branch enables and NCO steps and
+switches every branch whose commit is pending. The first TX sample of a
+switched branch on the port after cycle t is the first to use the new weight
+set and delay, and the RX sample that it corrects is the first corrected with
+it. A commit made in cycle t is applied by a strobe in cycle t + 1 or later.
+
+A branch that is enabled by a strobe outputs its RX samples uncorrected until
+its history count is valid (block specification, section 4.1): at least D + 10
+TX samples of the branch after the strobe. A branch disabled by a strobe
+passes its RX samples unchanged from cycle t + 1 on.
+
+3. Configuration packets
+========================
+
+3.1 Stream rules
+----------------
+
+The command stream ``cfg_in`` and the response stream ``cfg_out`` are 32-bit
+AXI4-Stream interfaces on ``clk_fabric``. A beat is taken when ``tvalid`` and
+``tready`` are both high. Packets are separated by ``tlast``. Every command
+packet gets exactly one response packet, in order, except a packet cut by a
+reset (section 5). The block holds ``cfg_out_tvalid`` and the beat until it is
+taken. ``cfg_in_tready`` falls when the command FIFO (16 beats) is full, and
+the parser stops while the response FIFO (16 beats) is full, so backpressure
+on ``cfg_out`` eventually reaches ``cfg_in``.
+
+3.2 Command packets
+-------------------
+
+Each packet begins with a header word, given below.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+31:28      opcode      1 write, 2 read; any other value is an error
+27:24      (reserved)  ignored
+23:16      count       number of registers, N, from 1 to 64
+15:12      (reserved)  ignored
+11:0       address     register address of the first word
+=========  ==========  ======================================================
+
+A write packet is the header followed by N data words, with ``tlast`` on the
+last data word. The data words go to addresses A, A + 1, ..., A + N - 1. A
+read packet is the header alone, with ``tlast`` on it.
+
+Words are executed in order, each as soon as it arrives. An error in one word
+does not stop the others, and the response reports the first error of the
+packet.
+
+3.3 Response packets
+--------------------
+
+Each response begins with a header that echoes the command, given below.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+31:28      opcode      opcode of the command, as received
+27:24      status      0 if every word succeeded, else the first error code
+23:16      count       N of the command
+15:12      (zero)
+11:0       address     address of the command
+=========  ==========  ======================================================
+
+A write response is the header alone, with ``tlast``. A read response with
+status 0, 2 or 5 is the header followed by N data words, with ``tlast`` on the
+last; the words of addresses that are not readable read as zero. Any other
+error gives the header alone, with ``tlast``.
+
+The status codes are listed below.
+
+======  ==========  =======================================================================
+Code    Name        Cause
+======  ==========  =======================================================================
+0       OK          every word succeeded
+1       OPCODE      opcode other than 1 or 2; the rest of the packet is discarded up to tlast
+2       ADDRESS     a word addressed a register that does not exist, or wrote a read-only one
+3       VALUE       a written value is out of range; that word is ignored
+4       LENGTH      N is 0, tlast came before N data words, or did not come after them
+5       BUSY        a write was refused because a solve runs or a commit is pending
+======  ==========  =======================================================================
+
+For LENGTH the rule is as follows. N = 0 gives the header response only, and
+the packet is discarded up to ``tlast``. A write whose ``tlast`` comes early
+executes the words received. A write with more than N data words executes N
+and discards the rest up to ``tlast``. A read header without ``tlast``
+executes no read, and the following words are discarded up to ``tlast``.
+
+4. Registers
+============
+
+4.1 Register map
+----------------
+
+The registers are 32 bits wide and addressed by word. Staged registers take
+effect at the next strobe, and reads return the staged value. Shadow
+registers belong to the shadow weight set and take effect at the strobe that
+switches their branch after a commit. Bits not listed read as zero and are
+ignored on write.
+
+===============  ==============  ======  ====================================================================
+Address          Name            Access  Content
+===============  ==============  ======  ====================================================================
+0x000            ID              RO      0x50494D00 + LANES
+0x001            ENABLE          RW      staged branch enables, bits 3:0
+0x002            ENABLE_ACTIVE   RO      active branch enables, bits 3:0
+0x003            PENDING         RO      commit pending per branch, bits 3:0
+0x004 + b        NCO_STEP[b]     RW      staged 32-bit phase step of branch b (turns x 2^32)
+0x008            SOLVE           RW      bits 1:0 branch, 12:4 base B, 19:16 term limit K, 31 start
+0x009            SOLVE_STATUS    RO      solver state and result, section 4.3
+0x00A            CORR_FLOOR      RW      F_c, 32 bits (reset 256)
+0x00B            NORM_FLOOR      RW      F_n, 32 bits (reset 256)
+0x00C            COMMIT          WO      bits 3:0 mark branches pending
+0x010 + b        DELAY[b]        RW      shadow bulk delay of branch b, 4 to 511
+0x014 + b        DELAY_ACTIVE    RO      active bulk delay of branch b
+0x100 + 8i+2b    TERM[i][b]      RW      shadow term of lane i, branch b: bits 6:0 index, bit 8 in use
+0x101 + 8i+2b    WEIGHT[i][b]    RW      shadow weight: bits 13:0 I, 29:16 Q, Q2.12
+0x180 + 8i+2b    TERM_ACT[i][b]  RO      active term, as TERM
+0x181 + 8i+2b    WEIGHT_ACT      RO      active weight, as WEIGHT
+===============  ==============  ======  ====================================================================
+
+Lanes i from 0 to ``LANES - 1`` exist. Every other address is unmapped. Reads
+of WO registers return zero. The value ranges are checked on write: DELAY 4
+to 511, term index 0 to 71, SOLVE term limit 0 to ``LANES`` (0 means
+``LANES``). Weights and steps take any value.
+
+4.2 Register rules
+------------------
+
+A SOLVE write with bit 31 set starts a solve (block specification, section 6)
+with the fields of that word. A SOLVE write with bit 31 clear only stores the
+fields. Bit 31 reads as zero.
+
+Writes of DELAY, TERM, WEIGHT, COMMIT and of SOLVE with the start bit are
+refused with BUSY while a solve runs. A SOLVE start is also refused with BUSY
+while any branch has a commit pending. A refused word changes nothing.
+
+The floors and the SOLVE fields are sampled at the start, so writing them
+during a solve affects only the next one.
+
+4.3 SOLVE_STATUS
+----------------
+
+The solver state and the result of the last solve are given below.
+
+=======  ============  ==============================================================
+Bits     Field         Meaning
+=======  ============  ==============================================================
+31       busy          a solve runs (armed, capturing or computing)
+30       armed         waiting for the strobe that starts the capture
+29:27    result        result code of the last solve (block specification, 6.7)
+26:25    stop          for COMMITTED: 0 term limit, 1 corr floor, 2 norm floor
+24:21    terms         accepted terms ``K_a``
+20:12    lag           ``l*`` of the last lag search
+11:2     delay         ``D_n`` of the last lag search
+1:0      branch        branch of the last solve
+=======  ============  ==============================================================
+
+A new start clears result, stop, terms, lag and delay to zero.
+
+5. Resets and the configuration interface
+=========================================
+
+5.1 Fabric reset
+----------------
+
+A fabric reset, synchronized into the core, empties both sides of both FIFOs
+and clears the packet parser. A packet that was in progress is lost and gets
+no response, and no packet is executed twice. ``cfg_in_tready`` and
+``cfg_out_tvalid`` are low until both domains are out of reset. Settings,
+weight sets, pending commits and a running solve are not affected.
+
+5.2 Core reset
+--------------
+
+A core reset returns every register to its reset value (block specification,
+section 7.2) and empties both FIFOs. The fabric side keeps its packet state.
+A command packet that the host is sending when the core reset comes is
+discarded up to its ``tlast`` and gets no response. ``cfg_in_tready`` is low
+until both domains are out of reset. A response beat that the block was
+offering stays offered until it is taken. If the response packet was not
+complete, it is closed by one more beat, 0xF6000000 with ``tlast`` (opcode 15,
+status 6, reset). A command packet that starts after both domains are out of
+reset, even in the first cycle, is executed normally.
+
+6. Requests that meet
+=====================
+
+The outcome where two requests meet on one resource is given below.
+
+===================================================  ==========================================================
+Case                                                 Outcome
+===================================================  ==========================================================
+Shadow write (DELAY, TERM, WEIGHT) during a solve    refused with BUSY; the solver owns the shadow sets
+COMMIT write during a solve                          refused with BUSY
+SOLVE start while a solve runs                       refused with BUSY; the running solve is not affected
+SOLVE start while a commit is pending                refused with BUSY
+Strobe in the cycle of a commit                      the commit waits for the next strobe
+Strobe and a shadow write within 48 cycles           the write waits for the shadow copy, then lands
+Strobe during a capture                              applies staged enables and steps; disabling the captured
+                                                     branch makes the capture void
+Branch disabled while it is captured                 result VOID, nothing committed
+Two writes to one register in one packet             executed in order; the last one stays
+ENABLE or NCO_STEP written twice before a strobe     the last staged value is applied
+===================================================  ==========================================================

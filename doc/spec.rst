@@ -1,0 +1,561 @@
+.. ===========================================================================
+.. spec.rst    PIM canceller block specification
+.. ===========================================================================
+
+=====================================
+Gangjin-PIMC block specification
+=====================================
+
+1. Design
+=========
+
+The block ``pimc`` removes passive intermodulation (PIM) from the four receive
+branches of a 4T4R radio. The transmit (TX) samples of all four branches arrive
+interleaved on one port, one sample a cycle, and the received (RX) samples
+arrive the same way on a second port. For each branch the block delays the TX
+stream by a programmable bulk delay, forms generalized-memory-polynomial terms,
+weights and sums them in parallel lanes, rotates the sum to the RX carrier and
+subtracts it from the RX sample. A solver captures 128 samples of one branch,
+finds the lag, selects terms by orthogonal matching pursuit and computes their
+weights, which are switched into all lanes on a slot strobe.
+
+The block is one flat level in ASAP7. The core clock ``clk_core`` runs at
+1474.56 MHz (period 678.168 ps) and the fabric clock ``clk_fabric`` at
+245.76 MHz. Every sample port carries one sample of 368.64 Msps per branch.
+
+The sizing parameter ``LANES`` sets the number of cancellation lanes and of
+lane column memories. It is 8 in this design and may be set from 3 to 10. The
+block holds ``7 + LANES`` SRAM macros.
+
+The ports, the configuration packets and the register map are specified in
+the companion document *Gangjin-PIMC interface specification*. This document
+gives the function, the arithmetic and the physical plan.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The block is made of the units below. Each unit is one module, and the
+instance names are fixed for the floorplan and for sign-off.
+
+=====================  ============  ==========================================================
+Instance               Module        Function
+=====================  ============  ==========================================================
+``u_cfg``              pimc_cfg      AXI4-Stream packets, both FIFOs, register file, staging
+``u_bulk``             pimc_bulk     TX input register, four 256x64 bulk delays, history count
+``u_nco``              pimc_nco      Four phase accumulators and the phase delay line
+``u_basis_live``       pimc_basis    Four-branch window of ten samples, envelopes, broadcast
+``u_basis_cap``        pimc_capwin   Window of the captured branch, read from the capture memory
+``g_lane[i].u_lane``   pimc_lane     Term select, basis, 12 x 14 complex multiply, weight sets
+``u_sum``              pimc_sum      Pipelined complex adder tree over the lanes
+``u_rot``              pimc_cordic   Rotation of the sum to the RX carrier, gain compensation
+``u_rx``               pimc_rx       Estimate rounding and buffer, subtraction, output register
+``u_derot``            pimc_cordic   De-rotation of the residual for capture
+``u_solver``           pimc_solver   Capture, lag search, OMP, MGS QR, back-substitution
+=====================  ============  ==========================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``pimc_sram_*``,
+``pimc_clock_gate`` and ``pimc_sync``.
+
+2.2 Estimate path latency
+-------------------------
+
+Cycles are counted at the ports. A sample is "on the port in cycle t" when it
+is sampled by the rising edge that ends cycle t. The estimate path has a fixed
+latency ``L_EST`` = 40 cycles, shared between the units as follows. Each figure
+is the number of register stages that the unit adds.
+
+=====================  ======  ===================================================
+Unit                   Cycles  Stages
+=====================  ======  ===================================================
+``u_bulk``                  5  input register, SRAM access, word select, output
+``u_basis_live``            6  envelope multiplies, window shift, broadcast
+``g_lane[i].u_lane``        8  select, basis multiply, weight multiply, term gate
+``u_sum``                   3  adder tree levels
+``u_rot``                  14  quadrant, 16 CORDIC iterations, gain compensation
+``u_rx`` (estimate)         4  rounding, alignment, estimate buffer write
+Total                      40
+=====================  ======  ===================================================
+
+The estimate of TX sample m of branch b is written into estimate buffer entry
+b at the edge that ends cycle ``t_x(m) + L_EST - 1``, where ``t_x(m)`` is the
+cycle in which sample m is on the port. The RX sample of branch b that is on
+the port in cycle ``t_r`` is corrected with the content of entry b in cycle
+``t_r + 1``. It is therefore corrected with the estimate of the latest TX
+sample m of that branch with ``t_x(m) <= t_r + 1 - L_EST``. This pairing is
+written ``m*(t_r)``.
+
+2.3 RX path latency
+-------------------
+
+The RX path has three register stages from the input register to the output
+register. The input register sits at the notch pins. The second register, at
+the inside corner, holds the sample and the estimate read for its branch tag.
+The third holds the saturated difference, and the output register sits at the
+notch pins. An RX sample on the port in cycle t appears on ``rx_out_*`` in
+cycle t + 4, so the latency from input register to output register is 3
+cycles, one under the limit of 4 cycles of the requirements (section Targets).
+The spare cycle is held in reserve for closure.
+
+2.4 Smallest lag
+----------------
+
+The smallest bulk delay is 4 samples (section 4.1). With a steady interleave
+(one sample of each branch every four cycles on both ports), ``L_EST`` = 40
+cycles is 10 samples of a branch, so the newest window sample of the estimate
+(window lag -1) is at least 4 + 10 samples older than the RX sample that it
+corrects, give or take one sample for the phase of the two interleaves. The
+smallest PIM delay that the block can cancel is therefore 14 samples (38 ns)
+plus the window lag, about 15 samples.
+
+3. Number formats and rounding
+==============================
+
+All samples are 16-bit two's complement I and Q, full scale 1.0 (format
+Q1.15). Internal values are two's-complement integers whose scale is given by
+the weight of their least significant bit (LSB).
+
+The following integer operations are used throughout. Shifts of signed values
+are arithmetic, so ``v >>> s`` is ``floor(v / 2^s)``.
+
+==================  ===========================================================
+Operation           Definition
+==================  ===========================================================
+``sat_n(v)``        v clipped to [-2^(n-1), 2^(n-1) - 1]
+``usat_n(v)``       v clipped to [0, 2^n - 1]
+``rhu(v, s)``       ``(v + 2^(s-1)) >>> s``, round half up
+``rta(v, s)``       ``(|v| + 2^(s-1)) >> s`` with the sign of v, round half away from zero
+==================  ===========================================================
+
+A complex product ``(a_I + j a_Q)(b_I + j b_Q)`` is
+``(a_I b_I - a_Q b_Q) + j (a_I b_Q + a_Q b_I)``, and ``conj(a) b`` is
+``(a_I b_I + a_Q b_Q) + j (a_I b_Q - a_Q b_I)``, each computed exactly before
+any shift.
+
+4. Estimate path
+================
+
+4.1 Bulk delay
+--------------
+
+Each branch has one ``fakeram_256x64`` macro that holds 512 TX samples, two to
+a word (even sample in bits 31:0, odd sample in bits 63:32). The samples of a
+branch are counted from core reset by a 9-bit sample counter that advances on
+every valid TX sample of that branch while the branch is enabled. A valid TX
+sample of a disabled branch is ignored by the whole estimate path.
+
+The delayed stream is ``y[m] = x[m - D]``, where D is the bulk delay of the
+sample's weight set (section 5.2), from 4 to 511 samples. The memory is single
+port. The cycle of an even sample reads the word that holds ``x[m - D]`` (or,
+for odd D, ``x[m + 1 - D]`` and keeps the high half of the previous word for
+``x[m - D]``), and the cycle of an odd sample writes the pair
+``{x[m], x[m - 1]}``. Samples older than the memory holds, or not written
+since the branch was enabled, are covered by the history count below.
+
+History count. Each branch counts the valid TX samples accepted since it was
+last enabled, saturating at 1023. When a switch of weight sets changes the
+branch's delay from D to D', the count is first set to ``min(count, D')``. The
+estimate of sample m is valid only when the count, including m, is at least
+``D + 10``. An invalid estimate is written as zero into the estimate buffer.
+Samples from before a shutdown, or from the old delay, therefore never reach
+the output.
+
+4.2 Window and envelopes
+------------------------
+
+Each delayed sample is reduced to 12 bits and its envelopes are formed:
+
+==========  ==============================================================  ======================
+Value       Definition                                                      Format
+==========  ==============================================================  ======================
+``xs_I``    ``sat_12((I + 8) >>> 4)``, likewise ``xs_Q``                    s12, LSB 2^-11
+``m2``      ``min(4095, (I^2 + Q^2 + 2^19) >> 20)``                         u12, LSB 2^-10
+``m4``      ``min(4095, (m2 * m2 + 512) >> 10)``                            u12, LSB 2^-10
+``m6``      ``min(4095, (m4 * m2 + 512) >> 10)``                            u12, LSB 2^-10
+==========  ==============================================================  ======================
+
+The window of branch b holds the ten most recent delayed samples of that
+branch, position 0 being the newest: ``W[i] = y[m - i]`` for i = 0 to 9, each
+as the five values above (60 bits, 600 bits a window). Position i corresponds
+to window lag ``i - 1``, from -1 to 8. A window is all zero after core reset.
+The window of the current sample is broadcast to every lane.
+
+4.3 Dictionary
+--------------
+
+The dictionary has 72 terms. Term c is given by its order index
+``p = c / 24`` (|x|^2, |x|^4, |x|^6 for p = 0, 1, 2), its lag
+``k = (c mod 24) / 3`` (0 to 7) and its envelope alignment
+``e = c mod 3`` (0 aligned, 1 leading, 2 lagging), with integer division.
+
+=============  ================================  ===============================
+Alignment      Sample position of x              Sample position of the envelope
+=============  ================================  ===============================
+aligned        ``k + 1``                         ``k + 1``
+leading        ``k + 1``                         ``k``
+lagging        ``k + 1``                         ``k + 2``
+=============  ================================  ===============================
+
+The envelope is m2, m4 or m6 for p = 0, 1, 2. The basis value of term c on a
+window is
+
+``b_I = sat_12((xs_I * env + 512) >>> 10)``, ``b_Q = sat_12((xs_Q * env + 512) >>> 10)``
+
+which is s12 with LSB 2^-11.
+
+4.4 Lanes
+---------
+
+Each lane holds, for each branch and each of the two weight sets, a term
+index (7 bits), a term-in-use bit and a weight (two 14-bit two's-complement
+values, LSB 2^-12, format Q2.12). For the sample of branch b with weight set
+s, the lane forms the basis value ``bv`` of its term ``term[s][b]`` on the
+live window and the exact complex product ``P = bv * w[s][b]`` (27 bits, LSB
+2^-23). The product is forced to zero when ``use[s][b]`` is 0.
+
+The select is decoded one cycle ahead from the lane's own copy of the branch
+tag, valid and set bit, so that the select itself is a multiplexer on
+registered broadcast bits. A lane whose term is not in use holds its operand
+registers, because its stage clock gates stay closed.
+
+4.5 Adder tree
+--------------
+
+``S = sum over lanes of P`` is exact (31 bits, LSB 2^-23). The rotator input
+is ``Sc = sat_24(S >>> 5)`` (LSB 2^-18).
+
+4.6 NCO and rotator
+-------------------
+
+The NCO of branch b is a 32-bit phase accumulator that adds the 32-bit step of
+branch b in every cycle whose ``tx_branch`` is b, whether or not ``tx_valid``
+is set and whether or not the branch is enabled. It starts at zero after core
+reset. The phase of TX sample m is the accumulator value before the addition
+of the cycle in which m is on the port, and the rotation angle is its upper
+16 bits, ``phi`` (units of 2^-16 turn). The accumulators sit outside every
+clock gate, so that the RX carrier phase is never lost while a branch is off.
+
+The CORDIC rotation ``rot(v, phi)`` of a 24-bit complex value v is defined
+exactly as follows.
+
+1. Quadrant. With ``q = phi[15:14]``: q = 0 gives ``(x, y) = (v_I, v_Q)``,
+   q = 1 gives ``(-v_Q, v_I)``, q = 2 gives ``(-v_I, -v_Q)`` and q = 3 gives
+   ``(v_Q, -v_I)``. x and y are 27-bit signed values.
+2. Angle. ``z = phi[13:0] * 16`` (20-bit signed, units of 2^-20 turn).
+3. Iterations i = 0 to 15: ``d = +1`` if ``z >= 0``, else -1. Then
+   ``x' = x - d * (y >>> i)``, ``y' = y + d * (x >>> i)`` and
+   ``z' = z - d * A[i]``, all at once, with
+   A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163,
+   81, 41, 20, 10, 5.
+4. Gain compensation: ``out_I = sat_24((x * 39797 + 2^15) >>> 16)``, likewise
+   ``out_Q`` from y. 39797 is ``2^16 / K`` for the CORDIC gain K of 16
+   iterations.
+
+The estimate path rotates ``Sc`` by the phase of its TX sample:
+``Sr = rot(Sc, phi)``, LSB 2^-18. The de-rotation of a residual uses the same
+function with the angle ``(2^16 - phi) mod 2^16``.
+
+4.7 Estimate and RX path
+------------------------
+
+The estimate of a TX sample is ``E_I = sat_16(rta(Sr_I, 3))`` and
+``E_Q = sat_16(rta(Sr_Q, 3))`` (Q1.15). It is zero when the history count
+makes it invalid (section 4.1). The estimate buffer holds, for each branch,
+the latest estimate and the 16-bit phase of its TX sample. An entry is zero
+(estimate and phase) after core reset and while its branch is disabled, and
+the estimates of samples that were accepted before a disable are discarded.
+
+For an RX sample (``r_I``, ``r_Q``) of branch b, the output is
+``o_I = sat_16(r_I - E_I)`` and ``o_Q = sat_16(r_Q - E_Q)``, with the entry of
+``m*`` (section 2.2). When branch b is disabled the entry is zero, so the
+sample passes unchanged. ``rx_out_valid`` and ``rx_out_branch`` follow
+``rx_in_valid`` and ``rx_in_branch`` four cycles later. When ``rx_in_valid``
+is low, ``rx_out_data`` and ``rx_out_branch`` hold their last values.
+
+The residual tap passes each output sample of the captured branch, with the
+phase of its entry, to ``u_derot``.
+
+5. Settings, weight sets and the slot strobe
+============================================
+
+5.1 Staged settings
+-------------------
+
+Every setting that changes the estimate path is written into a staged copy
+and takes effect on the slot strobe, so that the change falls on a known
+sample. A strobe is a cycle in which ``slot_strobe`` is high on the port. A
+strobe on the port in cycle t applies to TX and RX samples on the port in
+cycle t + 1 and later. The branch enables and the four NCO steps are copied
+from their staged registers at every strobe.
+
+5.2 Weight sets
+---------------
+
+Each branch has two weight sets, active and shadow. A set holds, for every
+lane, the term index, the term-in-use bit and the weight, and holds the bulk
+delay of the branch. Each TX sample takes the active set of its branch when it
+is on the port and carries the set bit down the whole pipeline, so that its
+delay, term select and weight always come from the same set across a switch.
+
+A commit marks a branch pending. It is made by the solver at the end of a
+solve, or by a write of the COMMIT register. A strobe switches every pending
+branch: its shadow set becomes active for TX samples from cycle t + 1 on and
+its pending bit clears. A commit made in cycle t is applied by a strobe in
+cycle t + 1 or later. 48 cycles after a switch, when no sample of the old set
+is left in the pipeline, the new active set is copied into the shadow set of
+that branch, so that the shadow again starts from the active values. Writes to
+shadow registers wait until that copy is done.
+
+A strobe does not start anything else. A strobe with no pending branch leaves
+every set as it was.
+
+6. Solver
+=========
+
+6.1 Sequence
+------------
+
+A solve is started by a write of the SOLVE register with its start bit. It
+works on one branch b, with a capture base B (0 to 511), a term limit K (1 to
+``LANES``) and the two floors F_c and F_n, all sampled at the start. A start
+is refused while a solve runs or while any branch has a commit pending, so a
+second solve can only start after the strobe has applied the previous one.
+
+The solver runs these steps in order: arm, capture, add-back, lag search,
+term selection, back-substitution and weight write. Each step below is exact.
+A solve ends with one of the results of section 6.7.
+
+6.2 Capture
+-----------
+
+The capture starts with the first strobe after the start, in cycle t_s. The TX
+capture stores the 512 valid TX samples of branch b that are on the port after
+cycle t_s, unchanged, as ``xc[0]`` to ``xc[511]``. The first of them is TX
+sample m0 of the branch. The residual capture stores 128 consecutive output
+samples of branch b, beginning with the first RX sample whose pairing ``m*``
+(section 2.2) is at least ``m0 + B``. The offset of that first pairing,
+``Delta = m*(first) - m0``, is recorded. Each residual ``o`` is stored
+de-rotated as ``d_j = rot(o * 8, (2^16 - phi_j) mod 2^16)``, a 24-bit complex
+value with LSB 2^-18, where ``phi_j`` is the phase held with the estimate that
+corrected it.
+
+The capture is void if branch b is disabled at t_s or by a strobe before the
+capture is complete. The active set of branch b cannot change during a
+capture, because no commit can be pending while a solve runs.
+
+6.3 Capture window
+------------------
+
+For a lag index ``l`` (0 to 375) and a capture index j (0 to 127), the capture
+window holds ``Wc[i] = xc[j + l + 9 - i]`` for i = 0 to 9, with the values of
+section 4.2. The basis value of term c on it, ``phi_c(l, j)``, follows section
+4.3. The window of capture index j at lag l pairs with residual j exactly as
+the live window of the estimate path does when the bulk delay is
+``D = Delta - l - 9``.
+
+6.4 Add-back
+------------
+
+The target of the fit is the whole intermodulation, not what the active set
+left of it. The target starts as ``t_j = d_j``. If any lane has its active
+term in use for branch b, the lag of the active delay
+``l_a = Delta - D_a - 9`` (``D_a`` the active delay of branch b) must lie in 0
+to 375, or the capture is void. Then for each lane i in order, with its
+active term in use, ``t_j = sat_24(t_j + ((bv_i(j) * w_i) >>> 5))``, where
+``bv_i(j)`` is the lane's active term on the capture window at ``l_a`` and
+``w_i`` its active weight. The lanes provide ``bv_i(j)`` from their capture
+side term select.
+
+6.5 Lag search
+--------------
+
+For each lag ``l`` from 0 to 375, the solver correlates term 0 (|x|^2,
+lag 0, aligned) with the target:
+``C(l) = sum over j of conj(phi_0(l, j)) * t_j``, exact (44 bits each part).
+The magnitude is ``M = |C_I| + |C_Q|``. The lag ``l*`` is the one with the
+largest M, the lowest on ties. The new delay is ``D_n = Delta - l* - 9``; if it
+lies outside 4 to 511 the result is LAG_RANGE.
+
+6.6 Term selection and QR
+-------------------------
+
+All columns below use the capture window at ``l*``. Orthogonal columns
+``q_k[j]`` and the target are 24-bit complex values with LSB 2^-18. The
+division ``div(v, n)`` of a complex value v by a positive integer n gives each
+part as ``sign(v) * min(2^23 - 1, floor(|v| * 2^16 / n))``, a 24-bit value
+with LSB 2^-16. For k = 0 to K - 1:
+
+1. Correlation. For every candidate c not yet chosen,
+   ``C_c = sum over j of conj(phi_c(l*, j)) * t_j`` and
+   ``M_c = |C_c,I| + |C_c,Q|``. The chosen candidate ``c_k`` has the largest
+   ``M_c``, the lowest index on ties. If ``M_c >> 12`` is less than F_c the
+   selection stops (corr floor).
+2. Column. ``a_j = phi_c_k(l*, j) * 128``.
+3. Projection. For each earlier column i = 0 to k - 1, in order:
+   ``r = sum over j of conj(q_i[j]) * a_j`` (exact),
+   ``R[i][k] = div(r, n_i)`` and
+   ``a_j = sat_24(a_j - ((R[i][k] * q_i[j]) >>> 16))``.
+4. Norm. ``n_k = sum over j of (a_j,I^2 + a_j,Q^2)``. If ``n_k >> 16`` is less
+   than F_n the selection stops (norm floor) and ``c_k`` is not accepted.
+5. Accept. ``q_k = a``, ``c_k`` is masked from later searches,
+   ``g = sum over j of conj(q_k[j]) * t_j``, ``gamma_k = div(g, n_k)`` and
+   ``t_j = sat_24(t_j - ((gamma_k * q_k[j]) >>> 16))``.
+
+The number of accepted terms is ``K_a``. If ``K_a`` is 0 the result is
+NO_TERM and nothing is committed. Otherwise the accepted terms are committed,
+whether the loop ended at K terms or at a floor, and the lanes from ``K_a``
+to ``LANES - 1`` are marked unused. A floor below 1 acts as 1, so a zero
+column or a repeated candidate always stops the selection.
+
+6.7 Back-substitution and weight write
+--------------------------------------
+
+``R`` is unit upper triangular, so no division is needed. For i from
+``K_a - 1`` down to 0:
+``w_i = sat_24(gamma_i - sum over m = i+1 .. K_a-1 of ((R[i][m] * w_m) >>> 16))``
+with the sum exact, LSB 2^-16. The lane weight is
+``sat_14(rhu(w_i, 4))`` for each part (Q2.12).
+
+The solver then writes the shadow set of branch b: lane i < ``K_a`` gets term
+``c_i``, in-use 1 and its weight; every other lane gets term 0, in-use 0 and
+weight 0; the delay is ``D_n``. It then marks branch b pending. The result
+codes are given below.
+
+===========  ====  =================================================================
+Result       Code  Meaning
+===========  ====  =================================================================
+NONE            0  no solve has ended since core reset
+COMMITTED       1  ``K_a`` terms written and pending; the stop reason says why it ended
+NO_TERM         2  the first correlation or column was below its floor
+LAG_RANGE       3  the new delay lies outside 4 to 511
+VOID            4  the branch was disabled during the capture, or ``l_a`` was out of range
+===========  ====  =================================================================
+
+6.8 Timing of a solve
+---------------------
+
+Two candidate correlations are formed each cycle, so one correlation pass
+over the 72 candidates takes 36 passes of 128 samples, about 4,608 cycles. The
+lag search takes 188 passes. A solve ends at most ``30,000 + 8,000 * K``
+cycles after its capture is complete.
+
+6.9 Memories of the solver
+--------------------------
+
+==================  ===================  =========================================================
+Instance            Macro                Content
+==================  ===================  =========================================================
+``u_cap_tx``        ``fakeram_256x64``   ``xc``, two samples a word
+``u_cap_res``       ``fakeram7_128x64``  ``d_j``, then the target ``t_j``, I in bits 23:0, Q in 47:24
+``u_corr``          ``fakeram7_128x64``  correlations of the last pass (0 to 71), R and gamma (72 to 127)
+``g_col[i].u_mem``  ``fakeram7_128x64``  orthogonal column ``q_i``, same packing as ``u_cap_res``
+==================  ===================  =========================================================
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks and modes are given below. The names are those of the sign-off
+limits.
+
+=========  ===============  ================  ==========================  =========================
+Mode       ``clk_core``     ``clk_fabric``    Case analysis               Uncertainty setup / hold
+=========  ===============  ================  ==========================  =========================
+func       678.168 ps       4069.01 ps        test_mode 0, scan_en 0      20 / 10 ps core,
+                                                                          120 / 10 ps fabric
+shift      10 ns            10 ns             test_mode 1, scan_en 1      as in func
+=========  ===============  ================  ==========================  =========================
+
+The fabric clock comes from a separate PLL and is asynchronous to the core
+clock. The only crossings are the two configuration FIFOs (Gray-coded
+pointers through two-stage synchronizers), the reset synchronizers and the
+cross-domain reset indications.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_fabric_n``,
+asserted asynchronously and released through a two-stage synchronizer of
+that domain. All other flops use a synchronous reset from the synchronized
+reset, or none, because no ASAP7 scan flop has an asynchronous reset. A reset
+must last at least three cycles of its clock. The synchronized core reset is
+ORed into every clock-gate enable, so that gated flops see the reset edge.
+In ``test_mode`` the synchronizers are bypassed.
+
+A core reset returns every core register to its reset value: branches
+disabled, NCO steps and phases zero, both weight sets zero with delay 4, no
+commit pending, the solver idle with result NONE, the estimate buffer zero and
+``rx_out_valid`` low. The first samples accepted after a core reset are those
+on the port in the second cycle after ``rst_core_n`` is first sampled high.
+
+A fabric reset alone leaves the cancellation running with its settings. The
+effects of either reset on the configuration interface are given in the
+interface specification.
+
+8. Clock gating and power
+=========================
+
+Gating has two levels. A unit gate per lane, generator, rotator and solver
+stops the unit when it has no work (no branch enabled, lane unused for every
+branch, solver idle). Below it, stage gates enable each pipeline register bank
+only in cycles whose sample is valid and of an enabled branch, so idle lanes
+hold their operands and no isolation logic sits on multiplier inputs. A stage
+enable is computed from a lane-local copy of the tag and valid pipeline one
+flop and one gate ahead of its clock gate, because it must settle within one
+678 ps cycle. Each SRAM clock is gated by its chip enable. The NCO phase
+accumulators are not gated. At least 90% of flops sit behind a clock gate.
+
+Power is measured at the typical corner from netlist simulation of three
+testbench runs: full load (four branches on, solver running), partial load
+(two branches on, solver idle) and idle (branches off, solver idle, clocks
+running). Standard-cell power must be at most 15% (idle) and 55% (partial) of
+full load. SLVT cells are at most 25% of cells, and LVT is the base flavour
+for flops and clock buffers.
+
+9. Floorplan
+============
+
+The outline is an L in a 2:1 bounding box with the north-east rectangle of
+two thirds of the width and half of the height notched out for the uplink
+channel filter. The core area is set so that standard cells after scan plus
+macros fill 62% of the L. The notch carries hard placement and routing
+blockages on every layer.
+
+The regions follow the data flow from the west edge to the inside corner. The
+four bulk-delay SRAMs stand in a two-by-two block at the west edge around the
+TX pins, with their pins facing east. The generators sit east of them in the
+west column. Lanes 0 to 5 sit in the west column around the generators and
+the remaining lanes in the south bar just east of the inside corner. The adder
+tree's root, the rotator and the RX path sit at the inside corner next to the
+RX pins. The solver and its memories fill the east part of the south bar.
+Configuration, slot strobe, clocks, resets and scan pins are on the south
+edge.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh and M8
+and M9 straps for power only, with the block's supply pins on M9. SRAM supply
+pins on M4 are joined by M5 straps over each macro.
+
+10. Sizes and margins
+=====================
+
+10.1 Stage budget
+-----------------
+
+At the slow corner (SS, 0.63 V, 100 C) an LVT FO4 delay is about 22.3 ps. From
+the period of 678.2 ps, the setup uncertainty (20 ps), flop setup (about 26
+ps), clock derate (about 12 ps) and the late derate on data and clock-to-output
+(about 69 ps) leave about 522 ps, or 23.4 FO4. Every stage therefore holds at
+most 20 FO4 of LVT logic (about 450 ps), which leaves about 75 ps for wire and
+skew.
+
+10.2 Area
+---------
+
+The outline is fixed at RTL freeze from the frozen netlist. The first estimate
+is about 21,700 um2 of cells and macros, so the L core is about 35,000 um2 in
+a bounding box of about 324 x 162 um. The macros take 7,120 um2 at 8 lanes
+(five 256x64 of 702 um2 and ten 128x64 of 361 um2).
