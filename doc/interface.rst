@@ -67,7 +67,7 @@ An RX sample on the port in cycle t appears corrected on ``rx_out_*`` in cycle
 t + 4. It is corrected with the estimate of the latest TX sample m of the same
 branch that was on the port in cycle ``t + 1 - L_EST`` or earlier, with
 ``L_EST`` = 40. That estimate is formed from the delayed TX samples
-``x[m - D + 1]`` to ``x[m - D - 8]`` (window lags -1 to 8), where D is the bulk
+``x[m - D]`` to ``x[m - D - 9]`` (window lags -1 to 8), where D is the bulk
 delay of the weight set that sample m took. The arithmetic is given in the
 block specification, section 4.
 

@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. design_review.rst    Faults found in the block plan and their fixes
+.. ===========================================================================
+
+=============================
+Gangjin-PIMC design review
+=============================
+
+1. Findings
+===========
+
+The block plan was reviewed before design work against the requirements,
+by working concrete cases through it. The table below lists each fault that
+was shown with a failing case, its severity, the fix that the specification
+now holds, and the testbench run or layout run that covers it. Testbench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A second solve captures the cancelled residual, fits the noise and
+       overwrites good weights, so successive solves alternate.
+     - serious
+     - The target is the captured residual plus every lane's active term on
+       the captured TX samples (add-back, block specification 6.4).
+     - ``solve_twice``
+   * - R2
+     - A gated NCO misses steps while its branch is off, so retained weights
+       add the PIM after the branch returns.
+     - serious
+     - The phase accumulators are never gated and advance in every slot of
+       their branch from reset. De-rotation uses the phase stored with the
+       estimate.
+     - ``switching``
+   * - R3
+     - A synchronous reset behind a closed clock gate never acts, so weights
+       survive a core reset.
+     - serious
+     - The synchronized core reset is ORed into every clock-gate enable. A
+       reset lasts at least three cycles.
+     - ``resets``; four-state simulation after reset
+   * - R4
+     - A stopped lane keeps its last product in the adder tree, a steady tone
+       in every uplink.
+     - serious
+     - Each lane product is ANDed with a registered term-in-use bit at the
+       adder-tree input.
+     - ``switching``
+   * - R5
+     - An all-zero capture gives zero correlations and a zero column, and
+       back-substitution divides by zero.
+     - serious
+     - Chosen candidates are masked, and a correlation or column norm below
+       its floor stops the selection. A floor below 1 acts as 1.
+     - ``solve_edge``
+   * - R6
+     - A fabric reset alone resets one side of the command FIFO, so old
+       packets are replayed.
+     - serious
+     - Either reset empties both sides of both FIFOs and clears the parser.
+       ``cfg_in_tready`` stays low until both domains are out of reset.
+     - ``resets``
+   * - R7
+     - A 25 FO4 stage misses the cycle at the slow corner before any wire.
+     - serious
+     - Every stage holds at most 20 FO4 of LVT logic (block specification
+       10.1).
+     - placement timing runs (runs/)
+   * - R8
+     - Four lanes in the south bar overload one leg of the L.
+     - serious
+     - Six lanes in the west column and the rest east of the inside corner.
+     - floorplan utilization per region (runs/)
+   * - R9
+     - 385 lags ignore the window's extra samples, so nine lags read
+       uncaptured samples.
+     - moderate
+     - 376 lags (512 - 137 + 1).
+     - ``solve_twice``
+   * - R10
+     - The sizing rule mixed synthesized and placed cell counts.
+     - moderate
+     - ``LANES`` is chosen from placed cells as the sign-off command counts
+       them, including the clock tree and hold buffers.
+     - trial synthesis and placement record (runs/)
+   * - R11
+     - A weight switch pairs the old term select with the new weight for one
+       sample.
+     - moderate
+     - Each sample carries its weight-set bit down the pipeline.
+     - ``switching``
+
+2. Second review
+================
+
+A second reading of the plan gave five more cases. Each is settled in the
+specification as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A PIM of three terms with eight lanes reaches the floor at the fourth
+       term, and the plan ended the solve without a commit, so the branch is
+       never cancelled.
+     - serious
+     - A floor after at least one accepted term commits the accepted terms
+       and marks the other lanes unused (block specification 6.6).
+     - ``workload``
+   * - S2
+     - A new bulk delay switches apart from the weights fitted to it, so the
+       estimate is misaligned until the next strobe.
+     - serious
+     - The delay belongs to the weight set and switches on the same strobe.
+       The history count holds the estimate at zero until the window has
+       refilled at the new delay.
+     - ``switching``
+   * - S3
+     - A second solve writes the shadow sets while the first commit is still
+       pending, so a strobe activates a mixture.
+     - serious
+     - A start is refused while any commit is pending.
+     - ``solve_edge``, ``cfg``
+   * - S4
+     - After a core reset in mid-packet the parser takes payload as a header,
+       and ``cfg_out_tvalid`` falls before its handshake.
+     - serious
+     - The fabric side discards the rest of an open command packet, holds an
+       offered response beat and closes a cut response with an error beat
+       (interface specification 5.2).
+     - ``resets``
+   * - S5
+     - A re-enabled branch subtracts PIM computed from samples taken before
+       its shutdown.
+     - serious
+     - The estimate entry is zero while the branch is disabled, and the
+       history count holds it at zero until the window holds only samples
+       received since the enable.
+     - ``switching``
