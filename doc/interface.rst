@@ -126,7 +126,10 @@ read packet is the header alone, with ``tlast`` on it.
 
 Words are executed in order, each as soon as it arrives. An error in one word
 does not stop the others, and the response reports the first error of the
-packet.
+packet. Within one word, ADDRESS is checked before VALUE and VALUE before
+BUSY. An address past 0xFFF (A + N - 1 above it) is unmapped. A write response
+is sent once the last word of the packet has landed, or after the ``tlast`` of
+a discarded tail.
 
 3.3 Response packets
 --------------------
@@ -161,8 +164,8 @@ Code    Name        Cause
 5       BUSY        a write was refused because a solve runs or a commit is pending
 ======  ==========  =======================================================================
 
-For LENGTH the rule is as follows. N = 0 gives the header response only, and
-the packet is discarded up to ``tlast``. A write whose ``tlast`` comes early
+For LENGTH the rule is as follows. N = 0 or N above 64 gives the header
+response only, and the packet is discarded up to ``tlast``. A write whose ``tlast`` comes early
 executes the words received. A write with more than N data words executes N
 and discards the rest up to ``tlast``. A read header without ``tlast``
 executes no read, and the following words are discarded up to ``tlast``.
@@ -201,9 +204,10 @@ Address          Name            Access  Content
 ===============  ==============  ======  ====================================================================
 
 Lanes i from 0 to ``LANES - 1`` exist. Every other address is unmapped. Reads
-of WO registers return zero. The value ranges are checked on write: DELAY 4
-to 511, term index 0 to 71, SOLVE term limit 0 to ``LANES`` (0 means
-``LANES``). Weights and steps take any value.
+of WO registers return zero. The value ranges are checked on write, on the listed bits only: DELAY
+bits 8:0 from 4 to 511, term index bits 6:0 from 0 to 71, SOLVE term limit
+bits 19:16 from 0 to ``LANES`` (0 means ``LANES``). Weights and steps take any
+value.
 
 4.2 Register rules
 ------------------
@@ -278,6 +282,7 @@ SOLVE start while a solve runs                       refused with BUSY; the runn
 SOLVE start while a commit is pending                refused with BUSY
 Strobe in the cycle of a commit                      the commit waits for the next strobe
 Strobe and a shadow write within 48 cycles           the write waits for the shadow copy, then lands
+COMMIT write within 48 cycles after a switch         the commit waits for the shadow copy of its branch
 Strobe during a capture                              applies staged enables and steps; disabling the captured
                                                      branch makes the capture void
 Branch disabled while it is captured                 result VOID, nothing committed

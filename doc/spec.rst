@@ -162,6 +162,14 @@ estimate of sample m is valid only when the count, including m, is at least
 Samples from before a shutdown, or from the old delay, therefore never reach
 the output.
 
+A switch that changes the delay needs one extra memory access for the first
+sample after it. Each branch holds one deferred write and a read bypass for
+this, so a switch is exact in normal traffic. The memory has no spare access
+when one branch carries a sample in every cycle, so two delay-changing
+switches of that branch within about 512 of its samples can give up to two
+wrong delayed samples. Normal traffic (one sample of a branch every four
+cycles) never meets this limit.
+
 4.2 Window and envelopes
 ------------------------
 
@@ -179,7 +187,8 @@ Value       Definition                                                      Form
 The window of branch b holds the ten most recent delayed samples of that
 branch, position 0 being the newest: ``W[i] = y[m - i]`` for i = 0 to 9, each
 as the five values above (60 bits, 600 bits a window). Position i corresponds
-to window lag ``i - 1``, from -1 to 8. A window is all zero after core reset.
+to window lag ``i - 1``, from -1 to 8. The windows are not reset. Their content after core reset never reaches
+the output, because no estimate is valid until ten samples after an enable.
 The window of the current sample is broadcast to every lane.
 
 4.3 Dictionary

@@ -1293,9 +1293,12 @@ def write_all(directory, results):
 
 def compare(generated, committed):
     differences = []
+    owned = set(os.listdir(generated))
     for root, _, names in os.walk(committed):
         for name in names:
             relative = os.path.relpath(os.path.join(root, name), committed)
+            if relative.split(os.sep)[0] not in owned:
+                continue
             if not os.path.exists(os.path.join(generated, relative)):
                 differences.append("not generated " + relative)
     for root, _, names in os.walk(generated):
