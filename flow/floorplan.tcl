@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# floorplan.tcl    L outline, macros, pins, grid, taps and scan swap
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/scan.tcl
+source flow/regions.tcl
+read_stage_input
+source $pnr_dir/plan.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# ------------------------------------------------------------------
+# Outline and rows
+# ------------------------------------------------------------------
+
+initialize_floorplan -die_area $plan_die -core_area $plan_core -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Notch keep-out
+# ------------------------------------------------------------------
+
+# The uplink channel filter sits in the notch, so nothing of this block,
+# cells, wires or grid, may enter it. The routing keep-out stands back from
+# the notch edges by one spacing, so that the RX pins on them stay legal.
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $plan_notch { expr {round($value * $dbu)} }] x0 y0 x1 y1
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+set inset [expr {round(0.1 * $dbu)}]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer [expr {$x0 + $inset}] [expr {$y0 + $inset}] $x1 $y1
+    }
+}
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [plain_name $inst]
+    if {![dict exists $plan_macros $name]} { error "floorplan: no slot for macro $name" }
+    lassign [dict get $plan_macros $name] x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    incr macros
+}
+if {$macros != [dict size $plan_macros]} { error "floorplan: $macros macros for [dict size $plan_macros] slots" }
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Each pin reaches 0.4 um into the die from its edge, centred on a track
+set depth 0.4
+dict for {name pin} $plan_pins {
+    lassign $pin layer x y edge
+    switch $edge {
+        west        { set centre [list [expr {$x + $depth / 2}] $y]; set size [list $depth 0.024] }
+        notch_west  { set centre [list [expr {$x - $depth / 2}] $y]; set size [list $depth 0.024] }
+        south       { set centre [list $x [expr {$y + $depth / 2}]]; set size [list 0.024 $depth] }
+        notch_south { set centre [list $x [expr {$y - $depth / 2}]]; set size [list 0.024 $depth] }
+    }
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "floorplan: ports without a pin: $unplaced" }
+
+# ------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $plan_halo -halo_width_y $plan_halo
+source flow/pdn.tcl
+
+# ------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------
+
+scan_swap
+global_connect
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+report_region_utilization $plan_regions $plan_core_area $reports/1_floorplan_regions.rpt
+write_stage

@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_floorplan.py    Floorplan and scan targets of the placed block
+# ------------------------------------------------------------------
+
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+UTILIZATION_PCT = 62.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT = 2.0
+SHAPE_TOLERANCE = 0.01
+SCAN_CHAINS = 16
+TOP_SIGNAL_LAYER = 7
+MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+TRACK_PITCH_Y = 0.048
+NOTCH_INSET = 0.5
+CLOCK_ENTRY_REACH = 10.0
+
+# Edge of each port, first matching pattern wins
+PIN_EDGES = [
+    (r"tx_", "west"),
+    (r"rx_in_", "notch_west"),
+    (r"rx_out_", "notch_south"),
+    (r"(cfg_|slot_strobe|clk_|rst_|test_mode|scan_)", "south"),
+]
+
+# ------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_lef(paths):
+    """Sizes and classes of macros, site height, and the kind of every layer."""
+    sizes, classes, layers = {}, {}, {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*LAYER (\S+)\s*\n(.*?)^\s*END \1", text, re.S | re.M):
+            kind = re.search(r"TYPE (\w+)", match.group(2))
+            if kind:
+                layers[match.group(1)] = kind.group(1)
+        for match in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)(?: (\w+))?", body)
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            if kind:
+                classes[match.group(1)] = " ".join(word for word in kind.groups() if word)
+    if not sizes:
+        raise CannotRun("no macro sizes in the LEF files")
+    return sizes, classes, layers
+
+
+def sections(text, name):
+    start = re.search(rf"^{name} \d+ ;", text, re.M)
+    if not start:
+        return ""
+    end = text.index(f"END {name}", start.end())
+    return text[start.end():end]
+
+
+def read_def(path):
+    text = Path(path).read_text().replace("\\[", "[").replace("\\]", "]")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = 1.0 / units
+    points = re.search(r"DIEAREA (.*?);", text).group(1)
+    die = [(int(x) * scale, int(y) * scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
+    if len(die) == 2:
+        (x0, y0), (x1, y1) = die
+        die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+
+    rows = [(float(x) * scale, float(y) * scale, int(count), float(step) * scale)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", sections(text, "COMPONENTS"), re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        where = (int(place.group(2)) * scale, int(place.group(3)) * scale, place.group(4)) if place else None
+        components[name] = (master, where)
+
+    pins = {}
+    for block in re.split(r"\n\s*- ", sections(text, "PINS"))[1:]:
+        name = block.split()[0]
+        use = re.search(r"\+ USE (\w+)", block)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", block)
+        if not (layer and place):
+            pins[name] = None
+            continue
+        lx, ly, ux, uy = (int(value) for value in layer.groups()[1:])
+        px, py = int(place.group(2)), int(place.group(3))
+        orient = place.group(4)
+        if orient in ("N", "FN", "S", "FS"):
+            corners = [(px + lx, py + ly), (px + ux, py + uy)]
+        else:
+            corners = [(px + ly, py + lx), (px + uy, py + ux)]
+        if orient in ("S", "FS"):
+            corners = [(px - ux, py - uy), (px - lx, py - ly)]
+        xs = sorted(x * scale for x, _ in corners)
+        ys = sorted(y * scale for _, y in corners)
+        pins[name] = {"layer": layer.group(1), "box": (xs[0], ys[0], xs[1], ys[1]),
+                      "use": use.group(1) if use else "SIGNAL"}
+
+    blockages = []
+    body = sections(text, "BLOCKAGES")
+    for match in re.finditer(r"-\s+(LAYER (\S+)|PLACEMENT)(.*?);", body, re.S):
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(3))
+        if rect:
+            box = tuple(int(value) * scale for value in rect.groups())
+            blockages.append((match.group(2) or "PLACEMENT", box))
+
+    nets = {}
+    wired_layers = collections.Counter()
+    for block in re.split(r"\n\s*- ", sections(text, "NETS"))[1:]:
+        name = block.split()[0]
+        head = block.split("+ ROUTED")[0].split("+ USE")[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", block):
+            wired_layers[layer] += 1
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "blockages": blockages, "nets": nets, "wired_layers": wired_layers}
+
+
+def read_settings(path):
+    text = Path(path).read_text()
+    layers = re.search(r"^set signal_layers\s+(\S+)", text, re.M)
+    chains = re.search(r"^set scan_chains\s+(\d+)", text, re.M)
+    if not (layers and chains):
+        raise CannotRun(f"{path} sets no signal_layers or scan_chains")
+    return {"signal_layers": layers.group(1), "scan_chains": int(chains.group(1))}
+
+# ------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------
+
+
+def outline(die):
+    """Width, height, x of the notch's west edge and y of its south edge of an L die."""
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        return None
+    width, height = xs[2] - xs[0], ys[2] - ys[0]
+    corner = [(x, y) for x, y in die if x == xs[1] and y == ys[1]]
+    if not corner or (xs[2], ys[2]) in die:
+        return None
+    return {"x0": xs[0], "y0": ys[0], "width": width, "height": height, "third": xs[1], "half": ys[1]}
+
+
+def l_area(shape, margin_x, margin_y):
+    width, height = shape["width"] - 2 * margin_x, shape["half"] - shape["y0"] - 2 * margin_y
+    bar = width * height
+    column = (shape["third"] - shape["x0"] - 2 * margin_x) * (shape["height"] - (shape["half"] - shape["y0"]))
+    return bar + column
+
+
+def near(value, target, tolerance):
+    return abs(value - target) <= tolerance * abs(target)
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+
+class Report:
+    def __init__(self):
+        self.results = []
+
+    def item(self, name, passed, detail):
+        self.results.append((name, passed, detail))
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def check_outline(report, layout):
+    shape = outline(layout["die"])
+    if shape is None:
+        report.item("outline", False, f"die is no L of six corners: {layout['die']}")
+        return None
+    notch_w = shape["x0"] + shape["width"] - shape["third"]
+    notch_h = shape["y0"] + shape["height"] - shape["half"]
+    good = (near(shape["width"] / shape["height"], ASPECT, SHAPE_TOLERANCE)
+            and near(notch_w, 2 * shape["width"] / 3, SHAPE_TOLERANCE)
+            and near(notch_h, shape["height"] / 2, SHAPE_TOLERANCE))
+    report.item("outline", good, f"{shape['width']:.3f} x {shape['height']:.3f} um, notch {notch_w:.3f} x {notch_h:.3f} um in the north-east")
+    return shape
+
+
+def check_utilization(report, layout, shape, sizes, classes):
+    if shape is None or not layout["rows"]:
+        report.item("utilization", False, "no L outline or no rows")
+        return
+    margin_x = min(x for x, _, _, _ in layout["rows"]) - shape["x0"]
+    margin_y = min(y for _, y, _, _ in layout["rows"]) - shape["y0"]
+    core = l_area(shape, margin_x, margin_y)
+    used, missing = 0.0, set()
+    for master, _ in layout["components"].values():
+        if master not in sizes:
+            missing.add(master)
+            continue
+        if classes.get(master, "").startswith(("CORE SPACER", "CORE ANTENNACELL")) or "FILLER" in master or "DECAP" in master:
+            continue
+        width, height = sizes[master]
+        used += width * height
+    if missing:
+        report.item("utilization", False, f"masters missing from the LEF files: {sorted(missing)[:5]}")
+        return
+    percent = 100 * used / core
+    report.item("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                f"{percent:.1f}% of the L core ({used:.0f} of {core:.0f} um2), target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g}")
+
+
+def check_keepouts(report, layout, shape, layers):
+    if shape is None:
+        report.item("notch_keepouts", False, "no L outline")
+        return
+    notch = (shape["third"], shape["half"], shape["x0"] + shape["width"], shape["y0"] + shape["height"])
+
+    def covers(box):
+        return (box[0] <= notch[0] + NOTCH_INSET and box[1] <= notch[1] + NOTCH_INSET
+                and box[2] >= notch[2] - 1e-3 and box[3] >= notch[3] - 1e-3)
+
+    covered = {layer for layer, box in layout["blockages"] if covers(box)}
+    wanted = {"PLACEMENT"} | {name for name, kind in layers.items() if kind in ("ROUTING", "CUT")}
+    missing = sorted(wanted - covered)
+    report.item("notch_keepouts", not missing,
+                "placement and every routing and cut layer blocked over the notch" if not missing else f"notch open on {missing}")
+
+
+def pin_edge(box, shape):
+    x0, y0, x1, y1 = box
+    right, top = shape["x0"] + shape["width"], shape["y0"] + shape["height"]
+    eps = 1e-3
+    if x0 <= shape["x0"] + eps:
+        return "west"
+    if y0 <= shape["y0"] + eps:
+        return "south"
+    if x1 >= right - eps:
+        return "east"
+    if y1 >= top - eps:
+        return "north"
+    if abs(x1 - shape["third"]) <= eps and y0 >= shape["half"] - eps:
+        return "notch_west"
+    if abs(y1 - shape["half"]) <= eps and x0 >= shape["third"] - eps:
+        return "notch_south"
+    return "inside"
+
+
+def check_pins(report, layout, shape):
+    if shape is None:
+        report.item("pin_sides", False, "no L outline")
+        return
+    wrong = []
+    signals = {name: pin for name, pin in layout["pins"].items() if not pin or pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signals.items():
+        wanted = next((edge for pattern, edge in PIN_EDGES if re.match(pattern, name)), None)
+        if pin is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        edge = pin_edge(pin["box"], shape)
+        if wanted is None or edge != wanted:
+            wrong.append(f"{name} on {edge}, wanted {wanted}")
+    clock = signals.get("clk_core")
+    if clock and abs((clock["box"][0] + clock["box"][2]) / 2 - shape["third"]) > CLOCK_ENTRY_REACH:
+        wrong.append("clk_core not below the inside corner")
+    report.item("pin_sides", not wrong and bool(signals),
+                f"{len(signals)} signal pins on their edges" if not wrong else f"{len(wrong)} misplaced: {wrong[:4]}")
+
+
+def check_macros(report, layout, sizes, classes, shape):
+    macros = {name: value for name, value in layout["components"].items() if classes.get(value[0], "").startswith("BLOCK")}
+    bad = []
+    for name, (master, where) in macros.items():
+        if where is None:
+            bad.append(f"{name} unplaced")
+            continue
+        x, y, orient = where
+        if orient not in MACRO_ORIENTS:
+            bad.append(f"{name} in {orient}")
+        steps = round(y / TRACK_PITCH_Y, 6)
+        if abs(steps - round(steps)) > 1e-6:
+            bad.append(f"{name} at y {y:.3f} off the M4 tracks")
+        width, height = sizes[master]
+        if shape and (x < shape["x0"] or y < shape["y0"] or
+                      (x + width > shape["third"] + 1e-3 and y + height > shape["half"] + 1e-3)):
+            bad.append(f"{name} outside the L")
+    report.item("macro_orientation", bool(macros) and not bad,
+                f"{len(macros)} macros in R0 or MY on the M4 tracks" if not bad else f"{len(bad)} faults: {bad[:4]}")
+
+
+def trace_chains(layout, count):
+    """Flops of each chain from scan_in[i] to scan_out[i], through buffers and lockup latches."""
+    components, nets = layout["components"], layout["nets"]
+    loads = collections.defaultdict(list)
+    driven = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                loads[net].append(("PIN", pin))
+            else:
+                loads[net].append((inst, pin))
+                if pin in ("Y", "QN", "Q"):
+                    driven[inst, pin] = net
+
+    def next_stop(net, seen):
+        """The scan input, lockup latch or scan output that a net reaches through buffers and inverters."""
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads[current]:
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    return ("out", pin)
+                master = components.get(inst, ("", None))[0]
+                if pin == "SI" and master.startswith("SDF"):
+                    return ("flop", inst)
+                if pin == "D" and master.startswith("DLL"):
+                    return ("latch", inst)
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    out = driven.get((inst, "Y"))
+                    if out:
+                        stack.append(out)
+        return None
+
+    chains = []
+    for index in range(count):
+        port = f"scan_in[{index}]"
+        start = next((net for net, pins in nets.items() if ("PIN", port) in pins), None)
+        chain, stop, net, seen = [], None, start, set()
+        while net is not None:
+            stop = next_stop(net, seen)
+            if stop is None or stop[0] == "out":
+                break
+            kind, inst = stop
+            chain.append((kind, inst))
+            net = driven.get((inst, "QN" if kind == "flop" else "Q"))
+        chains.append({"port": port, "cells": chain, "end": stop[1] if stop and stop[0] == "out" else None})
+    return chains
+
+
+def check_chains(report, layout, count):
+    chains = trace_chains(layout, count)
+    faults = [] if count == SCAN_CHAINS else [f"the flow stitches {count} chains, not {SCAN_CHAINS}"]
+    lengths = []
+    stitched = set()
+    for index, chain in enumerate(chains):
+        flops = [inst for kind, inst in chain["cells"] if kind == "flop"]
+        lengths.append(len(flops))
+        stitched.update(flops)
+        if chain["end"] != f"scan_out[{index}]":
+            faults.append(f"{chain['port']} ends at {chain['end']}")
+        for position, (kind, inst) in enumerate(chain["cells"]):
+            following = chain["cells"][position + 1][0] if position + 1 < len(chain["cells"]) else "out"
+            if kind == "flop" and following != "flop" and ".stage_1" in inst.replace("\\", ""):
+                faults.append(f"chain {index} hands over from synchronizer first stage {inst}")
+    scan_flops = {name for name, (master, _) in layout["components"].items() if master.startswith("SDF")}
+    loose = scan_flops - stitched
+    if loose:
+        faults.append(f"{len(loose)} scan flops in no chain")
+    spread = max(lengths) - min(lengths) if lengths else 0
+    allowed = max(2, 0.01 * (sum(lengths) / max(len(lengths), 1)))
+    if not lengths or min(lengths) == 0:
+        faults.append("empty chain")
+    elif spread > allowed:
+        faults.append(f"lengths {min(lengths)} to {max(lengths)}")
+    detail = f"{count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+    report.item("scan_chains", not faults, detail if not faults else f"{detail}; {faults[:4]}")
+
+
+def check_layers(report, layout, settings, layers):
+    low, _, high = settings["signal_layers"].partition("-")
+    top = int(high.lstrip("M")) if high.startswith("M") else 99
+    routing = [name for name, kind in layers.items() if kind == "ROUTING"]
+    above = {name for name in routing if name.startswith("M") and name[1:].isdigit() and int(name[1:]) > TOP_SIGNAL_LAYER}
+    wired = sorted(layer for layer in layout["wired_layers"] if layer in above)
+    pinned = sorted({pin["layer"] for pin in layout["pins"].values() if pin and pin["use"] not in ("POWER", "GROUND") and pin["layer"] in above})
+    good = top <= TOP_SIGNAL_LAYER and not wired and not pinned
+    report.item("signal_layers", good, f"flow routes signals on {settings['signal_layers']}"
+                + (f"; signal wires on {wired}" if wired else "") + (f"; signal pins on {pinned}" if pinned else ""))
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed block to its floorplan and scan targets.")
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage, for utilization")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        sizes, classes, layers = read_lef(args.lef)
+        settings = read_settings(args.settings)
+        floorplan = read_def(args.floorplan_def)
+        placed = read_def(args.placed)
+    except (OSError, CannotRun, AttributeError, ValueError) as error:
+        print(f"FAIL check_floorplan: cannot run ({error})")
+        print("0 passed, 1 failed")
+        return 1
+
+    shape = check_outline(report, placed)
+    check_utilization(report, floorplan, outline(floorplan["die"]), sizes, classes)
+    check_keepouts(report, placed, shape, layers)
+    check_pins(report, placed, shape)
+    check_macros(report, placed, sizes, classes, shape)
+    check_chains(report, placed, settings["scan_chains"])
+    check_layers(report, placed, settings, layers)
+
+    failed = sum(1 for _, passed, _ in report.results if not passed)
+    print(f"{len(report.results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

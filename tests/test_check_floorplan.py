@@ -1,0 +1,196 @@
+# ------------------------------------------------------------------
+# test_check_floorplan.py    Floorplan check on a small generated block
+# ------------------------------------------------------------------
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+CHECK = Path(__file__).resolve().parent.parent / "scripts" / "check_floorplan.py"
+
+WIDTH, HEIGHT = 60.0, 30.0
+THIRD, HALF = WIDTH / 3, HEIGHT / 2
+MARGIN = 1.08
+CHAINS, FLOPS = 16, 4
+LOGIC_CELLS = 390
+LAYERS = ["M1", "M2", "M3", "M8"]
+CUTS = ["V1", "V2"]
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+
+def lef_text():
+    parts = ["VERSION 5.8 ;", "UNITS", "  DATABASE MICRONS 1000 ;", "END UNITS"]
+    for index, layer in enumerate(LAYERS):
+        direction = "VERTICAL" if index % 2 == 0 else "HORIZONTAL"
+        parts += [f"LAYER {layer}", "  TYPE ROUTING ;", f"  DIRECTION {direction} ;", f"END {layer}"]
+        if index < len(CUTS):
+            parts += [f"LAYER {CUTS[index]}", "  TYPE CUT ;", f"END {CUTS[index]}"]
+    cells = [("SDFHx1", "CORE", 1.35, 0.27), ("LOGICx20", "CORE", 5.4, 0.27),
+             ("TAPCELL", "CORE WELLTAP", 0.216, 0.27), ("SRAM", "BLOCK", 4.0, 4.8)]
+    for name, kind, width, height in cells:
+        parts += [f"MACRO {name}", f"  CLASS {kind} ;", f"  SIZE {width} BY {height} ;", f"END {name}"]
+    return "\n".join(parts) + "\nEND LIBRARY\n"
+
+
+def um(value):
+    return int(round(value * 1000))
+
+
+class Block:
+    """A small L-shaped block that meets every target of the check."""
+
+    def __init__(self):
+        self.die = [(0, 0), (WIDTH, 0), (WIDTH, HALF), (THIRD, HALF), (THIRD, HEIGHT), (0, HEIGHT)]
+        self.macros = {"u_mem0": ("SRAM", 30.0, 1.2, "N"), "u_mem1": ("SRAM", 40.0, 1.2, "FN")}
+        self.pins = {"tx_data[0]": ("M2", "west", 10.0), "rx_in_data[0]": ("M2", "notch_west", 20.0),
+                     "rx_out_data[0]": ("M3", "notch_south", 30.0), "clk_core": ("M3", "south", THIRD)}
+        for chain in range(CHAINS):
+            self.pins[f"scan_in[{chain}]"] = ("M3", "south", 2.0 + chain)
+            self.pins[f"scan_out[{chain}]"] = ("M3", "south", 2.5 + chain)
+        self.logic = LOGIC_CELLS
+        self.blocked = ["PLACEMENT"] + LAYERS + CUTS
+        self.broken_chain = None
+
+    def pin_box(self, edge, along):
+        depth, half_width = 0.4, 0.012
+        return {"west": (0, along - half_width, depth, along + half_width),
+                "notch_west": (THIRD - depth, along - half_width, THIRD, along + half_width),
+                "notch_south": (along - half_width, HALF - depth, along + half_width, HALF),
+                "south": (along - half_width, 0, along + half_width, depth)}[edge]
+
+    def text(self):
+        lines = ["VERSION 5.8 ;", "DESIGN pimc ;", "UNITS DISTANCE MICRONS 1000 ;"]
+        lines.append("DIEAREA " + " ".join(f"( {um(x)} {um(y)} )" for x, y in self.die) + " ;")
+        rows = int((HEIGHT - 2 * MARGIN) / 0.27)
+        for row in range(rows):
+            y = MARGIN + row * 0.27
+            right = WIDTH - MARGIN if y + 0.27 <= HALF - MARGIN + 1e-9 else THIRD - MARGIN
+            lines.append(f"ROW ROW_{row} site {um(MARGIN)} {um(y)} N DO {int((right - MARGIN) / 0.054)} BY 1 STEP 54 0 ;")
+
+        flops = [f"u_core.r{chain}_{index}" for chain in range(CHAINS) for index in range(FLOPS)]
+        components = [(name, "SDFHx1", 5.0, 5.0, "N") for name in flops]
+        components += [(f"_{index}_", "LOGICx20", 6.0, 6.0, "N") for index in range(self.logic)]
+        components += [("TAP_0", "TAPCELL", 2.0, 2.0, "N")]
+        components += [(name, master, x, y, orient) for name, (master, x, y, orient) in self.macros.items()]
+        lines.append(f"COMPONENTS {len(components)} ;")
+        for name, master, x, y, orient in components:
+            lines.append(f"    - {name} {master} + PLACED ( {um(x)} {um(y)} ) {orient} ;")
+        lines.append("END COMPONENTS")
+
+        lines.append(f"PINS {len(self.pins)} ;")
+        for name, (layer, edge, along) in self.pins.items():
+            x0, y0, x1, y1 = self.pin_box(edge, along)
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+            lines.append(f"      + PORT + LAYER {layer} ( {um(x0 - cx)} {um(y0 - cy)} ) ( {um(x1 - cx)} {um(y1 - cy)} )")
+            lines.append(f"        + FIXED ( {um(cx)} {um(cy)} ) N ;")
+        lines.append("END PINS")
+
+        lines.append(f"BLOCKAGES {len(self.blocked)} ;")
+        for layer in self.blocked:
+            head = "- PLACEMENT" if layer == "PLACEMENT" else f"- LAYER {layer}"
+            lines.append(f"    {head} RECT ( {um(THIRD + 0.1)} {um(HALF + 0.1)} ) ( {um(WIDTH)} {um(HEIGHT)} ) ;")
+        lines.append("END BLOCKAGES")
+
+        nets = []
+        for chain in range(CHAINS):
+            members = flops[chain * FLOPS:(chain + 1) * FLOPS]
+            source = ("PIN", f"scan_in[{chain}]")
+            for index, flop in enumerate(members):
+                net = f"scan_{chain}_{index}"
+                if self.broken_chain == (chain, index):
+                    nets.append((net, [source]))
+                else:
+                    nets.append((net, [source, (flop, "SI")]))
+                source = (flop, "QN")
+            nets.append((f"scan_{chain}_out", [source, ("PIN", f"scan_out[{chain}]")]))
+        lines.append(f"NETS {len(nets)} ;")
+        for name, pins in nets:
+            lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;")
+        lines.append("END NETS")
+        lines.append("END DESIGN")
+        return "\n".join(lines) + "\n"
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+
+def run_check(tmp_path, block, floorplan=None):
+    lef = tmp_path / "kit.lef"
+    lef.write_text(lef_text())
+    settings = tmp_path / "settings.tcl"
+    settings.write_text("set signal_layers  M2-M3\nset scan_chains   16\n")
+    placed = tmp_path / "placed.def"
+    placed.write_text(block.text())
+    start = tmp_path / "floorplan.def"
+    start.write_text((floorplan or block).text())
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(placed), "--floorplan-def", str(start),
+                             "--lef", str(lef), "--settings", str(settings)], capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def test_clean_block_passes(tmp_path):
+    code, out = run_check(tmp_path, Block())
+    assert code == 0, out
+    assert "7 passed, 0 failed" in out
+
+
+def rotated_macro(block):
+    block.macros["u_mem0"] = ("SRAM", 30.0, 1.2, "E")
+
+
+def tx_on_south(block):
+    block.pins["tx_data[0]"] = ("M3", "south", 25.0)
+
+
+def broken_chain(block):
+    block.broken_chain = (3, 2)
+
+
+def open_notch(block):
+    block.blocked.remove("M2")
+
+
+def rectangle_die(block):
+    block.die = [(0, 0), (WIDTH, 0), (WIDTH, HEIGHT), (0, HEIGHT)]
+
+
+def sparse_cells(block):
+    block.logic = 250
+
+
+def pin_above_m7(block):
+    block.pins["rx_in_data[0]"] = ("M8", "notch_west", 20.0)
+
+
+@pytest.mark.parametrize("corrupt, failing", [
+    (rotated_macro, "macro_orientation"),
+    (tx_on_south, "pin_sides"),
+    (broken_chain, "scan_chains"),
+    (open_notch, "notch_keepouts"),
+    (rectangle_die, "outline"),
+    (sparse_cells, "utilization"),
+    (pin_above_m7, "signal_layers"),
+])
+def test_corrupted_block_fails(tmp_path, corrupt, failing):
+    block = Block()
+    corrupt(block)
+    code, out = run_check(tmp_path, block)
+    assert code == 1, out
+    assert f"FAIL {failing}:" in out
+
+
+def test_missing_def_cannot_run(tmp_path):
+    lef = tmp_path / "kit.lef"
+    lef.write_text(lef_text())
+    result = subprocess.run([sys.executable, str(CHECK), "--def", str(tmp_path / "none.def"),
+                             "--floorplan-def", str(tmp_path / "none.def"), "--lef", str(lef)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "cannot run" in result.stdout
