@@ -241,7 +241,9 @@ Bits     Field         Meaning
 1:0      branch        branch of the last solve
 =======  ============  ==============================================================
 
-A new start clears result, stop, terms, lag and delay to zero.
+A new start clears result, stop, terms, lag and delay to zero, and sets the
+branch field. The stop field is zero for every result but COMMITTED. For
+LAG_RANGE the delay field holds ``D_n`` modulo 1024.
 
 5. Resets and the configuration interface
 =========================================

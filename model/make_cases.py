@@ -78,14 +78,22 @@ def zero_source(rng):
 TX_NORMAL = gauss_source(-12)
 
 
-def weight_set(delay, lanes, lane_count=model.LANES):
+def weight_set(delay, lanes, lane_count=None):
     """WeightSet from (term, I, Q) per lane, weights in real units"""
+    if lane_count is None:
+        lane_count = model.LANES
+    assert len(lanes) <= lane_count
     result = model.WeightSet(lane_count)
     result.delay = delay
     for lane, (term, real_i, real_q) in enumerate(lanes):
         result.set_lane(lane, term, 1, (model.sat(round(real_i * 4096), 14),
                                         model.sat(round(real_q * 4096), 14)))
     return result
+
+
+def pim_set(delay, terms):
+    """Channel PIM, which may hold more terms than the block has lanes"""
+    return weight_set(delay, terms, len(terms))
 
 
 # ---------------------------------------------------------------------------
@@ -181,6 +189,7 @@ class Segment:
         self.execute_at = None
         self.items = []
         self.extra = 0
+        self.strobe_burst = False
 
     def _packet(self, beats, expect_now=True):
         packet = Packet(beats, expect_now)
@@ -258,7 +267,6 @@ class Case:
         self.events = []
         self.paragraph = ""
         self.solve_checks = []
-        self.open_solve_allowed = False
 
     @property
     def now(self):
@@ -343,16 +351,29 @@ class Case:
         self.segments.append(segment)
         return segment
 
-    def close(self, segment, deadline=True, extra=0):
-        """Run traffic for the script's time and place its deadline"""
-        self.run(segment.duration() + extra)
+    def close(self, segment, deadline=True, extra=0, strobe_burst=False):
+        """Run traffic for the script's time and place its deadline
+
+        With strobe_burst, every cycle up to STROBE_GAP after the deadline
+        carries a strobe, so one of them falls in the cycle in which a write
+        of the script lands.
+        """
+        segment.strobe_burst = strobe_burst
+        self._run_window(segment.duration() + extra, strobe_burst)
         if deadline:
             segment.deadline = self.now
             segment.execute_at = self.now
         else:
             assert not segment.packets()
-        self.run(STROBE_GAP)
+        self._run_window(STROBE_GAP, strobe_burst)
         return self.now
+
+    def _run_window(self, cycles, strobe_burst):
+        if not strobe_burst:
+            self.run(cycles)
+            return
+        for _ in range(cycles):
+            self.run(1, strobe=True)
 
     def check_solve(self, **expected):
         self.solve_checks.append(expected)
@@ -393,7 +414,7 @@ def program(segment, sets, commit=True):
 def read_solver(segment, branch):
     """Status, every shadow TERM and WEIGHT, the branch's DELAY and PENDING"""
     segment.read(model.REG_SOLVE_STATUS)
-    segment.read(model.REG_TERM, 64)
+    segment.read(model.REG_TERM, 8 * model.LANES)
     segment.read(model.REG_DELAY + branch)
     segment.read(model.REG_PENDING)
 
@@ -412,6 +433,10 @@ def solve_word(branch, base, limit, start=True):
 # ---------------------------------------------------------------------------
 # PIM and weight plans shared by the cases
 # ---------------------------------------------------------------------------
+
+# Term limits, unused lanes and the texts of the cases are planned for three
+# lanes, so a new LANES needs new plans.
+assert model.LANES == 3, "case plans are written for LANES = 3"
 
 PIM_TERMS = ((0, 0.50, 0.30), (6, -0.22, 0.26), (12, 0.13, -0.16))
 
@@ -433,15 +458,19 @@ STEPS = (0x0A3D70A4, 0xF5C28F5C, 0x147AE148, 0x40000000)
 # Cases
 # ---------------------------------------------------------------------------
 
+def full_set(branch, delay):
+    return weight_set(delay, FULL_SETS[branch][:model.LANES])
+
+
 def case_workload():
     case = Case("workload", 101)
     pim_delays = (52, 60, 75, 90)
-    before = [weight_set(pim_delays[b], FULL_SETS[b]) for b in range(4)]
-    before[1] = weight_set(60, ((0, 0.46, 0.27), (6, -0.19, 0.24), (19, 0.03, 0.02),
-                                (33, -0.02, 0.01), (45, 0.01, 0.01)))
+    limit = 3
+    before = [full_set(b, pim_delays[b]) for b in range(4)]
+    before[1] = weight_set(60, ((0, 0.46, 0.27), (6, -0.19, 0.24), (19, 0.03, 0.02)))
     for branch in range(4):
-        pim = weight_set(pim_delays[branch], PIM_TERMS if branch == 1 else FULL_SETS[branch][:6])
-        case.channel(branch, pim=pim, noise=3)
+        terms = PIM_TERMS[:2] if branch == 1 else FULL_SETS[branch][:6]
+        case.channel(branch, pim=pim_set(pim_delays[branch], terms), noise=3)
     case.traffic.branches = 0xF
     case.traffic.offset = 41
 
@@ -455,12 +484,12 @@ def case_workload():
 
     case.run(500)
     start = case.cfg()
-    start.write(model.REG_SOLVE, [solve_word(1, 169, 4)])
+    start.write(model.REG_SOLVE, [solve_word(1, 169, limit)])
     start.read(model.REG_SOLVE_STATUS)
     case.close(start)
-    case.strobe("strobe: capture of branch 1 starts (K = 4, B = 169)")
+    case.strobe("strobe: capture of branch 1 starts (K = %d, B = 169)" % limit)
 
-    case.run(2200 + model.solve_bound(4) + 200)
+    case.run(2200 + model.solve_bound(limit) + 200)
     results = case.cfg()
     read_solver(results, 1)
     case.close(results)
@@ -475,26 +504,26 @@ def case_workload():
     case.run(60)
 
     case.figure = (enable + 4 * 110, case.now)
-    case.check_solve(result=model.RESULT_COMMITTED, terms=[0, 6, 12],
+    case.check_solve(result=model.RESULT_COMMITTED, terms=[0, 6],
                      stop=model.STOP_CORR_FLOOR, lag=100, delay=60)
     case.paragraph = (
-        "Sustained load on all four branches with committed weights (five lanes "
-        "in use on branch 1, eight on the others), then a complete solve on branch 1 "
-        "with a term limit of 4 against a PIM of three terms. The solver must stop at "
-        "the correlation floor and commit three terms with lanes 3 to 7 unused "
-        "(S1); the script reads SOLVE_STATUS, every shadow TERM and "
-        "WEIGHT and DELAY[1] before the commit strobe, which falls in mid-traffic. "
-        "RX is valid in every cycle, and meta.mem gives the window of "
-        "FIGURE rx_samples_per_cycle. The solver runs while all four branches "
-        "carry traffic, so this run gives the full-load activity.")
+        "Sustained load on all four branches with committed weights (three lanes in "
+        "use on every branch), then a complete solve on branch 1 with a term limit of "
+        "3 against a PIM of two terms. The solver must stop at the correlation floor "
+        "after two accepted terms and commit them with lane 2 unused (S1). The script "
+        "reads SOLVE_STATUS, every shadow TERM and WEIGHT and DELAY[1] before the "
+        "commit strobe, which falls in mid-traffic. RX is valid in every cycle, and "
+        "meta.mem gives the window of FIGURE rx_samples_per_cycle. The solver runs "
+        "while all four branches carry traffic, so this run gives the full-load "
+        "activity.")
     return case
 
 
 def case_partial():
     case = Case("partial", 202)
-    sets = [weight_set(52, FULL_SETS[0]), None, weight_set(75, FULL_SETS[2]), None]
+    sets = [full_set(0, 52), None, full_set(2, 75), None]
     for branch in range(4):
-        case.channel(branch, pim=weight_set((52, 60, 75, 90)[branch], FULL_SETS[branch][:6]),
+        case.channel(branch, pim=pim_set((52, 60, 75, 90)[branch], FULL_SETS[branch][:6]),
                      noise=3)
     case.traffic.branches = 0xF
     setup = case.cfg()
@@ -502,12 +531,12 @@ def case_partial():
     setup.write(model.REG_NCO_STEP, STEPS)
     setup.write(model.REG_ENABLE, [0x5])
     case.close(setup)
-    case.strobe("strobe: branches 0 and 2 enabled with eight lanes each")
+    case.strobe("strobe: branches 0 and 2 enabled with three lanes each")
     case.run(5000)
     case.traffic.branches = 0
     case.run(60)
     case.paragraph = (
-        "Two branches (0 and 2) enabled with eight lanes in use, traffic on all four "
+        "Two branches (0 and 2) enabled with three lanes in use, traffic on all four "
         "branches, solver idle. Branches 1 and 3 pass their RX samples unchanged. "
         "This run gives the partial-load activity.")
     return case
@@ -515,7 +544,7 @@ def case_partial():
 
 def case_idle():
     case = Case("idle", 303)
-    sets = [weight_set(52, FULL_SETS[b]) for b in range(4)]
+    sets = [full_set(b, 52) for b in range(4)]
     setup = case.cfg()
     program(setup, sets)
     setup.write(model.REG_NCO_STEP, STEPS)
@@ -536,9 +565,9 @@ def case_idle():
 
 def case_resets():
     case = Case("resets", 404)
-    sets = [weight_set(40, FULL_SETS[0][:4]), weight_set(47, FULL_SETS[1][:4]), None, None]
+    sets = [full_set(0, 40), full_set(1, 47), None, None]
     for branch in range(4):
-        case.channel(branch, pim=weight_set((40, 47, 60, 60)[branch], FULL_SETS[branch][:3]),
+        case.channel(branch, pim=pim_set((40, 47, 60, 60)[branch], FULL_SETS[branch][:4]),
                      noise=3)
     case.traffic.branches = 0xF
 
@@ -568,7 +597,7 @@ def case_resets():
     # Core reset in mid-packet, with a response cut short
     before = case.cfg()
     before.hold_out(160, counted=False)
-    before.send(read_packet(model.REG_TERM, 32))
+    before.send(read_packet(model.REG_TERM, 8 * model.LANES))
     before.send(write_packet(model.REG_NCO_STEP, [1, 2])[:2])
     case.close(before)
     case.run(200)
@@ -588,7 +617,7 @@ def case_resets():
     shadow = after.read(model.REG_TERM, 8, expect_now=False)
     active = after.read(model.REG_TERM_ACTIVE, 8, expect_now=False)
     delays = after.read(model.REG_DELAY, 8, expect_now=False)
-    after.expect([(header(2, 32, model.REG_TERM), False)])
+    after.expect([(header(2, 8 * model.LANES, model.REG_TERM), False)])
     after.expect([(model.RESET_CLOSE_BEAT, True)])
     for packet in (first, shadow, active, delays):
         after.expect_packet(packet)
@@ -611,7 +640,7 @@ def case_resets():
         "packet after its first data word; earlier packets are not replayed, the "
         "cancellation carries on bit-exactly and a read sent in the first cycle after "
         "the reset returns the settings (R6). A core reset alone then "
-        "comes in mid-traffic while a 32-word read response is held by cfg_out_tready "
+        "comes in mid-traffic while a 24-word read response is held by cfg_out_tready "
         "and a write packet is open: the offered header stays, the response is closed "
         "by 0xF6000000, the rest of the open packet is discarded, and the read sent in "
         "the first cycle after the reset ends returns reset values, including the "
@@ -644,10 +673,10 @@ def case_cfg():
     segment.read(model.REG_DELAY, 4)
     segment.write(model.term_address(0, 0), [0xFFFFFF47, 0xFFFFFFFF])
     segment.write(model.term_address(lanes - 1, 3), [0x00000100, 0x20001FFF])
-    segment.write(model.term_address(3, 0), [0x105, 0x00400FC0, 0x12A, 0x3FFF0001,
+    segment.write(model.term_address(1, 0), [0x105, 0x00400FC0, 0x12A, 0x3FFF0001,
                                              0x03B, 0x01230456, 0x140, 0x2000E000])
     segment.read(model.term_address(0, 0), 8)
-    segment.read(model.term_address(3, 0), 8)
+    segment.read(model.term_address(1, 0), 8)
     segment.read(model.term_address(lanes - 1, 0), 8)
     segment.write(model.REG_COMMIT, [0xFFFFFFF5])
     segment.read(model.REG_PENDING)
@@ -669,7 +698,8 @@ def case_cfg():
     segment.write(model.REG_DELAY + 1, [3])
     segment.write(model.REG_DELAY + 1, [512])
     segment.write(model.term_address(1, 0), [72])
-    segment.write(model.REG_SOLVE, [solve_word(0, 5, 9, start=False)])
+    segment.write(model.REG_SOLVE, [solve_word(0, 5, lanes + 1, start=False)])
+    segment.write(model.REG_SOLVE, [solve_word(0, 5, 15, start=False)])
     segment.write(model.REG_DELAY + 3, [3, 0x55])
     segment.read(model.REG_DELAY, 4)
     segment.read(model.term_address(1, 0))
@@ -703,8 +733,8 @@ def case_cfg():
     segment = case.cfg()
     segment.read(model.REG_ENABLE_ACTIVE, 2)
     segment.read(model.REG_DELAY_ACTIVE, 4)
-    segment.read(model.REG_TERM_ACTIVE, 64)
-    segment.read(model.term_address(3, 0), 8)
+    segment.read(model.REG_TERM_ACTIVE, 8 * lanes)
+    segment.read(model.term_address(1, 0), 8)
 
     # Backpressure on both streams
     segment.hold_out(200)
@@ -723,7 +753,25 @@ def case_cfg():
     case.close(segment)
     case.strobe("strobe: pending commit of branch 0 switched")
 
+    # Strobe in the cycle of a commit
     case.run(SHADOW_SETTLE)
+    segment = case.cfg()
+    segment.write(model.REG_DELAY + 3, [77])
+    segment.write(model.term_address(lanes - 1, 3), [0x12F, 0x0C000E00])
+    case.close(segment)
+    segment = case.cfg()
+    segment.write(model.REG_COMMIT, [0x8])
+    case.close(segment, strobe_burst=True)
+    case.mark("strobe in every cycle up to %d, while the COMMIT of branch 3 lands"
+              % (case.now - 1), segment.start)
+    case.run(SHADOW_SETTLE)
+    segment = case.cfg()
+    segment.read(model.REG_PENDING)
+    segment.read(model.REG_DELAY_ACTIVE + 3)
+    segment.read(model.term_address(lanes - 1, 3, active=True), 2)
+    case.close(segment)
+
+    # Requests that meet a solve
     segment = case.cfg()
     segment.write(model.REG_SOLVE, [solve_word(1, 0, 0)])
     segment.read(model.REG_SOLVE_STATUS)
@@ -740,30 +788,50 @@ def case_cfg():
     segment.read(model.REG_DELAY)
     segment.read(model.term_address(0, 0), 2)
     case.close(segment)
-    case.mark("script ends with the solver armed on branch 1", segment.deadline)
-    case.run(60)
-    case.open_solve_allowed = True
+    case.strobe("strobe: capture of branch 1 starts")
+    case.run(STROBE_GAP)
+
+    # Branch disabled during the capture
+    segment = case.cfg()
+    segment.read(model.REG_SOLVE_STATUS)
+    segment.write(model.REG_ENABLE, [0x4])
+    case.close(segment)
+    case.strobe("strobe: branch 1 disabled during its capture")
+    case.run(STROBE_GAP)
+    segment = case.cfg()
+    segment.read(model.REG_SOLVE_STATUS)
+    segment.read(model.REG_PENDING)
+    segment.read(model.REG_ENABLE_ACTIVE)
+    segment.read(model.term_address(0, 1), 2)
+    case.close(segment)
+    case.run(40)
+    case.check_solve(result=model.RESULT_VOID)
     case.paragraph = (
         "Configuration interface alone, with no samples. The script reads every "
         "register at its reset value, writes and reads back every writable kind "
         "(ignored bits included), and gets each error code: OPCODE (opcodes 0, 3 and "
-        "15, rest discarded), ADDRESS (read-only, unmapped, a packet running into an "
-        "unmapped range, read data of zero), VALUE (DELAY of 3 and 512, term 72, a term "
-        "limit of 9, and a VALUE ahead of an ADDRESS in one packet), LENGTH (N of 0 "
-        "with and without tlast, early tlast, extra words, a read header without tlast, "
-        "a write header with tlast) and BUSY. ENABLE is staged twice before one strobe. "
-        "cfg_out_tready is held low while 30 read packets queue up, so cfg_in_tready "
-        "falls too, and a 64-word response is read with stalls. Then the requests that "
-        "meet: a start while a commit is pending, and, with a solve armed (term limit 0, "
-        "which means LANES), a second start, a COMMIT and shadow writes, all refused "
-        "with BUSY, while a plain SOLVE write and a floor write succeed.")
+        "15, rest discarded), ADDRESS (read-only, unmapped, the first address past the "
+        "last lane, a packet running into an unmapped range, read data of zero), VALUE "
+        "(DELAY of 3 and 512, term 72, term limits of 4 and 15, and a VALUE ahead of an "
+        "ADDRESS in one packet), LENGTH (N of 0 with and without tlast, early tlast, "
+        "extra words, a read header without tlast, a write header with tlast) and BUSY. "
+        "ENABLE is staged twice before one strobe. cfg_out_tready is held low while 30 "
+        "read packets queue up, so cfg_in_tready falls too, and a 64-word response is "
+        "read with stalls. A COMMIT of branch 3 lands while a strobe comes in every "
+        "cycle, so one strobe falls in the cycle of the commit and the next one "
+        "switches the branch. Then the requests that meet: a start while a commit is "
+        "pending, and, with a solve armed (term limit 0, which means LANES), a second "
+        "start, a COMMIT and shadow writes, all refused with BUSY, while a plain SOLVE "
+        "write and a floor write succeed. The armed solve starts its capture on a "
+        "strobe, and a later strobe disables branch 1, which ends the solve as VOID "
+        "with nothing committed.")
     return case
 
 
 def case_datapath():
     case = Case("datapath", 606)
     delays = (4, 5, 510, 511)
-    sets = [weight_set(delays[b], FULL_SETS[(b + 1) % 4]) for b in range(4)]
+    sets = [full_set((b + 1) % 4, delays[b]) for b in range(4)]
     for branch in range(4):
         case.channel(branch, pim=sets[branch], noise=4)
     case.traffic.branches = 0xF
@@ -795,9 +863,9 @@ def case_datapath():
     case.run(400)
     case.traffic.gap = 0.0
 
-    # Eight terms on one x position give the same basis value in every lane,
-    # so the lane products add up instead of cancelling.
-    aligned_terms = (0, 1, 2, 24, 25, 26, 48, 49)
+    # At full scale, terms on one x position saturate to the same basis value
+    # in every lane, so the lane products add up instead of cancelling.
+    aligned_terms = (0, 24, 48)
     saturate = [weight_set(4, [(term, -2.0, -2.0) for term in aligned_terms]),
                 weight_set(4, [(term, 1.999, 1.999) for term in aligned_terms]),
                 weight_set(4, [(term, -2.0, 1.999) for term in aligned_terms]),
@@ -819,17 +887,18 @@ def case_datapath():
         "41, 42, 39 and 47 cycles behind TX, then the tags come in pairs, in shuffled "
         "order and with empty slots. Rounding ties of the estimate (rta) occur in "
         "both signs. A last phase uses full-scale TX and weights of -2.0 and 1.999 on "
-        "eight lanes against RX at full scale of the opposite sign, which saturates "
-        "the basis, the adder-tree output, the rotator, the estimate and the "
-        "difference.")
+        "all three lanes against RX at full scale of the opposite sign, which limits "
+        "the envelopes and saturates the basis, the estimate and the difference. "
+        "Three lanes sum to at most three eighths of full scale at the adder-tree "
+        "output, so neither it nor the rotator can saturate.")
     return case
 
 
 def case_switching():
     case = Case("switching", 707)
-    first = [weight_set(40, FULL_SETS[0]), weight_set(33, FULL_SETS[1]), None, None]
+    first = [full_set(0, 40), full_set(1, 33), None, None]
     for branch in range(4):
-        case.channel(branch, pim=weight_set((40, 33, 50, 50)[branch], FULL_SETS[branch][:5]),
+        case.channel(branch, pim=pim_set((40, 33, 50, 50)[branch], FULL_SETS[branch][:5]),
                      noise=3)
     case.traffic.branches = 0xF
 
@@ -838,19 +907,21 @@ def case_switching():
     setup.write(model.REG_NCO_STEP, STEPS[::-1])
     setup.write(model.REG_ENABLE, [0x3])
     case.close(setup)
-    case.strobe("strobe: branches 0 and 1 enabled, eight terms each")
+    case.strobe("strobe: branches 0 and 1 enabled, three terms each")
     case.run(500)
 
     segment = case.cfg()
-    six = weight_set(40, [(term, wi * 0.8, wq * 1.1) for term, wi, wq in FULL_SETS[0][:6]])
-    program(segment, {0: six})
+    fewer = {branch: weight_set(delay, [(term, wi * 0.8, wq * 1.1)
+                                        for term, wi, wq in FULL_SETS[branch][:2]])
+             for branch, delay in ((0, 40), (1, 33))}
+    program(segment, fewer)
     case.close(segment)
     case.run(21)
-    case.strobe("strobe: branch 0 switches from eight terms to six (R4, R11)")
+    case.strobe("strobe: branches 0 and 1 switch from three terms to two (R4, R11)")
     case.run(400)
 
     segment = case.cfg()
-    delayed = [weight_set(100, FULL_SETS[2][:5]), weight_set(200, FULL_SETS[3]), None, None]
+    delayed = [full_set(2, 100), full_set(3, 200), None, None]
     program(segment, delayed)
     case.close(segment)
     case.run(22)
@@ -887,8 +958,9 @@ def case_switching():
     case.traffic.branches = 0
     case.run(60)
     case.paragraph = (
-        "Weight-set switches and enables on branches 0 and 1. Branch 0 switches from "
-        "eight terms to six on a strobe in mid-traffic with the same delay (R4, R11). "
+        "Weight-set switches and enables on branches 0 and 1. Both switch from three "
+        "terms to two on a strobe in mid-traffic with the same delays, so lane 2 goes "
+        "unused on every branch and must add nothing (R4, R11). "
         "Then both branches switch weights and delay together (40 to 100, 33 to 200), "
         "so the history count restarts the estimate ten samples after the switch "
         "(S2). With an NCO step of a quarter turn per sample, branch 0 "
@@ -913,8 +985,10 @@ def case_solve_twice():
     case.strobe("strobe: branch 2 enabled with no term in use")
     case.run(400)
 
-    plans = ((49, 1, 0, "lag 0, low end of the range"), (424, 3, 375, "lag 375, high end of the range"))
+    # A term limit of 0 means LANES
+    plans = ((49, 1, 0, "lag 0, low end of the range"), (424, 0, 375, "lag 375, high end of the range"))
     for number, (base, limit, lag, text) in enumerate(plans, 1):
+        terms = limit or model.LANES
         segment = case.cfg()
         segment.write(model.REG_SOLVE, [solve_word(2, base, limit)])
         segment.read(model.REG_SOLVE_STATUS)
@@ -924,7 +998,7 @@ def case_solve_twice():
         capture = 4 * (max(512, base + 128) + 20)
         case.run(capture)
         case.traffic.branches = 0
-        case.run(model.solve_bound(limit) + 260)
+        case.run(model.solve_bound(terms) + 260)
         case.traffic.branches = 0xF
         segment = case.cfg()
         read_solver(segment, 2)
@@ -933,7 +1007,7 @@ def case_solve_twice():
         case.strobe("strobe: commit of solve %d" % number)
         case.run(500)
         case.check_solve(result=model.RESULT_COMMITTED, lag=lag, delay=40,
-                         terms=[0, 6, 12][:limit])
+                         terms=[0, 6, 12][:terms], stop=model.STOP_TERM_LIMIT)
 
     segment = case.cfg()
     read_active(segment, 2)
@@ -944,7 +1018,8 @@ def case_solve_twice():
     case.paragraph = (
         "Two solves in a row on branch 2 against a PIM of three terms at a delay of 40 "
         "(R1). The first has a term limit of 1 and a base of 49, so the true lag is 0; "
-        "the second has a limit of 3 and a base of 424, so the true lag is 375 and the "
+        "the second has a limit of 0, which means LANES (3), and a base of 424, so the "
+        "true lag is 375 and the "
         "add-back of the first solution runs at the far end of the lag range (R9). "
         "The second solve fits the whole intermodulation, finds all three terms and "
         "cancels deeper than the first. After each solve the script reads "
@@ -978,7 +1053,21 @@ def case_solve_edge():
     case.traffic.branches = 0xF
     case.check_solve(result=model.RESULT_NO_TERM, lag=0, delay=51, terms=[])
 
-    committed = weight_set(50, ((0, 0.42, 0.28), (6, -0.2, 0.22), (12, 0.1, -0.14), (20, 0.05, 0.0)))
+    # A PIM 2 samples behind TX needs a bulk delay below the range
+    segment = case.cfg()
+    read_solver(segment, 3)
+    segment.write(model.REG_SOLVE, [solve_word(3, 20, 1)])
+    segment.read(model.REG_SOLVE_STATUS)
+    case.close(segment)
+    case.channel(3, pim=pim_set(2, PIM_TERMS), mode="pim", noise=3)
+    case.strobe("strobe: capture starts against a PIM at a delay of 2 (K = 1, B = 20)")
+    case.run(4 * 530)
+    case.traffic.branches = 0
+    case.run(model.solve_bound(1) + 260)
+    case.traffic.branches = 0xF
+    case.check_solve(result=model.RESULT_LAG_RANGE, lag=9, delay=2, terms=[])
+
+    committed = weight_set(50, ((0, 0.42, 0.28), (6, -0.2, 0.22), (12, 0.1, -0.14)))
     segment = case.cfg()
     read_solver(segment, 3)
     program(segment, {3: committed})
@@ -986,7 +1075,7 @@ def case_solve_edge():
     segment.write(model.REG_SOLVE, [solve_word(3, 100, 1)])
     segment.read(model.REG_SOLVE_STATUS)
     case.close(segment)
-    case.channel(3, pim=weight_set(50, PIM_TERMS), mode="pim", noise=3)
+    case.channel(3, pim=pim_set(50, PIM_TERMS), mode="pim", noise=3)
     case.strobe("strobe: weights committed on branch 3 by COMMIT")
     case.run(700)
 
@@ -1011,13 +1100,15 @@ def case_solve_edge():
     case.traffic.branches = 0
     case.run(60)
     case.paragraph = (
-        "Solves that must not commit (R5), on branch 3 with a term limit of 1. The "
-        "first captures RX that is exactly zero with no active term, so the target is "
-        "zero. Weights are then committed through COMMIT, and a start while that "
-        "commit is pending is refused with BUSY (S3). The second solve "
-        "captures 512 TX samples of zero while those weights are active. Both end as "
-        "NO_TERM with lag 0, nothing is committed, and the old weights keep cancelling "
-        "bit-exactly afterwards.")
+        "Solves that must not commit, on branch 3 with a term limit of 1. The first "
+        "captures RX that is exactly zero with no active term, so the target is zero "
+        "(R5). The second finds the lag of a PIM that lies only 2 samples behind TX, "
+        "so the new delay is 2 and the result is LAG_RANGE. Weights are then "
+        "committed through COMMIT, and a start while that commit is pending is "
+        "refused with BUSY (S3). The third solve captures 512 TX samples of zero "
+        "while those weights are active (R5). The first and third end as NO_TERM with "
+        "lag 0, nothing is committed, and the old weights keep cancelling bit-exactly "
+        "afterwards.")
     return case
 
 
@@ -1061,7 +1152,7 @@ def check_schedule(case, block):
     switches = [cycle for cycle, _ in block.log["switch"]]
     solve_windows = [(solve["complete"], solve["end"]) for solve in block.solves if "end" in solve]
     for segment in case.segments:
-        if segment.deadline is None:
+        if segment.deadline is None or segment.strobe_burst:
             continue
         low, high = segment.start, segment.deadline
         for cycle in strobes:
@@ -1081,7 +1172,7 @@ def check_schedule(case, block):
                 problems.append("solve end %d..%d inside script window %d..%d"
                                 % (complete, end, low, high))
     for solve in block.solves:
-        if "end" not in solve and not case.open_solve_allowed:
+        if "end" not in solve:
             problems.append("solve started at %d never ends" % solve["start"])
         if "end" in solve and solve["end"] >= len(case.stim):
             problems.append("solve ends after the stimulus")
@@ -1253,7 +1344,8 @@ def readme_text(results):
         lines.append("")
         events = sorted(case.events)
         for solve in block.solves:
-            if "complete" in solve and solve.get("outcome") is not None:
+            outcome = solve.get("outcome")
+            if outcome is not None and outcome.result != model.RESULT_VOID:
                 events.append((solve["complete"], "capture of branch %d complete" % solve["branch"]))
         if window != (0, 0):
             events.append((window[0], "first sample of the throughput window"))

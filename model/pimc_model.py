@@ -10,7 +10,8 @@ import functools
 # Constants
 # ---------------------------------------------------------------------------
 
-LANES            = 8
+# Must equal the default of LANES in the RTL top (pimc)
+LANES            = 3
 BRANCHES         = 4
 TERMS            = 72
 WINDOW           = 10

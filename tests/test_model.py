@@ -151,7 +151,7 @@ def test_estimate_saturates():
         weights.set_lane(lane, 0, 1, (-8192, -8192))
     full = window_with(1, -32768, -32768)
     total = model.lane_sum(full, weights)
-    assert total == (0, 8 * 2 * 2048 * 8192)
+    assert total == (0, model.LANES * 2 * 2048 * 8192)
     estimate = model.estimate(full, weights, 0)
     assert abs(estimate[0]) <= 32 and estimate[1] == 32767
 
@@ -249,7 +249,7 @@ def test_reset_values():
     response = run_packet(block, [(0x200D0000, True)])
     words = [word for word, _ in response]
     assert words[0] == 0x200D0000
-    assert words[1] == 0x50494D08
+    assert words[1] == 0x50494D00 + model.LANES
     assert words[2:11] == [0] * 9
     assert words[11:13] == [256, 256]
     assert response[-1] == (0, True)
@@ -307,6 +307,16 @@ def test_busy_refusals():
         data = 0x80000000 if address == 0x008 else 1
         assert run_packet(block, [(0x10010000 | address, False), (data, True)])[0][0] >> 24 == 0x15
     assert run_packet(block, [(0x10010008, False), (0x00020013, True)])[0][0] == 0x10010008
+
+
+def test_term_limit_range():
+    block = model.Block()
+    leave_reset(block)
+    for limit, status in ((model.LANES, 0), (model.LANES + 1, 3), (15, 3)):
+        response = run_packet(block, [(0x10010008, False), (limit << 16, True)])
+        assert response[0][0] == 0x10010008 | (status << 24)
+    run_packet(block, [(0x10010008, False), (0x80000002, True)])
+    assert block.solver.term_limit == model.LANES
 
 
 # ---------------------------------------------------------------------------

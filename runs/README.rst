@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. README.rst    Table of layout and sign-off runs
+.. ===========================================================================
+
+==========
+Run record
+==========
+
+1. Runs
+=======
+
+Each run that decided something is listed below, failed ones too, with the
+stage it reached and its main figures. Slack is at the slow corner (SS,
+0.63 V, 100 C, 5% OCV) for setup and at the fast corner for hold. A record
+of each run, with its cause and fix, is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 14bdd03
+     - 8
+     - placement, no repair
+     - -1258
+     - -320.8
+     - not run
+     - 0
+     - not run
+     - 132,347
+     - 24,645
+     - ``01_trial_size.rst``

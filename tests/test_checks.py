@@ -1,0 +1,129 @@
+# ------------------------------------------------------------------
+# test_checks.py    Reset and cell checks on good and broken inputs
+# ------------------------------------------------------------------
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "checks"
+WORK = ROOT / "build" / "checks" / "tests"
+CELL_STATS = ROOT / "scripts" / "cell_stats.py"
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
+LIBERTY = [LIB_DIR / name for vt in ("LVT", "RVT", "SLVT") for name in (
+    f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib",
+    f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz",
+    f"asap7sc7p5t_SIMPLE_{vt}_SS_nldm_211120.lib.gz",
+)]
+
+
+def run(command, timeout=600):
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+
+
+def make(*arguments):
+    return run(["make", "--no-print-directory", *arguments])
+
+
+# ------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------
+
+def broken_copy(name, source, line):
+    """Copy the RTL into the build folder with one line taken out of one file."""
+    copy = WORK / name
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", copy)
+
+    path = copy / source
+    lines = path.read_text().splitlines(keepends=True)
+    matches = [index for index, text in enumerate(lines) if text.strip() == line]
+    assert len(matches) == 1, f"{source}: expected one line '{line}', found {len(matches)}"
+    del lines[matches[0]]
+    path.write_text("".join(lines))
+
+    entries = (ROOT / "rtl" / "files.f").read_text().splitlines()
+    relative = copy.relative_to(ROOT).as_posix()
+    (copy / "files.f").write_text("\n".join(re.sub(r"^(\+incdir\+)?rtl/", rf"\g<1>{relative}/", entry)
+                                            for entry in entries) + "\n")
+    return copy
+
+
+def test_xcheck_passes_on_rtl():
+    log = WORK / "xcheck_rtl.log"
+    result = make("xcheck", f"XCHECK_LOG={log}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    text = log.read_text()
+    assert "XCHECK PASS" in text
+    assert re.search(r"checked [1-9]\d{2,} core and [1-9]\d+ fabric cycles", text)
+
+
+def test_xcheck_fails_on_missing_output_reset():
+    copy = broken_copy("no_output_reset", "pimc_rx.sv", "rx_out_branch <= 2'd0;")
+    log = copy / "xcheck.log"
+    result = make("xcheck", f"XCHECK_FILELIST={copy / 'files.f'}", f"XCHECK_LOG={log}")
+    assert result.returncode != 0
+    text = log.read_text()
+    assert "XCHECK FAIL" in text
+    assert re.search(r"rx_out_branch x+ unknown", text), text[-2000:]
+
+
+# ------------------------------------------------------------------
+# Cell statistics
+# ------------------------------------------------------------------
+
+def cell_stats(netlist, *options):
+    return run([sys.executable, str(CELL_STATS), "--netlist", str(netlist),
+                "--liberty", *map(str, LIBERTY), *options])
+
+
+def figure(output, name):
+    match = re.search(rf"^{name}\s+(\d+)(?:\s+([\d.]+) %)?", output, re.M)
+    assert match, f"no '{name}' line in:\n{output}"
+    return int(match.group(1)), float(match.group(2) or 0)
+
+
+def test_cell_stats_passes_gated_netlist():
+    result = cell_stats(CASES / "gated_majority.v", "--require")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figure(result.stdout, "cells") == (13, 0.0)
+    assert figure(result.stdout, "physical only") == (3, 0.0)
+    assert figure(result.stdout, "flops") == (4, 0.0)
+    assert figure(result.stdout, "gated flops") == (4, 100.0)
+    assert figure(result.stdout, "SLVT cells")[0] == 1
+
+
+def test_cell_stats_fails_ungated_netlist():
+    result = cell_stats(CASES / "ungated_majority.v", "--require")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figure(result.stdout, "gated flops") == (1, 25.0)
+    assert figure(result.stdout, "SLVT cells")[0] == 6
+    assert "MISSED gated flops 25.00 % below 90 %" in result.stdout
+    assert "MISSED SLVT cells" in result.stdout
+
+
+def test_cell_stats_rule_fails_ungated_netlist():
+    result = make("cell-stats", f"CELL_STATS_NETLIST={CASES / 'ungated_majority.v'}")
+    assert result.returncode != 0
+    assert "MISSED gated flops 25.00 % below 90 %" in result.stdout
+
+
+def test_cell_stats_fails_on_unknown_cell():
+    WORK.mkdir(parents=True, exist_ok=True)
+    netlist = WORK / "unknown_cell.v"
+    text = (CASES / "gated_majority.v").read_text()
+    netlist.write_text(text.replace("BUFx4_ASAP7_75t_L", "BUFx4_NOT_IN_KIT"))
+    result = cell_stats(netlist)
+    assert result.returncode == 2
+    assert "BUFx4_NOT_IN_KIT" in result.stderr
+
+
+def test_cell_stats_fails_on_missing_netlist():
+    result = cell_stats(WORK / "no_such_netlist.v")
+    assert result.returncode == 2
