@@ -18,13 +18,14 @@
   "rtl/pimc_basis.sv",
   "rtl/pimc_capwin.sv",
   "rtl/pimc_term_select.sv",
-  "rtl/pimc_basis_round.sv",
+  "rtl/pimc_carry_save.sv",
   "rtl/pimc_complex_multiply.sv",
   "rtl/pimc_lane.sv",
   "rtl/pimc_sum.sv",
   "rtl/pimc_cordic.sv",
   "rtl/pimc_rx.sv",
   "rtl/pimc_divider.sv",
+  "rtl/pimc_booth_digits.sv",
   "rtl/pimc_solver_multiply.sv",
   "rtl/pimc_solver_select.sv",
   "rtl/pimc_solver_engine.sv",

@@ -50,8 +50,8 @@ are named by their ``+test`` argument.
      - A stopped lane keeps its last product in the adder tree, a steady tone
        in every uplink.
      - serious
-     - Each lane product is ANDed with a registered term-in-use bit at the
-       adder-tree input.
+     - A registered term-in-use bit makes the lane load zero into its own
+       output register, so an unused lane adds nothing to the adder tree.
      - ``switching``
    * - R5
      - An all-zero capture gives zero correlations and a zero column, and

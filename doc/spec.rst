@@ -65,19 +65,27 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``pimc_sram_*``,
 Cycles are counted at the ports. A sample is "on the port in cycle t" when it
 is sampled by the rising edge that ends cycle t. The estimate path has a fixed
 latency ``L_EST`` = 40 cycles, shared between the units as follows. Each figure
-is the number of register stages that the unit adds.
+is the number of register stages that the unit adds, and the last column gives
+the cycle in which the unit's output register holds a TX sample that was on the
+port in cycle t.
 
-=====================  ======  ===================================================
-Unit                   Cycles  Stages
-=====================  ======  ===================================================
-``u_bulk``                  5  input register, SRAM access, word select, output
-``u_basis_live``            6  envelope multiplies, window shift, broadcast
-``g_lane[i].u_lane``        8  select, basis multiply, weight multiply, term gate
-``u_sum``                   3  adder tree levels
-``u_rot``                  14  quadrant, 16 CORDIC iterations, gain compensation
-``u_rx`` (estimate)         4  rounding, alignment, estimate buffer write
+=====================  ======  ======  =========================================================
+Unit                   Cycles  Output  Stages
+=====================  ======  ======  =========================================================
+``u_bulk``                  5  t + 5   input register, SRAM access, word select, output
+``u_basis_live``            5  t + 10  envelope products (4), window shift with broadcast
+``g_lane[i].u_lane``        7  t + 17  select, basis parts, rounding, clip, weight parts,
+                                       real products, complex sum with term gate
+``u_sum``                   3  t + 20  tree input, lane groups, total with saturation
+``u_rot``                  18  t + 38  quadrant with iteration 0, iterations 1 to 15 (one a
+                                       stage), gain products, gain sum and saturation
+``u_rx`` (estimate)         2  t + 40  rounding, estimate buffer write
 Total                      40
-=====================  ======  ===================================================
+=====================  ======  ======  =========================================================
+
+The window sideband that the lanes decode their selects from is broadcast in
+cycle t + 8, two cycles ahead of the window, and each lane registers its own
+copy of it. The NCO phase of the slot is aligned to the ``u_sum`` output.
 
 The estimate of TX sample m of branch b is written into estimate buffer entry
 b at the edge that ends cycle ``t_x(m) + L_EST - 1``, where ``t_x(m)`` is the
@@ -448,7 +456,29 @@ VOID            4  the branch was disabled during the capture, or ``l_a`` was ou
 Two candidate correlations are formed each cycle, so one correlation pass
 over the 72 candidates takes 36 passes of 128 samples, about 4,608 cycles. The
 lag search takes 188 passes. A solve ends at most ``30,000 + 8,000 * K``
-cycles after its capture is complete.
+cycles after its capture is complete. The steps take the cycles below, from
+simulation of the RTL.
+
+=========================================  ===================================
+Step                                       Cycles
+=========================================  ===================================
+Capture, one sample a branch every 4       about 2,050
+Add-back, each lane with a term in use     293
+Lag search, 188 passes of 129 samples      24,277
+Correlation pass of term k                 about 4,681
+Column, norm, gamma and target update      about 680
+Projection on each earlier column          333
+Back-substitution and weight write         under 100
+=========================================  ===================================
+
+Term k therefore costs about ``5,440 + 333 k`` cycles. A solve of three terms
+ends about 41,700 cycles after its capture, 23% inside the bound.
+
+The capture follows these rules at its edges. A strobe counts only from the
+cycle after the start. A residual sample starts the residual capture when
+``(index - index(m0)) mod 1024`` is at least B and below 896, so that a
+pairing up to 128 samples older than m0 never starts it. A disable that
+voids the capture ends the solve at once.
 
 6.9 Memories of the solver
 --------------------------
