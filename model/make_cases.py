@@ -251,6 +251,7 @@ class Traffic:
         self.gap = 0.0
         self.offset = 41
         self.sources = [TX_NORMAL] * model.BRANCHES
+        self.single = 0
 
 
 class Case:
@@ -283,6 +284,8 @@ class Case:
             return cycle % 4
         if pattern == "pairs":
             return (cycle // 2) % 4
+        if pattern == "single":
+            return self.traffic.single
         if pattern == "shuffled":
             if cycle % 4 == 0:
                 self.random.shuffle(self.frame)
@@ -329,6 +332,8 @@ class Case:
             return cycle % 4
         if self.traffic.pattern == "pairs":
             return (cycle // 2) % 4
+        if self.traffic.pattern == "single":
+            return self.traffic.single
         raise ValueError("slot alignment needs a fixed pattern")
 
     def core_reset(self, cycles, text=None):
@@ -745,6 +750,15 @@ def case_cfg():
     segment.items.append(("expect_stutter", long_read))
     segment.extra += 40 * FABRIC_CYCLE
 
+    # The command FIFO fills up six times, each time one beat further on, so
+    # its full flag is met at six write-pointer positions.
+    for episode in range(6):
+        segment.hold_out(60)
+        held = [segment.read(model.REG_ID + (episode + index) % 13, expect_now=False)
+                for index in range(33)]
+        for packet in held:
+            segment.expect_packet(packet)
+
     # A start is refused while a commit is pending
     segment.write(model.REG_COMMIT, [0x1])
     segment.read(model.REG_PENDING)
@@ -817,14 +831,15 @@ def case_cfg():
         "extra words, a read header without tlast, a write header with tlast) and BUSY. "
         "ENABLE is staged twice before one strobe. cfg_out_tready is held low while 30 "
         "read packets queue up, so cfg_in_tready falls too, and a 64-word response is "
-        "read with stalls. A COMMIT of branch 3 lands while a strobe comes in every "
-        "cycle, so one strobe falls in the cycle of the commit and the next one "
-        "switches the branch. Then the requests that meet: a start while a commit is "
-        "pending, and, with a solve armed (term limit 0, which means LANES), a second "
-        "start, a COMMIT and shadow writes, all refused with BUSY, while a plain SOLVE "
-        "write and a floor write succeed. The armed solve starts its capture on a "
-        "strobe, and a later strobe disables branch 1, which ends the solve as VOID "
-        "with nothing committed.")
+        "read with stalls. Six more bursts of 33 reads fill the command FIFO under held "
+        "responses, each one beat further on than the last. A COMMIT of branch 3 lands "
+        "while a strobe comes in every cycle, so one strobe falls in the cycle of the "
+        "commit and the next one switches the branch. Then the requests that meet: a "
+        "start while a commit is pending, and, with a solve armed (term limit 0, which "
+        "means LANES), a second start, a COMMIT and shadow writes, all refused with "
+        "BUSY, while a plain SOLVE write and a floor write succeed. The armed solve "
+        "starts its capture on a strobe, and a later strobe disables branch 1, which "
+        "ends the solve as VOID with nothing committed.")
     return case
 
 
@@ -863,6 +878,38 @@ def case_datapath():
     case.run(400)
     case.traffic.gap = 0.0
 
+    # Branch 1 leaves its delay of 5 while it is off, then comes back with
+    # samples in every cycle, so the bulk delay has no free slot for the pair
+    # posted after the enable when the next delay switch comes. That switch
+    # may cost the two samples that sit at window positions 8 and 9 when the
+    # estimate becomes valid, so the new terms stay below position 8.
+    segment = case.cfg()
+    segment.write(model.REG_ENABLE, [0xD])
+    case.close(segment)
+    case.strobe("strobe: branch 1 off")
+    case.run(40)
+    segment = case.cfg()
+    program(segment, {1: weight_set(501, ((3, 0.30, -0.25), (10, -0.20, 0.30), (27, 0.25, 0.15)))})
+    case.close(segment)
+    case.strobe("strobe: branch 1 switches to delay 501 while it is off")
+    case.run(SHADOW_SETTLE)
+    segment = case.cfg()
+    program(segment, {1: weight_set(25, ((18, 0.35, 0.20), (19, -0.30, 0.25), (17, 0.20, -0.30)))},
+            commit=False)
+    segment.write(model.REG_ENABLE, [0xF])
+    case.close(segment)
+    case.traffic.pattern = "single"
+    case.traffic.single = 1
+    case.strobe("strobe: branch 1 on again with delay 501, TX and RX of branch 1 in every cycle")
+    case.run(40)
+    segment = case.cfg()
+    segment.write(model.REG_COMMIT, [0x2])
+    case.close(segment)
+    case.strobe("strobe: branch 1 switches from delay 501 to 25 with samples in every cycle")
+    case.run(400)
+    case.traffic.pattern = "steady"
+    case.run(200)
+
     # At full scale, terms on one x position saturate to the same basis value
     # in every lane, so the lane products add up instead of cancelling.
     aligned_terms = (0, 24, 48)
@@ -885,18 +932,41 @@ def case_datapath():
         "Estimate arithmetic and the RX pairing. Branches 0 to 3 use the delays 4, 5, "
         "510 and 511 (both ends of the range, even and odd). The RX interleave runs 40, "
         "41, 42, 39 and 47 cycles behind TX, then the tags come in pairs, in shuffled "
-        "order and with empty slots. Rounding ties of the estimate (rta) occur in "
-        "both signs. A last phase uses full-scale TX and weights of -2.0 and 1.999 on "
-        "all three lanes against RX at full scale of the opposite sign, which limits "
-        "the envelopes and saturates the basis, the estimate and the difference. "
-        "Three lanes sum to at most three eighths of full scale at the adder-tree "
-        "output, so neither it nor the rotator can saturate.")
+        "order and with empty slots. Rounding ties of the estimate (rta) occur in both "
+        "signs. Branch 1 then switches to a delay of 501 while it is off, comes back on "
+        "with TX and RX samples of branch 1 in every cycle, and switches to a delay of "
+        "25 while the pair posted after the enable is still waiting, so the bulk delay "
+        "takes its recovery read. A last phase uses full-scale TX and weights of -2.0 "
+        "and 1.999 on all three lanes against RX at full scale of the opposite sign, "
+        "which limits the envelopes and saturates the basis, the estimate and the "
+        "difference. Three lanes sum to at most three eighths of full scale at the "
+        "adder-tree output, so neither it nor the rotator can saturate.")
     return case
+
+
+def contrary_use(weights):
+    """Set bit 8 of every lane's weight word opposite to its in-use bit
+
+    A TERM or WEIGHT write that updated the in-use bit from the wrong word
+    then changes the lane.
+    """
+    for lane, use in enumerate(weights.use):
+        weight_i, weight_q = weights.weights[lane]
+        if ((weight_i >> 8) & 1) == use:
+            weight_i = model.signed(weight_i ^ 0x100, 14)
+        weights.weights[lane] = (weight_i, weight_q)
+    return weights
+
+
+def read_shadow(segment, branch):
+    segment.read(model.REG_TERM, 8 * model.LANES)
+    segment.read(model.REG_DELAY + branch)
 
 
 def case_switching():
     case = Case("switching", 707)
-    first = [full_set(0, 40), full_set(1, 33), None, None]
+    first = [full_set(0, 40), full_set(1, 33),
+             weight_set(26, ((9, 0.30, -0.20), (25, -0.25, 0.15), (41, 0.20, 0.10))), None]
     for branch in range(4):
         case.channel(branch, pim=pim_set((40, 33, 50, 50)[branch], FULL_SETS[branch][:5]),
                      noise=3)
@@ -905,37 +975,65 @@ def case_switching():
     setup = case.cfg()
     program(setup, first)
     setup.write(model.REG_NCO_STEP, STEPS[::-1])
-    setup.write(model.REG_ENABLE, [0x3])
+    setup.write(model.REG_ENABLE, [0x7])
     case.close(setup)
-    case.strobe("strobe: branches 0 and 1 enabled, three terms each")
+    case.strobe("strobe: branches 0, 1 and 2 enabled, three terms each")
     case.run(500)
 
+    # Lane 2 of branches 0 and 1 goes unused with a weight left in place.
+    # Branch 2 moves to an odd delay in bank 0 with term indices whose bit 3
+    # is clear, so that the shadow copy back into bank 1 can be checked.
     segment = case.cfg()
     fewer = {branch: weight_set(delay, [(term, wi * 0.8, wq * 1.1)
                                         for term, wi, wq in FULL_SETS[branch][:2]])
              for branch, delay in ((0, 40), (1, 33))}
+    for branch, term in ((0, 19), (1, 16)):
+        fewer[branch].set_lane(2, term, 0, (287, -205))
+    fewer[2] = weight_set(61, ((4, 0.35, 0.25), (34, -0.30, 0.20), (52, 0.45, -0.15)))
+    for weights in fewer.values():
+        contrary_use(weights)
     program(segment, fewer)
     case.close(segment)
     case.run(21)
-    case.strobe("strobe: branches 0 and 1 switch from three terms to two (R4, R11)")
+    case.strobe("strobe: branches 0 and 1 switch from three terms to two (R4, R11), "
+                "branch 2 to delay 61")
     case.run(400)
 
     segment = case.cfg()
-    delayed = [full_set(2, 100), full_set(3, 200), None, None]
+    read_shadow(segment, 2)
+    delayed = [full_set(2, 100), full_set(3, 201),
+               weight_set(97, ((13, -0.30, 0.30), (29, 0.25, 0.20), (60, -0.20, -0.35))), None]
     program(segment, delayed)
     case.close(segment)
     case.run(22)
-    case.strobe("strobe: delays switch with the weights, 40 to 100 and 33 to 200")
+    case.strobe("strobe: delays switch with the weights, 40 to 100, 33 to 201 and 61 to 97")
+    case.run(SHADOW_SETTLE)
+
+    # The second switch of branch 1 comes within 512 of its samples, and its
+    # new terms reach window positions 8 and 9, where the first samples
+    # after the switch sit when the estimate becomes valid.
+    segment = case.cfg()
+    late = weight_set(147, ((21, 0.40, -0.25), (22, -0.30, 0.30), (23, 0.35, 0.20)))
+    program(segment, {1: late})
+    segment.write(model.REG_COMMIT, [0x4])
+    segment.read(model.REG_PENDING)
+    case.close(segment)
+    case.run(23)
+    case.strobe("strobe: branch 1 switches again, 201 to 147, and branch 2 commits its "
+                "unchanged shadow set")
     case.run(600)
 
     for off_samples in (101, 102):
         segment = case.cfg()
-        segment.write(model.REG_ENABLE, [0x2])
+        if off_samples == 101:
+            read_shadow(segment, 2)
+            read_active(segment, 2)
+        segment.write(model.REG_ENABLE, [0x6])
         case.close(segment)
         case.run_to_slot(1)
         off = case.strobe("strobe: branch 0 off")
         segment = case.cfg()
-        segment.write(model.REG_ENABLE, [0x3])
+        segment.write(model.REG_ENABLE, [0x7])
         case.close(segment)
         case.run_to(off + 4 * off_samples - 1)
         case.strobe("strobe: branch 0 on again after %d samples (R2)" % off_samples)
@@ -951,22 +1049,28 @@ def case_switching():
     case.traffic.branches = 0xF
     case.run(200)
     segment = case.cfg()
-    segment.write(model.REG_ENABLE, [0x3])
+    segment.write(model.REG_ENABLE, [0x7])
     case.close(segment)
-    case.strobe("strobe: branches 0 and 1 on again after the shutdown (S5)")
+    case.strobe("strobe: branches 0, 1 and 2 on again after the shutdown (S5)")
     case.run(4 * 210 + 300)
     case.traffic.branches = 0
     case.run(60)
     case.paragraph = (
-        "Weight-set switches and enables on branches 0 and 1. Both switch from three "
-        "terms to two on a strobe in mid-traffic with the same delays, so lane 2 goes "
-        "unused on every branch and must add nothing (R4, R11). "
-        "Then both branches switch weights and delay together (40 to 100, 33 to 200), "
-        "so the history count restarts the estimate ten samples after the switch "
-        "(S2). With an NCO step of a quarter turn per sample, branch 0 "
-        "is switched off for 101 and for 102 samples and on again (R2). Last, every "
-        "branch is shut down, traffic stops and resumes, and the branches are enabled "
-        "again (S5).")
+        "Weight-set switches and enables on branches 0 to 2. Branches 0 and 1 switch "
+        "from three terms to two on a strobe in mid-traffic with the same delays, so "
+        "lane 2 goes unused on every branch and must add nothing although its weight "
+        "stays nonzero (R4, R11). In every shadow write of that step, bit 8 of the "
+        "weight word differs from the in-use bit. Then branches 0 and 1 switch weights "
+        "and delay together (40 to 100, 33 to 201), so the history count restarts the "
+        "estimate ten samples after the switch (S2). Branch 2 runs at the odd delays 61 "
+        "in bank 0 and 97 in bank 1, and each switch finds a history count above the "
+        "new delay. Branch 1 switches again, to 147, within 512 of its samples, with "
+        "terms at window positions 8 and 9. Branch 2 then commits its shadow set "
+        "unchanged after the shadow copy, which keeps its estimate, and the script "
+        "reads its shadow set after each copy and its active set after the commit. With "
+        "an NCO step of a quarter turn per sample, branch 0 is switched off for 101 and "
+        "for 102 samples and on again (R2). Last, every branch is shut down, traffic "
+        "stops and resumes, and the branches are enabled again (S5).")
     return case
 
 
@@ -996,7 +1100,14 @@ def case_solve_twice():
         case.strobe("strobe: capture of solve %d starts (K = %d, B = %d, %s)"
                     % (number, limit, base, text))
         capture = 4 * (max(512, base + 128) + 20)
-        case.run(capture)
+        if number == 1:
+            # Empty slots on both ports while the residuals are captured
+            case.traffic.gap = 0.2
+            case.run(1000)
+            case.traffic.gap = 0.0
+            case.run(capture + 300 - 1000)
+        else:
+            case.run(capture)
         case.traffic.branches = 0
         case.run(model.solve_bound(terms) + 260)
         case.traffic.branches = 0xF
@@ -1019,13 +1130,13 @@ def case_solve_twice():
         "Two solves in a row on branch 2 against a PIM of three terms at a delay of 40 "
         "(R1). The first has a term limit of 1 and a base of 49, so the true lag is 0; "
         "the second has a limit of 0, which means LANES (3), and a base of 424, so the "
-        "true lag is 375 and the "
-        "add-back of the first solution runs at the far end of the lag range (R9). "
-        "The second solve fits the whole intermodulation, finds all three terms and "
-        "cancels deeper than the first. After each solve the script reads "
-        "SOLVE_STATUS, every shadow TERM and WEIGHT and DELAY[2], and a start while "
-        "the commit is pending is refused (S3). Traffic stops while the "
-        "solver computes.")
+        "true lag is 375 and the add-back of the first solution runs at the far end of "
+        "the lag range (R9). The second solve fits the whole intermodulation, finds all "
+        "three terms and cancels deeper than the first. After each solve the script "
+        "reads SOLVE_STATUS, every shadow TERM and WEIGHT and DELAY[2], and a start "
+        "while the commit is pending is refused (S3). One slot in five is left empty on "
+        "both ports while the first solve captures its residuals, and traffic stops "
+        "while the solver computes.")
     return case
 
 
@@ -1053,19 +1164,25 @@ def case_solve_edge():
     case.traffic.branches = 0xF
     case.check_solve(result=model.RESULT_NO_TERM, lag=0, delay=51, terms=[])
 
-    # A PIM 2 samples behind TX needs a bulk delay below the range
-    segment = case.cfg()
-    read_solver(segment, 3)
-    segment.write(model.REG_SOLVE, [solve_word(3, 20, 1)])
-    segment.read(model.REG_SOLVE_STATUS)
-    case.close(segment)
-    case.channel(3, pim=pim_set(2, PIM_TERMS), mode="pim", noise=3)
-    case.strobe("strobe: capture starts against a PIM at a delay of 2 (K = 1, B = 20)")
-    case.run(4 * 530)
-    case.traffic.branches = 0
-    case.run(model.solve_bound(1) + 260)
-    case.traffic.branches = 0xF
-    case.check_solve(result=model.RESULT_LAG_RANGE, lag=9, delay=2, terms=[])
+    # A PIM 2 and 3 samples behind TX needs a bulk delay below the range.
+    # Its two parts nearly tie in the lag search, first with lag 8 ahead by
+    # 0.1 %, then with lag 9 ahead by 1 %, so that an error in either half
+    # of the search moves the lag.
+    for lag, share in ((8, 1.0), (9, 0.995)):
+        segment = case.cfg()
+        read_solver(segment, 3)
+        segment.write(model.REG_SOLVE, [solve_word(3, 20, 1)])
+        segment.read(model.REG_SOLVE_STATUS)
+        case.close(segment)
+        split = pim_set(2, ((0, 0.50, 0.30), (3, 0.50 * share, 0.30 * share)))
+        case.channel(3, pim=split, mode="pim", noise=3)
+        case.strobe("strobe: capture starts against a PIM at delays of 2 and 3 (K = 1, B = 20, "
+                    "lag %d ahead)" % lag)
+        case.run(4 * 530)
+        case.traffic.branches = 0
+        case.run(model.solve_bound(1) + 260)
+        case.traffic.branches = 0xF
+        case.check_solve(result=model.RESULT_LAG_RANGE, lag=lag, delay=11 - lag, terms=[])
 
     committed = weight_set(50, ((0, 0.42, 0.28), (6, -0.2, 0.22), (12, 0.1, -0.14)))
     segment = case.cfg()
@@ -1102,13 +1219,14 @@ def case_solve_edge():
     case.paragraph = (
         "Solves that must not commit, on branch 3 with a term limit of 1. The first "
         "captures RX that is exactly zero with no active term, so the target is zero "
-        "(R5). The second finds the lag of a PIM that lies only 2 samples behind TX, "
-        "so the new delay is 2 and the result is LAG_RANGE. Weights are then "
-        "committed through COMMIT, and a start while that commit is pending is "
-        "refused with BUSY (S3). The third solve captures 512 TX samples of zero "
-        "while those weights are active (R5). The first and third end as NO_TERM with "
-        "lag 0, nothing is committed, and the old weights keep cancelling bit-exactly "
-        "afterwards.")
+        "(R5). The second and third find the lag of a PIM that lies only 2 and 3 "
+        "samples behind TX in two nearly equal parts, so the new delay is 3 or 2 and "
+        "the result is LAG_RANGE. The lag search picks lag 8 by 0.1 % in the first of "
+        "them and lag 9 by 1 % in the second. Weights are then committed through "
+        "COMMIT, and a start while that commit is pending is refused with BUSY (S3). "
+        "The fourth solve captures 512 TX samples of zero while those weights are "
+        "active (R5). The first and fourth end as NO_TERM with lag 0, nothing is "
+        "committed, and the old weights keep cancelling bit-exactly afterwards.")
     return case
 
 

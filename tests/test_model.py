@@ -429,6 +429,51 @@ def test_delay_switch_restarts_history():
     assert valid == [False] * 9 + [True] * 3
 
 
+def test_delay_switch_at_count_equal_to_new_delay():
+    block = model.Block()
+    enable_branch_zero(block, 4, [(0, (4096, 0))])
+    for _ in range(21):
+        block.step(model.Port(1, 0, 1, 0, pack_sample(16384, 0), 0, 0, 0))
+    assert block.branches[0].count == 21
+    block.shadow[0].delay = 21
+    run_packet(block, [(0x1001000C, False), (1, True)])
+    block.step(idle_port(strobe=1))
+    assert block.branches[0].count == 21
+    valid = []
+    for cycle in range(11):
+        block.step(model.Port(1, 0, 1, 0, pack_sample(16384, 0), 0, 0, 0))
+        valid.append(block.branches[0].count >= 31)
+    assert valid == [False] * 9 + [True] * 2
+
+
+def test_commit_of_unchanged_shadow_keeps_estimate():
+    rng = random.Random(11)
+    samples = [pack_sample(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(400)]
+    runs = []
+    for recommit in (False, True):
+        block = model.Block()
+        enable_branch_zero(block, 7, [(0, (2048, -1024)), (25, (-1500, 700))])
+        outputs = []
+        for cycle, word in enumerate(samples):
+            strobe = int(recommit and cycle == 200)
+            if strobe:
+                run_packet(block, [(0x1001000C, False), (1, True)])
+            outputs.append(block.step(model.Port(1, strobe, 1, 0, word, 1, 0, 0)))
+        assert len(block.log["switch"]) == 1 + recommit
+        runs.append(outputs)
+    assert runs[0] == runs[1]
+    assert any(data for _, _, data in runs[0][250:])
+
+
+def test_in_use_bit_comes_from_the_term_word():
+    block = model.Block()
+    run_packet(block, [(0x10020100, False), (0x105, False), (0x00000100, True)])
+    assert block.shadow[0].use[0] == 1
+    run_packet(block, [(0x10020100, False), (0x005, False), (0x00000100, True)])
+    assert block.shadow[0].use[0] == 0
+    assert block.shadow[0].weights[0] == (0x100, 0)
+
+
 def test_capture_offset_and_pairing():
     # Branch 0 enabled at cycle 2, start with B = 48 and K = 1, capture strobe
     # at cycle 10: m0 is the sample of cycle 12, and the first residual pairs
