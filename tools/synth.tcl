@@ -33,7 +33,7 @@ proc source_path {path} {
 }
 
 set sources {}
-set options [list -top $top -parameter LANES=$::env(LANES)]
+set options [list -top $top]
 set list [open $::env(RTL_FILELIST)]
 foreach line [split [read $list] \n] {
     set line [string trim [regsub {(//|#).*$} $line {}]]
@@ -61,6 +61,14 @@ set_design_rules -same_polarity
 
 # Clock gates come from the RTL wrappers only.
 set_clock_gating -off
+
+# The reset test bypass stays as built from kit cells, so that with
+# test_mode held low no timing path runs from a reset port past it.
+set bypass {}
+foreach sync {u_rst_core u_rst_fabric u_cfg.u_core_reset_fabric u_cfg.u_fabric_reset_core} {
+    foreach cell {u_test_mode_n u_test_reset u_function_reset u_reset} { lappend bypass $sync.$cell }
+}
+set_dont_touch $bypass
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
