@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 DESIGN_TOP := pimc
-LANES      ?= 8
+LANES      ?= 3
 THREADS    ?= 8
 
 BUILD      := build
@@ -14,7 +14,7 @@ RTL_FILELIST ?= rtl/files.f
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan test clean FORCE
+.PHONY: all synth floorplan place cts groute route final early check-floorplan test clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -92,8 +92,13 @@ $(SYNTH_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDCS),\
 	  "$(SYNTH_VERSION)" LANES=$(LANES) effort=$(SYNTH_EFFORT) "$(DONT_USE_CELLS)" $(LIB_SLOW) $(MACRO_LIBS))
 
+# Synthesis builds the top's default lane count and never overrides it, so
+# the plan's LANES must agree with the RTL.
+RTL_LANES = $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/$(DESIGN_TOP).sv)
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@test -f $(RTL_FILELIST) || { echo "missing $(RTL_FILELIST)"; exit 1; }
+	@test "$(RTL_LANES)" = "$(LANES)" || { echo "LANES=$(LANES) but the RTL default is $(RTL_LANES)"; exit 1; }
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
@@ -103,8 +108,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 
 FLOW_SDC     := constraints/pimc_flow.sdc
 FLOW_SDCS    := $(FLOW_SDC) $(SYNTH_SDCS)
-FLOW_COMMON  := flow/settings.tcl flow/scan.tcl flow/regions.tcl flow/reports.tcl flow/pdn.tcl flow/plan.py
-LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SLOW) $(MACRO_LIBS)
+FLOW_COMMON  := flow/settings.tcl flow/scan.tcl flow/clock.tcl flow/regions.tcl flow/reports.tcl flow/pdn.tcl \
+                flow/plan.py
+LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) \
+                $(MACRO_LIBS) $(RC_RULES)
 
 export PLATFORM_DIR FLOW_SDC PNR_DIR
 export PNR_REPORTS := $(PNR_DIR)/reports
@@ -133,9 +140,30 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/plan.tcl
 
 $(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call stage_rule,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb))
+$(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
+$(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb))
+$(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/5_route.odb))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(BUILD)/$(DESIGN_TOP)_place.png
+cts: $(PNR_DIR)/3_cts.odb
+groute: $(PNR_DIR)/4_groute.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/6_final.gds
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS    := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+# The SRAMs have no drawn layout and keep their LEF view.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(PNR_DIR)/6_final.def -rd lyt=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@ \
+	  > $(PNR_DIR)/merge.log 2>&1 || { tail -20 $(PNR_DIR)/merge.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Picture and checks
@@ -146,6 +174,10 @@ $(BUILD)/$(DESIGN_TOP)_place.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
+# Constraints and taps of the placed block, ahead of routing
+early: $(PNR_DIR)/2_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff_early -j $(THREADS)
+
 check-floorplan: $(PNR_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def \
 	  --floorplan-def $(PNR_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -154,4 +186,4 @@ test:
 	python3 -m pytest -q tests
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early

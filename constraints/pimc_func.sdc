@@ -111,8 +111,15 @@ if {$scan_free} {
 # synchronizer, so their paths are bounded to one core period instead of
 # being timed against a clock edge.
 set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-# Removal is met by the synchronizer, not by the port timing.
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+if {!$scan_free} {
+    # Removal is met by the synchronizer, not by the port timing.
+    set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+} else {
+    # Scan shift times the resets against their clocks from a zero minimum
+    # delay, so the flow pads the removal paths to the synchronizers.
+    set_input_delay {*}$core   -min 0 [get_ports rst_core_n]
+    set_input_delay {*}$fabric -min 0 [get_ports rst_fabric_n]
+}
 
 # ------------------------------------------------------------------
 # Clock domain crossings
@@ -123,6 +130,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # core period keeps pointer skew below one pointer step.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# Hold across the crossings is covered by the synchronizers' two stages.
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# Scan shift clocks both domains in phase and times these paths, so the flow
+# keeps their hold checks and pads them.
+if {!$scan_free} {
+    # Hold across the crossings is covered by the synchronizers' two stages.
+    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+}

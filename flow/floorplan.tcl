@@ -52,19 +52,30 @@ foreach inst [$block getInsts] {
 }
 if {$macros != [dict size $plan_macros]} { error "floorplan: $macros macros for [dict size $plan_macros] slots" }
 
+# Where two SRAM columns face each other, their pins share one channel. The
+# placer keeps logic out of it, so that the pins keep their tracks, while
+# hold buffers may still be legalized into it.
+foreach channel $plan_channels {
+    lassign [lmap value $channel { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
 
-# Each pin reaches 0.4 um into the die from its edge, centred on a track
+# Each pin reaches 0.4 um into the die from its edge, centred on a track.
+# The router takes the notch for an obstruction, so pins on the notch edges
+# stand back from it by the wide-metal spacing.
 set depth 0.4
+set setback 0.096
 dict for {name pin} $plan_pins {
     lassign $pin layer x y edge
     switch $edge {
         west        { set centre [list [expr {$x + $depth / 2}] $y]; set size [list $depth 0.024] }
-        notch_west  { set centre [list [expr {$x - $depth / 2}] $y]; set size [list $depth 0.024] }
+        notch_west  { set centre [list [expr {$x - $setback - $depth / 2}] $y]; set size [list $depth 0.024] }
         south       { set centre [list $x [expr {$y + $depth / 2}]]; set size [list 0.024 $depth] }
-        notch_south { set centre [list $x [expr {$y - $depth / 2}]]; set size [list 0.024 $depth] }
+        notch_south { set centre [list $x [expr {$y - $setback - $depth / 2}]]; set size [list 0.024 $depth] }
     }
     place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
 }

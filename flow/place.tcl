@@ -9,6 +9,7 @@ source flow/reports.tcl
 read_stage_input
 source $pnr_dir/plan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+aim_at_signoff
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,13 +40,25 @@ puts "place: [dict size $assigned] cells guided by region"
 # ------------------------------------------------------------------
 
 global_placement -skip_initial_place -density $density
-scan_stitch $scan_chains $pnr_dir/scan_chains.txt
+scan_stitch $scan_chains $pnr_dir/scan_chains_place.txt
 
 # ------------------------------------------------------------------
 # Timing-driven placement
 # ------------------------------------------------------------------
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# The reset test bypasses keep the kit cells that the RTL draws, once they
+# stand behind the port buffers. Repair may not rebuild them, or the raw
+# reset could reach logic past the gate that case analysis on test_mode
+# now closes.
+foreach sync $reset_syncs {
+    foreach cell {u_test_mode_n u_test_reset u_function_reset u_reset} {
+        set inst [$block findInst $sync.$cell]
+        if {$inst eq "NULL"} { error "place: no reset bypass cell $sync.$cell" }
+        $inst setDoNotTouch 1
+    }
+}
 global_placement -skip_initial_place -timing_driven -density $density
 
 # ------------------------------------------------------------------
@@ -55,7 +68,13 @@ global_placement -skip_initial_place -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup only; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement
+check_vt_share
 global_connect
 
 # ------------------------------------------------------------------
@@ -65,12 +84,13 @@ global_connect
 estimate_parasitics -placement
 report_region_utilization $plan_regions $plan_core_area $reports/2_place_regions.rpt
 report_design_area
-report_worst_slack -max > $reports/2_place_slack.rpt
-report_tns >> $reports/2_place_slack.rpt
+report_corner_slack $reports/2_place_slack.rpt
 report_checks -path_delay max -group_path_count 30 -format end > $reports/2_place_endpoints.rpt
 report_unit_slack $reports/2_place_units.rpt
+report_unit_paths $reports/2_place_unit_paths.rpt
 report_checks -path_delay max -path_group clk_core -group_path_count 3 -fields {slew cap fanout} > $reports/2_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_drv.rpt
+report_cell_mix $reports/2_place_cells.rpt
 write_stage
 
 # Congestion estimate only; the routes are not kept

@@ -17,6 +17,8 @@ UTILIZATION = 0.62
 CORE_MARGIN = 2.16        # die edge to core, 8 rows and 40 sites
 MACRO_HALO = 2.16         # keep-out around each macro group
 CHANNEL = 10.8            # pin channel between facing SRAM columns
+BACK_GAP = 1.08           # between SRAM columns that stand back to back
+STACK_GAP = 0.96          # between SRAMs of one column
 TX_GAP = 10.8             # gap between the bulk pairs that takes the TX wires
 PIN_STEP = 0.192          # four M4 or M5 tracks between neighbouring pins
 LOCKUP_LATCHES = 16       # one a chain at most
@@ -142,14 +144,28 @@ def macro_slots(height, width, lanes, sizes):
     for index in reversed(range(len(stacks))):
         x -= small_w
         places.insert(0, x)
-        if orient[index] == "R0" and index > 0:
-            x -= CHANNEL
+        x -= CHANNEL if orient[index] == "R0" else BACK_GAP
     for stack, x, turn in zip(stacks, places, orient):
         y = m
         for name in stack:
             slots.append((name, x, y, turn))
-            y += heights[name]
+            y += heights[name] + STACK_GAP
     return [(name, snap(x, SITE_X), snap(y, GRID_Y), turn) for name, x, y, turn in slots]
+
+
+def pin_channels(slots, sizes):
+    """Gaps between SRAM columns whose pins face each other across them."""
+    columns = {}
+    for name, x, y, turn in slots:
+        width, height = sizes["fakeram_256x64" if "bulk" in name or "cap_tx" in name else "fakeram7_128x64"]
+        low, high, _, _ = columns.get(x, (y, y + height, width, turn))
+        columns[x] = (min(low, y), max(high, y + height), width, turn)
+    channels = []
+    ordered = sorted(columns.items())
+    for (left_x, (left_low, left_high, left_w, left_turn)), (right_x, (right_low, right_high, _, right_turn)) in zip(ordered, ordered[1:]):
+        if left_turn == "MY" and right_turn == "R0" and right_x - left_x - left_w <= CHANNEL + 1:
+            channels.append((left_x + left_w, min(left_low, right_low), right_x, max(left_high, right_high)))
+    return [tuple(round(value, 4) for value in box) for box in channels]
 
 # ------------------------------------------------------------------
 # Regions
@@ -165,17 +181,19 @@ def regions(height, width, lanes, slots, sizes):
     """
     third, half, m = width / 3, height / 2, CORE_MARGIN
     bulk_east = max(x for name, x, y, _ in slots if name.startswith("u_bulk")) + sizes["fakeram_256x64"][0]
-    west_lanes = min(6, lanes)
+    # A quarter of the lanes, one at least, stand in the bar east of the
+    # inside corner, so that the adder tree's root is fed from both legs.
+    west_lanes = lanes - max(1, lanes // 4)
     table = [
         ("bulk", ["u_bulk."], (m, half - 50, bulk_east + 6, half + 50)),
-        ("generators", ["u_basis_live.", "u_basis_cap."], (bulk_east, half - 30, third - m, half + 30)),
-        ("lanes_north", [f"g_lane[{lane}]." for lane in range(0, west_lanes, 2)], (m, half + 30, third - m, height - m)),
-        ("lanes_south", [f"g_lane[{lane}]." for lane in range(1, west_lanes, 2)], (m, m, third - m, half - 30)),
-        ("corner", ["u_sum.", "u_rot.", "u_rx.", "u_nco."], (third - 34, half - 44, third + 34, half - m)),
-        ("lanes_bar", [f"g_lane[{lane}]." for lane in range(west_lanes, lanes)], (third + 34, half - 44, third + 90, half - m)),
-        ("derotation", ["u_derot."], (third - 10, m, third + 40, half - 44)),
-        ("configuration", ["u_cfg."], (third + 40, m, third + 90, half - 44)),
-        ("solver", ["u_solver."], (third + 90, m, width - m, half - m)),
+        ("generators", ["u_basis_live.", "u_basis_cap."], (bulk_east, half - 36, third - m, half + 36)),
+        ("lanes_north", [f"g_lane[{lane}]." for lane in range(0, west_lanes, 2)], (m, half + 36, third - m, height - m)),
+        ("lanes_south", [f"g_lane[{lane}]." for lane in range(1, west_lanes, 2)], (m, m, third - m, half - 36)),
+        ("corner", ["u_sum.", "u_rot.", "u_rx.", "u_nco."], (third - 40, half - 42, third + 28, half - m)),
+        ("lanes_bar", [f"g_lane[{lane}]." for lane in range(west_lanes, lanes)], (third + 28, half - 42, third + 84, half - m)),
+        ("derotation", ["u_derot."], (third - 16, m, third + 34, half - 42)),
+        ("configuration", ["u_cfg."], (third + 34, m, third + 84, half - 42)),
+        ("solver", ["u_solver."], (third + 84, m, width - m, half - m)),
     ]
     return [{"name": name, "prefixes": prefixes, "box": [round(value, 3) for value in box]} for name, prefixes, box in table]
 
@@ -286,6 +304,7 @@ def main():
     extra = sorted(name for name, master in cells.items() if classes.get(master) == "BLOCK" and name not in placed)
     if extra:
         sys.exit(f"plan: macros without a slot: {', '.join(extra)}")
+    channels = pin_channels(slots, sizes)
     zones = regions(height, width, args.lanes, slots, sizes)
     ports = pins(height, width)
 
@@ -296,6 +315,7 @@ def main():
         "cell_area": round(cell_area, 3), "scan_swap_area": round(swap_area, 3),
         "scan_allowance": round(swap_area / cell_area, 4), "macro_area": round(macro_area, 3),
         "flops": flops, "macros": [{"name": n, "x": x, "y": y, "orient": o} for n, x, y, o in slots],
+        "channels": channels,
         "regions": zones, "pins": ports,
     }
     with open(args.json, "w") as out:
@@ -308,6 +328,7 @@ def main():
         out.write(f"set plan_core     {tcl_list(flat(core))}\n")
         out.write(f"set plan_notch    {tcl_list(notch)}\n")
         out.write(f"set plan_halo     {MACRO_HALO}\n")
+        out.write(f"set plan_channels {tcl_list(tcl_list(box) for box in channels)}\n")
         out.write(f"set plan_core_area {plan['core_area']}\n")
         out.write("set plan_macros {\n")
         for name, x, y, turn in slots:

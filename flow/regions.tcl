@@ -53,9 +53,10 @@ proc report_region_utilization {regions core_area file} {
     set loose 0.0
     set placed_cells 0
     foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [inst_area $inst]
         set total [expr {$total + $area}]
-        set master [$inst getMaster]
         set box [$inst getBBox]
         set leg [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] < $third ? "west" : "south"}]
         if {[$inst isPlaced]} {

@@ -247,3 +247,146 @@ proc stitch_chain {port cells file} {
     if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} { odb::dbNet_destroy $out }
     return $latches
 }
+
+# ------------------------------------------------------------------
+# Order behind the clock tree
+# ------------------------------------------------------------------
+
+# Neighbours on a chain that hang on different clock leaves see the skew
+# between them, and each such shift path takes hold buffers. Once the tree
+# stands, every run of flops between lockup latches is ordered anew: flops
+# of one leaf net stay together, leaves follow the curve. The chains keep
+# their flops, ports and latches.
+proc scan_restitch {chain_file new_file} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set order 10
+    set scale [expr {((1 << $order) - 1) / double(max([$die dx], [$die dy]))}]
+
+    set runs [read_chain_runs $chain_file]
+    set out [open $new_file w]
+    puts $out "# chain position instance kind clock, from scan_in\[chain\] to scan_out\[chain\]"
+    set moved 0
+    set position [dict create]
+    foreach run $runs {
+        lassign $run port cells latch
+        set head [[[lindex $cells 0] findITerm SI] getNet]
+        set tail [run_tail $port [lindex $cells end] $latch]
+
+        # Leaves in curve order, flops in curve order within each leaf
+        set keyed {}
+        set leaves [dict create]
+        foreach inst $cells {
+            lassign [$inst getLocation] x y
+            set key [hilbert_index [expr {int(($x - [$die xMin]) * $scale)}] [expr {int(($y - [$die yMin]) * $scale)}] $order]
+            set leaf [[$inst findITerm CLK] getNet]
+            dict lappend leaves $leaf $key
+            lappend keyed [list $inst $leaf $key]
+        }
+        set rank [dict create]
+        dict for {leaf keys} $leaves {
+            dict set rank $leaf [expr {[tcl::mathop::+ {*}$keys] / double([llength $keys])}]
+        }
+        set keyed [lsort -integer -index 2 $keyed]
+        set keyed [lsort -command [list compare_leaf $rank] $keyed]
+        set ordered [lmap item $keyed { lindex $item 0 }]
+        set ordered [run_end_clear $ordered]
+
+        # Rewire
+        set net $head
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne $net} {
+                $si disconnect
+                $si connect $net
+                incr moved
+            }
+            set net [pin_net $inst QN]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+                [$inst findITerm QN] connect $net
+            }
+        }
+        if {[$tail getNet] ne $net} {
+            $tail disconnect
+            $tail connect $net
+        }
+
+        foreach inst $ordered {
+            dict incr position $port
+            puts $out "$port [dict get $position $port] [plain_name $inst] flop [clock_root $inst]"
+        }
+        if {$latch ne ""} {
+            dict incr position $port
+            puts $out "$port [dict get $position $port] [plain_name $latch] lockup [clock_root [lindex $ordered end]]"
+        }
+    }
+    close $out
+    puts "scan: chains ordered by clock leaf, $moved scan inputs moved"
+}
+
+proc compare_leaf {rank a b} {
+    set left [dict get $rank [lindex $a 1]]
+    set right [dict get $rank [lindex $b 1]]
+    return [expr {$left < $right ? -1 : ($left > $right ? 1 : 0)}]
+}
+
+# Runs of flops between the ports and lockup latches, from the chain file
+proc read_chain_runs {chain_file} {
+    set block [ord::get_db_block]
+    set runs {}
+    set cells {}
+    set current ""
+    set in [open $chain_file]
+    while {[gets $in line] >= 0} {
+        if {[string match #* $line]} continue
+        lassign $line port - name kind
+        if {$port ne $current && [llength $cells]} {
+            lappend runs [list $current $cells ""]
+            set cells {}
+        }
+        set current $port
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "scan: chain cell $name is missing" }
+        if {$kind eq "lockup"} {
+            lappend runs [list $port $cells $inst]
+            set cells {}
+        } else {
+            lappend cells $inst
+        }
+    }
+    close $in
+    if {[llength $cells]} { lappend runs [list $current $cells ""] }
+    return $runs
+}
+
+# The pin that takes a run's last output: the lockup latch, or the first pin
+# on the way back from scan_out whose net serves nothing else
+proc run_tail {port last latch} {
+    if {$latch ne ""} { return [$latch findITerm D] }
+    set bterm [[ord::get_db_block] findBTerm "scan_out\[$port\]"]
+    set sink $bterm
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$inst eq $last || $loads > 1} { return $sink }
+        set sink [$inst findITerm A]
+        if {$sink eq "NULL"} break
+        set net [$sink getNet]
+    }
+    error "scan: no way from [$last getName] to scan_out\[$port\]"
+}
+
+# A run may not end on a synchronizer's first stage
+proc run_end_clear {cells} {
+    set last [expr {[llength $cells] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![is_sync_first_stage [lindex $cells $index]]} break
+    }
+    if {$index < 0 || $index == $last} { return $cells }
+    set cell [lindex $cells $index]
+    return [concat [lreplace $cells $index $index] [list $cell]]
+}

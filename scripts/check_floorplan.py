@@ -22,6 +22,7 @@ TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 TRACK_PITCH_Y = 0.048
 NOTCH_INSET = 0.5
+NOTCH_SETBACK = 0.1      # pins on the notch edges stand back by the wide-metal spacing
 CLOCK_ENTRY_REACH = 10.0
 
 # Edge of each port, first matching pattern wins
@@ -251,9 +252,9 @@ def pin_edge(box, shape):
         return "east"
     if y1 >= top - eps:
         return "north"
-    if abs(x1 - shape["third"]) <= eps and y0 >= shape["half"] - eps:
+    if -eps <= shape["third"] - x1 <= NOTCH_SETBACK + eps and y0 >= shape["half"] - eps:
         return "notch_west"
-    if abs(y1 - shape["half"]) <= eps and x0 >= shape["third"] - eps:
+    if -eps <= shape["half"] - y1 <= NOTCH_SETBACK + eps and x0 >= shape["third"] - eps:
         return "notch_south"
     return "inside"
 

@@ -13,6 +13,7 @@ CHECK = Path(__file__).resolve().parent.parent / "scripts" / "check_floorplan.py
 WIDTH, HEIGHT = 60.0, 30.0
 THIRD, HALF = WIDTH / 3, HEIGHT / 2
 MARGIN = 1.08
+SETBACK = 0.096
 CHAINS, FLOPS = 16, 4
 LOGIC_CELLS = 390
 LAYERS = ["M1", "M2", "M3", "M8"]
@@ -55,12 +56,13 @@ class Block:
         self.logic = LOGIC_CELLS
         self.blocked = ["PLACEMENT"] + LAYERS + CUTS
         self.broken_chain = None
+        self.setback = SETBACK
 
     def pin_box(self, edge, along):
-        depth, half_width = 0.4, 0.012
+        depth, half_width, notch_x, notch_y = 0.4, 0.012, THIRD - self.setback, HALF - self.setback
         return {"west": (0, along - half_width, depth, along + half_width),
-                "notch_west": (THIRD - depth, along - half_width, THIRD, along + half_width),
-                "notch_south": (along - half_width, HALF - depth, along + half_width, HALF),
+                "notch_west": (notch_x - depth, along - half_width, notch_x, along + half_width),
+                "notch_south": (along - half_width, notch_y - depth, along + half_width, notch_y),
                 "south": (along - half_width, 0, along + half_width, depth)}[edge]
 
     def text(self):
@@ -169,6 +171,10 @@ def pin_above_m7(block):
     block.pins["rx_in_data[0]"] = ("M8", "notch_west", 20.0)
 
 
+def notch_pins_inside(block):
+    block.setback = 1.0
+
+
 @pytest.mark.parametrize("corrupt, failing", [
     (rotated_macro, "macro_orientation"),
     (tx_on_south, "pin_sides"),
@@ -177,6 +183,7 @@ def pin_above_m7(block):
     (rectangle_die, "outline"),
     (sparse_cells, "utilization"),
     (pin_above_m7, "signal_layers"),
+    (notch_pins_inside, "pin_sides"),
 ])
 def test_corrupted_block_fails(tmp_path, corrupt, failing):
     block = Block()

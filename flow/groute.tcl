@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# groute.tcl    Global routing and repair on routed estimates
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/regions.tcl
+source flow/reports.tcl
+read_stage_input
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+dict for {layers share} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+set congestion $reports/4_groute_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/4_groute_before_repair.rpt
+report_worst_slack -min >> $reports/4_groute_before_repair.rpt
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+check_placement
+check_vt_share
+global_connect
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_slack $reports/4_groute_slack.rpt
+report_unit_slack $reports/4_groute_units.rpt
+report_unit_paths $reports/4_groute_unit_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_groute_drv.rpt
+report_cell_mix $reports/4_groute_cells.rpt
+report_route_status $congestion $pnr_dir/4_groute.status
+write_stage
