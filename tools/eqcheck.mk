@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# eqcheck.mk    Equivalence checker of netlists against the RTL
+# ------------------------------------------------------------------
+
+EQ_THREADS  ?= 8
+EQ_BUDGET_S ?= 3600
+
+export EQ_CLOCKS EQ_CONSTANTS EQ_REMOVE_PORTS EQ_THREADS EQ_BUDGET_S
+
+# $(EQ_RUN) NETLIST FOLDER [HINTS]: the reference is written from the RTL
+# with the slow libraries, and the macros are compared at their pins.
+EQ_RUN = tools/eqcheck.sh
