@@ -187,3 +187,192 @@ test:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early
+
+# ------------------------------------------------------------------
+# Own checks: four-state reset check and cell statistics
+# ------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR          = $(BUILD)/checks
+XCHECK_FILELIST    ?= $(RTL_FILELIST)
+XCHECK_LOG         ?= $(CHECKS_DIR)/xcheck.log
+XCHECK_SEED        ?= 1
+XCHECK_CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                      $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                      $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+XCHECK_SOURCES      = $(foreach macro,$(MACROS),sim/$(macro).sv) tb/pimc_xcheck_tb.sv
+CELL_STATS_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: xcheck cell-stats
+
+# Only the bench's own pass line passes the run.
+xcheck:
+	@mkdir -p $(dir $(XCHECK_LOG))
+	$(call four_state_sim,$(XCHECK_FILELIST),$(XCHECK_CELL_MODELS),$(XCHECK_SOURCES),pimc_xcheck_tb,$(XCHECK_SEED)) \
+	  > $(XCHECK_LOG) 2>&1 || { tail -20 $(XCHECK_LOG); exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_LOG) || { tail -20 $(XCHECK_LOG); echo "no pass line in $(XCHECK_LOG)"; exit 1; }
+	@grep '^checked' $(XCHECK_LOG)
+
+cell-stats: $(CELL_STATS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_stats.py --netlist $(CELL_STATS_NETLIST) --liberty $(LIB_SLOW) $(MACRO_LIBS) \
+	  --json $(CHECKS_DIR)/cell_stats.json --require
+
+# ------------------------------------------------------------------
+# Scan shift simulation and equivalence
+# ------------------------------------------------------------------
+
+include tools/scan.mk
+include tools/eqcheck.mk
+
+SCANEQ_DIR   := $(BUILD)/scaneq
+SCAN_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_MACROS  := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
+EQ_CLOCKS    := clk_core clk_fabric
+EQ_CONSTANTS := scan_en=0
+SYNTH_STAGES := $(SYNTH_REPORTS)/stages
+
+.PHONY: scan-sim eqcheck eqcheck-synth eqcheck-layout
+
+scan-sim: $(PNR_DIR)/6_final.odb
+	python3 scripts/scan_sim.py --pnr-dir $(PNR_DIR) --write-netlist "$(SCAN_WRITE_NETLIST)" \
+	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --simulate "$(SCAN_SIMULATE)" --out $(SCANEQ_DIR)/scan
+
+eqcheck: eqcheck-synth eqcheck-layout
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(EQ_RUN) $(SYNTH_NETLIST) $(SCANEQ_DIR)/eq/synth $(SYNTH_STAGES)
+
+eqcheck-layout: EQ_REMOVE_PORTS := scan_out
+eqcheck-layout: $(PNR_DIR)/6_final.odb
+	python3 scripts/scan_sim.py --pnr-dir $(PNR_DIR) --write-netlist "$(SCAN_WRITE_NETLIST)" \
+	  --out $(SCANEQ_DIR)/layout --netlist-only
+	$(EQ_RUN) $(SCANEQ_DIR)/layout/$(DESIGN_TOP).v $(SCANEQ_DIR)/eq/layout $(SYNTH_STAGES)
+
+# ------------------------------------------------------------------
+# Power figures
+# ------------------------------------------------------------------
+
+include tools/power.mk
+
+.PHONY: power clock-report
+
+POWER_DIR     := $(BUILD)/power
+POWER_RUNS    := workload partial idle
+POWER_SCOPE   := pimc_tb/dut
+POWER_NETLIST := $(POWER_DIR)/$(DESIGN_TOP).v
+BENCH_MODELS  := $(foreach macro,$(MACROS),sim/$(macro).sv)
+BENCH_SOURCES := $(BENCH_MODELS) tb/pimc_tb.sv
+
+# The routed database once there is one, else the placed one
+POWER_ODB ?= $(firstword $(wildcard $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_route.odb) $(PNR_DIR)/2_place.odb)
+
+export LAYER_RC_TCL RC_RULES
+
+# The kit models its cells in RVT alone. The LVT and SLVT cells are run as
+# copies of those models under their own names.
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(POWER_DIR)/cells.f: $(KIT_CELL_MODELS)
+	@mkdir -p $(POWER_DIR)/cells
+	@for model in $(KIT_CELL_MODELS); do \
+	  echo "-v $$model"; \
+	  for vt in L SL; do \
+	    copy=$(POWER_DIR)/cells/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
+	    echo "-v $$copy"; \
+	  done; \
+	done > $@
+
+$(POWER_DIR)/netlist.stamp: FORCE
+	$(call stamp,$(POWER_ODB) scripts/power_netlist.tcl,"$(LAYOUT_VERSION)" $(POWER_ODB))
+
+$(POWER_NETLIST): $(POWER_DIR)/netlist.stamp
+	POWER_ODB=$(POWER_ODB) POWER_NETLIST=$@ $(POWER_LAYOUT) scripts/power_netlist.tcl \
+	  > $(POWER_DIR)/netlist.log 2>&1 || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
+
+$(POWER_DIR)/reference.log: $(RTL_FILES) $(BENCH_SOURCES) $(wildcard tests/cases/workload/*.mem) $(POWER_DIR)/cells.f
+	$(call power_reference,$(RTL_FILELIST) -f $(POWER_DIR)/cells.f,$(BENCH_SOURCES)) > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv -f $@.new $@
+
+# Rewritten only when the window moves, so that a script edit alone reruns no simulation
+$(POWER_DIR)/%.window.json: $(POWER_DIR)/reference.log scripts/power.py tests/cases/%/stim.mem tests/cases/%/meta.mem
+	python3 scripts/power.py window --run $* --reference $< --out $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Activity of the final netlist over the run's window
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.window.json $(POWER_NETLIST) $(POWER_DIR)/cells.f $(BENCH_SOURCES) \
+                     tests/cases/%/cfg.mem tests/cases/%/stim.mem tests/cases/%/expect.mem
+	@rm -f $@ $(POWER_DIR)/$*.status
+	set -- $$(sed -n 's/^ *"\(from\|to\)_ps": \([0-9]*\).*/\2/p' $<); \
+	$(call power_activity,$(POWER_DIR)/cells.f,$(POWER_NETLIST) $(BENCH_SOURCES),$*,$$1,$$2,$@,$(POWER_DIR)/$*.status) \
+	  > $(POWER_DIR)/$*.sim.log 2>&1 || true
+	@test -f $@ || { tail -20 $(POWER_DIR)/$*.sim.log; exit 1; }
+
+$(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.saif scripts/power.py
+	python3 scripts/power.py pins --netlist $(POWER_NETLIST) --activity $< --window $(POWER_DIR)/$*.window.json \
+	  --log $(POWER_DIR)/$*.sim.log --status $(POWER_DIR)/$*.status --scope $(POWER_SCOPE) --out $@
+
+$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.pins.saif scripts/power.tcl $(POWER_DIR)/netlist.stamp
+	POWER_RUN=$* POWER_ODB=$(POWER_ODB) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=$(SYNTH_SDC) \
+	  POWER_OUT=$@ $(POWER_LAYOUT) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
+
+power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
+	python3 scripts/power.py summary --dir $(POWER_DIR) --out $(POWER_DIR)/power.json
+
+.PRECIOUS: $(POWER_DIR)/%.window.json $(POWER_DIR)/%.saif $(POWER_DIR)/%.pins.saif
+
+# ------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------
+
+# The routed database once there is one, else the one after the clock tree
+CLOCK_ODB ?= $(firstword $(wildcard $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_route.odb $(PNR_DIR)/3_cts.odb))
+
+clock-report:
+	@test -n "$(CLOCK_ODB)" || { echo "no database with a clock tree in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(SYNTH_SDC) CLOCK_OUT=$(POWER_DIR)/clocks_$$corner.txt \
+	    $(POWER_LAYOUT) scripts/clock_report.tcl > $(POWER_DIR)/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/clocks_$$corner.log; exit 1; }; \
+	done
+	@echo "clock tree of $(CLOCK_ODB)"
+	@cat $(POWER_DIR)/clocks_slow.txt
+	@tail -n +2 $(POWER_DIR)/clocks_fast.txt
+
+# ------------------------------------------------------------------
+# Pictures of the final layout
+# ------------------------------------------------------------------
+
+$(BUILD)/$(DESIGN_TOP)_final.png: $(PNR_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture_final.log; exit 1; }
+
+picture: $(BUILD)/$(DESIGN_TOP)_final.png
+
+# ------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------
+
+.PHONY: ci ci-function signoff picture
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
+
+# Sign-off checks that need only the sources
+ci-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+# The test command: unit tests, function checks, the flow at full size with
+# its gates, the early checks on the placed block, the floorplan check and
+# the equivalence of the routed netlist with the RTL
+ci: test ci-function final early check-floorplan eqcheck-layout
+
+# The whole sign-off run and the project's own checks, from a clean build
+signoff: final
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
+	$(MAKE) xcheck cell-stats scan-sim eqcheck power clock-report

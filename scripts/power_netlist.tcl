@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# power_netlist.tcl    Gate-level netlist of a layout for simulation
+# ------------------------------------------------------------------
+
+read_db $::env(POWER_ODB)
+
+# Taps, fill and decap cells have no signal pins and no simulation model.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals == 0} {
+            lappend physical [$master getName]
+        }
+    }
+}
+
+write_verilog -remove_cells $physical $::env(POWER_NETLIST)

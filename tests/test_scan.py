@@ -1,0 +1,224 @@
+# ------------------------------------------------------------------
+# test_scan.py    Scan shift check on good and damaged netlists
+# ------------------------------------------------------------------
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "scan_sim.py"
+MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+MACROS = [ROOT / "sim" / "fakeram_256x64.sv", ROOT / "sim" / "fakeram7_128x64.sv"]
+LAYOUT = ROOT / "build" / "scaneq" / "scan"
+
+
+def make_variable(name):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/scan.mk",
+                             "--eval", f"show: ; @echo $({name})", "show"],
+                            cwd=ROOT, capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+SIMULATE = make_variable("SCAN_SIMULATE")
+
+
+def run_check(netlist, chains, out, top="pimc", count=16, macros=MACROS, simulate=SIMULATE):
+    command = [sys.executable, str(CHECK), "--netlist", str(netlist), "--chains", str(chains),
+               "--top", top, "--count", str(count), "--models", str(MODELS), "--simulate", simulate,
+               "--out", str(out), "--macros", *map(str, macros)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+# ------------------------------------------------------------------
+# Netlist edits
+# ------------------------------------------------------------------
+
+
+def statement_span(text, name):
+    match = re.search(rf"(\\{re.escape(name)}\s+|\s{re.escape(name)}\s*)\(", text)
+    assert match, f"no instance {name}"
+    return match.start(), text.index(";", match.start())
+
+
+def pin_net(text, name, pin):
+    start, end = statement_span(text, name)
+    return re.search(rf"\.{pin}\(([^()]*)\)", text[start:end]).group(1)
+
+
+def set_pin(text, name, pin, net):
+    start, end = statement_span(text, name)
+    statement = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({net})", text[start:end])
+    return text[:start] + statement + text[end:]
+
+
+def read_chain(chains, chain):
+    rows = [line.split() for line in Path(chains).read_text().splitlines() if line and not line.startswith("#")]
+    return [(row[-3], row[-2]) for row in rows if row[0] == str(chain)]
+
+
+def data_pin(kind):
+    return "SI" if kind == "flop" else "D"
+
+
+def swap_flops(text, chains, chain, position):
+    """Exchange two neighbouring flops of a chain by rewiring their scan inputs."""
+    cells = read_chain(chains, chain)
+    (first, first_kind), (second, second_kind), (after, kind) = cells[position:position + 3]
+    assert first_kind == second_kind == "flop"
+    into_first = pin_net(text, first, "SI")
+    into_second = pin_net(text, second, "SI")
+    into_after = pin_net(text, after, data_pin(kind))
+    text = set_pin(text, second, "SI", into_first)
+    text = set_pin(text, first, "SI", into_after)
+    return set_pin(text, after, data_pin(kind), into_second)
+
+
+def cut_scan_input(text, chains, chain, position):
+    name, _ = read_chain(chains, chain)[position]
+    return set_pin(text, name, "SI", "")
+
+
+# ------------------------------------------------------------------
+# Small block
+# ------------------------------------------------------------------
+
+# Two chains with both flavours of buffer, inverters at either end, a
+# lockup latch between the clocks and a clock gate held open by scan_en
+FLOPS = {
+    0: [("SDFHx1_ASAP7_75t_L", "clk_core"), ("SDFHx1_ASAP7_75t_L", "clk_core"), ("SDFHx2_ASAP7_75t_L", "clk_core"),
+        ("SDFHx1_ASAP7_75t_SL", "clk_fabric"), ("SDFHx3_ASAP7_75t_R", "clk_fabric")],
+    1: [("SDFHx1_ASAP7_75t_L", "gated"), ("SDFHx1_ASAP7_75t_SL", "gated"), ("SDFHx1_ASAP7_75t_L", "gated"),
+        ("SDFHx1_ASAP7_75t_R", "clk_core")],
+}
+
+
+def small_block(folder):
+    cells, rows, wires = [], ["# chain position instance kind clock"], set()
+
+    def wire(name):
+        wires.add(name)
+        return name
+
+    cells.append("TIELOx1_ASAP7_75t_L tie (.L(low));")
+    cells.append("ICGx1_ASAP7_75t_L gate (.CLK(clk_core), .ENA(low), .SE(scan_en), .GCLK(gated));")
+    cells.append("TAPCELL_ASAP7_75t_R tap ();")
+    cells.append("FILLER_ASAP7_75t_L fill ();")
+    wires.update({"low", "gated"})
+    for chain, flops in FLOPS.items():
+        net = wire(f"head_{chain}")
+        head = "BUFx2_ASAP7_75t_L" if chain == 0 else "INVx2_ASAP7_75t_SL"
+        cells.append(f"{head} head{chain} (.A(scan_in[{chain}]), .Y({net}));")
+        position = 0
+        for index, (master, clock) in enumerate(flops):
+            name = f"u_core.data_{chain}[{index}]$_DFF_P_"
+            if index == 3 and chain == 0:
+                latch_q = wire("lockup_0_q")
+                cells.append(f"DLLx1_ASAP7_75t_L scan_lockup_0 (.CLK(clk_core), .D({net}), .Q({latch_q}));")
+                rows.append(f"0 {position + 1} scan_lockup_0 lockup clk_core")
+                position += 1
+                net = latch_q
+            if index == 2 and chain == 0:
+                held = wire("hold_0")
+                cells.append(f"HB1xp67_ASAP7_75t_R hold0 (.A({net}), .Y({held}));")
+                net = held
+            data = wire(f"d_{chain}_{index}")
+            output = wire(f"q_{chain}_{index}")
+            cells.append(f"NAND2x1_ASAP7_75t_L logic_{chain}_{index} (.A(data_in), .B({net}), .Y({data}));")
+            cells.append(f"{master} \\{name}  (.CLK({clock}), .D({data}), .SE(scan_en), .SI({net}), .QN({output}));")
+            rows.append(f"{chain} {position + 1} {name} flop {'clk_core' if clock == 'gated' else clock}")
+            position += 1
+            net = output
+        tail = "INVx1_ASAP7_75t_L" if chain == 0 else "BUFx2_ASAP7_75t_R"
+        cells.append(f"{tail} tail{chain} (.A({net}), .Y(scan_out[{chain}]));")
+
+    ports = ["clk_core", "clk_fabric", "scan_en", "test_mode", "data_in", "scan_in", "scan_out"]
+    lines = [f"module block ({', '.join(ports)});",
+             " input clk_core;", " input clk_fabric;", " input scan_en;", " input test_mode;", " input data_in;",
+             " input [1:0] scan_in;", " output [1:0] scan_out;"]
+    lines += [f" wire {name};" for name in sorted(wires)]
+    lines += [" " + cell for cell in cells] + ["endmodule"]
+    netlist = folder / "block.v"
+    netlist.write_text("\n".join(lines) + "\n")
+    chains = folder / "chains.txt"
+    chains.write_text("\n".join(rows) + "\n")
+    return netlist, chains
+
+
+def run_small(netlist, chains, out, **options):
+    return run_check(netlist, chains, out, top="block", count=2, macros=[], **options)
+
+
+def test_small_block_shifts(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    code, output = run_small(netlist, chains, tmp_path / "good")
+    assert code == 0, output
+    assert "scan shift: pass, 2 chains, 9 flops" in output
+    assert "inverted chains 1" in output
+
+
+def test_small_block_swapped_flops_fail(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    bad = tmp_path / "swapped.v"
+    bad.write_text(swap_flops(netlist.read_text(), chains, 0, 1))
+    code, output = run_small(bad, chains, tmp_path / "swapped")
+    assert code == 1, output
+    assert "chain 0 position 2: listed" in output
+    assert re.search(r"chain 0 flop [23] .* holds", (tmp_path / "swapped" / "sim.log").read_text())
+
+
+def test_small_block_cut_connection_fails(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    bad = tmp_path / "cut.v"
+    bad.write_text(cut_scan_input(netlist.read_text(), chains, 1, 2))
+    code, output = run_small(bad, chains, tmp_path / "cut")
+    assert code == 1, output
+    assert "chain 1: broken" in output
+    assert "chain 1 after" in (tmp_path / "cut" / "sim.log").read_text()
+
+
+def test_missing_simulator_fails(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    code, output = run_small(netlist, chains, tmp_path / "none", simulate="no-such-simulator -f")
+    assert code == 2, output
+    assert "cannot run" in output
+
+
+def test_missing_chain_file_fails(tmp_path):
+    netlist, _ = small_block(tmp_path)
+    code, output = run_small(netlist, tmp_path / "absent.txt", tmp_path / "none")
+    assert code == 2, output
+
+
+# ------------------------------------------------------------------
+# Layout netlist
+# ------------------------------------------------------------------
+
+# The netlist and chain file that the last scan run used
+needs_layout = pytest.mark.skipif(not (LAYOUT / "pimc.v").is_file() or not (LAYOUT / "chains.txt").is_file(),
+                                  reason="no layout netlist: run the scan shift check of the layout first")
+
+
+@needs_layout
+def test_layout_swapped_flops_fail(tmp_path):
+    bad = tmp_path / "pimc.v"
+    bad.write_text(swap_flops((LAYOUT / "pimc.v").read_text(), LAYOUT / "chains.txt", 5, 400))
+    code, output = run_check(bad, LAYOUT / "chains.txt", tmp_path / "swapped")
+    assert code == 1, output
+    assert "chain 5 position 401: listed" in output
+    assert re.search(r"chain 5 flop 40\d .* holds", (tmp_path / "swapped" / "sim.log").read_text())
+
+
+@needs_layout
+def test_layout_cut_connection_fails(tmp_path):
+    bad = tmp_path / "pimc.v"
+    bad.write_text(cut_scan_input((LAYOUT / "pimc.v").read_text(), LAYOUT / "chains.txt", 11, 700))
+    code, output = run_check(bad, LAYOUT / "chains.txt", tmp_path / "cut")
+    assert code == 1, output
+    assert "chain 11: broken" in output
+    assert "chain 11 after" in (tmp_path / "cut" / "sim.log").read_text()
