@@ -150,3 +150,36 @@ specification as listed below.
        history count holds it at zero until the window holds only samples
        received since the enable.
      - ``switching``
+
+3. Changes after the review
+===========================
+
+Two later changes depart from the plan. Each was worked through in the same
+way, and the table below gives the case that forced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - At 8 lanes the block synthesized to 122,053 cells and placed 132,347
+       before the clock tree, far over the planned 85,000 and over the
+       size that one sign-off run fits on the machine.
+     - serious
+     - ``LANES`` = 3 (lowest accepted value, nearest 85,000 placed cells).
+       The lanes stand two in the west column and one east of the inside
+       corner, which keeps both legs near 62%.
+     - runs 1 and 3 (runs/); every bench case at three lanes
+   * - C2
+     - A hand-built trunk with one tap a leg left the gated branches
+       unbalanced (368 ps spread, setup -205 ps).
+     - serious
+     - The clock tree is the tool's balanced tree from the ``clk_core`` pin
+       below the inside corner, whose root buffer feeds both legs; each SRAM
+       hangs behind its own clock gate on the register tree.
+     - run 3 (runs/); clock report

@@ -24,7 +24,8 @@ The block is one flat level in ASAP7. The core clock ``clk_core`` runs at
 245.76 MHz. Every sample port carries one sample of 368.64 Msps per branch.
 
 The sizing parameter ``LANES`` sets the number of cancellation lanes and of
-lane column memories. It is 8 in this design and may be set from 3 to 10. The
+lane column memories. It may be set from 3 to 10, and it is 3 in this design
+(section 10.2). The
 block holds ``7 + LANES`` SRAM macros.
 
 The ports, the configuration packets and the register map are specified in
@@ -203,7 +204,7 @@ The window of the current sample is broadcast to every lane.
 --------------
 
 The dictionary has 72 terms. Term c is given by its order index
-``p = c / 24`` (|x|^2, |x|^4, |x|^6 for p = 0, 1, 2), its lag
+``p = c / 24`` (``|x|^2``, ``|x|^4``, ``|x|^6`` for p = 0, 1, 2), its lag
 ``k = (c mod 24) / 3`` (0 to 7) and its envelope alignment
 ``e = c mod 3`` (0 aligned, 1 leading, 2 lagging), with integer division.
 
@@ -388,7 +389,7 @@ side term select.
 6.5 Lag search
 --------------
 
-For each lag ``l`` from 0 to 375, the solver correlates term 0 (|x|^2,
+For each lag ``l`` from 0 to 375, the solver correlates term 0 (``|x|^2``,
 lag 0, aligned) with the target:
 ``C(l) = sum over j of conj(phi_0(l, j)) * t_j``, exact (44 bits each part).
 The magnitude is ``M = |C_I| + |C_Q|``. The lag ``l*`` is the one with the
@@ -552,7 +553,10 @@ Power is measured at the typical corner from netlist simulation of three
 testbench runs: full load (four branches on, solver running), partial load
 (two branches on, solver idle) and idle (branches off, solver idle, clocks
 running). Standard-cell power must be at most 15% (idle) and 55% (partial) of
-full load. SLVT cells are at most 25% of cells, and LVT is the base flavour
+full load. The full-load window is the workload run's throughput window. The
+partial and idle windows start 440 cycles after the strobe that applies their
+settings, the same settling time as the full-load window, and end at the last
+valid input sample (partial) or at the end of the stimulus (idle). SLVT cells are at most 25% of cells, and LVT is the base flavour
 for flops and clock buffers.
 
 9. Floorplan
@@ -591,10 +595,18 @@ ps), clock derate (about 12 ps) and the late derate on data and clock-to-output
 most 20 FO4 of LVT logic (about 450 ps), which leaves about 75 ps for wire and
 skew.
 
-10.2 Area
----------
+10.2 Size and area
+------------------
 
-The outline is fixed at RTL freeze from the frozen netlist. The first estimate
-is about 21,700 um2 of cells and macros, so the L core is about 35,000 um2 in
-a bounding box of about 324 x 162 um. The macros take 7,120 um2 at 8 lanes
-(five 256x64 of 702 um2 and ten 128x64 of 361 um2).
+Trial synthesis gave about 64,000 cells of base and 7,300 cells a lane, so
+8 lanes placed about 132,000 cells before the clock tree. ``LANES`` is set
+to come nearest 85,000 placed cells as the sign-off command counts them,
+which gives 3, the lowest value of the accepted range. The block then holds
+93,320 cells after routing and 10 SRAM macros (five 256x64 of 702 um2 and
+five 128x64 of 361 um2, 5,317 um2 in all).
+
+The outline is sized by the floorplan script from the netlist: standard
+cells with an allowance for the scan flops, plus macros, fill 62% of the L
+core. For the current netlist the bounding box is 315.4 x 157.7 um (49,734
+um2), with an L core of 31,131 um2 (the core box is 47,709 um2). The outline is
+fixed at RTL freeze from the frozen netlist.

@@ -41,3 +41,27 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 132,347
      - 24,645
      - ``01_trial_size.rst``
+   * - 2
+     - ce09358
+     - 3
+     - placement with repair
+     - +16.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 88,987
+     - 14,465
+     - ``02_repipeline.rst``
+   * - 3
+     - 7c4bae2
+     - 3
+     - routed, GDS
+     - +15.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 93,320
+     - 15,038
+     - ``03_clock_route.rst``

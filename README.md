@@ -11,7 +11,7 @@ selects terms by orthogonal matching pursuit and switches the new weights in
 on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 (section 1 of `runs/01_trial_size.rst` gives the choice).
 
-![Placed block](runs/pimc_place.png)
+![Routed block](runs/pimc_final.png)
 
 **Status: not signed off.** The RTL, reference model, testbench, constraints
 and the flow through placement are in place. Placed timing does not yet meet
