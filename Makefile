@@ -359,7 +359,11 @@ picture: $(BUILD)/$(DESIGN_TOP)_final.png
 # Continuous integration and sign-off
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-function signoff picture
+.PHONY: ci ci-function flow-gate signoff picture
+
+# Checks, constraints and slack of the final stage, against the open items
+flow-gate: final
+	python3 scripts/check_flow.py --reports $(PNR_REPORTS)
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
 
@@ -370,7 +374,7 @@ ci-function:
 # The test command: unit tests, function checks, the flow at full size with
 # its gates, the early checks on the placed block, the floorplan check and
 # the equivalence of the routed netlist with the RTL
-ci: test ci-function final early check-floorplan eqcheck-layout
+ci: test ci-function final flow-gate early check-floorplan eqcheck-layout
 
 # The whole sign-off run and the project's own checks, from a clean build
 signoff: final

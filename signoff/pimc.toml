@@ -55,3 +55,44 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage_1", "u_rst_core.stage_2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
+modes  = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_reset_fabric.stage_2"]
+reason = "each domain's synchronized reset empties the other side of both FIFOs through a reset synchronizer of that side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.u_command_fifo.read_gray", "u_cfg.u_command_fifo.write_gray",
+          "u_cfg.u_response_fifo.read_gray", "u_cfg.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_response_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_fabric.cfg_out_tdata", "u_cfg.u_fabric.cfg_out_tlast", "u_cfg.u_fabric.out_open"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
