@@ -65,3 +65,15 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 93,320
      - 15,038
      - ``03_clock_route.rst``
+   * - 4
+     - 7c4bae2
+     - 3
+     - whole sign-off
+     - +15.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 93,507
+     - 15,038
+     - ``04_signoff_whole.rst``

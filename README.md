@@ -13,28 +13,36 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: not signed off.** The RTL, reference model, testbench, constraints
-and the flow through placement are in place. Placed timing does not yet meet
-the period, and no clock tree, routing or whole sign-off run exists yet.
+**Status: not signed off.** The first whole run of the sign-off command
+(run 4, commit 7c4bae2) passed 26 checks, among them setup and hold in both
+modes at every corner, DRC, LVS, equivalence, gate-level simulation,
+coverage and mutants. It failed the static IR drop (4.81% against 3%), the
+crossings (not yet listed then, passing alone since) and the record. The open
+items stand in `signoff/pending`. The block is one flat level, so the sign-off
+command's own timing is its flat timing; no hierarchy exists.
 
 ## Targets
 
 The targets of the requirements are listed below with the latest measured
-figure and the run that gave it. "Not measured" means that no run has
-produced the figure yet.
+figure and the run that gave it. Run numbers refer to `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with OCV | slack >= 0 | -1258 ps at placement, LANES = 8, no repair | run 1 (14bdd03) |
-| Hold at SS and FF | slack >= 0 | not measured | |
-| SLVT share of cells | <= 25% | 6.5% placed, LANES = 8 | run 1 |
-| Idle power / full load | <= 15% | not measured | |
-| Partial-load power / full load | <= 55% | not measured | |
-| Flops behind clock gates | >= 90% | 98.3% synthesized, LANES = 8 | run 1 |
-| RX latency, input to output register | <= 4 cycles | 3 cycles (bench assertion, every run) | 96a8916 |
-| Static IR drop per rail | <= 3% | not measured | |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | `signoff --only bench`, 96a8916 |
-| Placed cells | about 85,000 | 132,347 at LANES = 8 | run 1 |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +15.1 ps (func and shift) | run 4 |
+| Hold at SS and FF | slack >= 0 | +7.7 ps at FF, +29.9 ps at SS | run 4 |
+| SLVT share of cells | <= 25% | 13.1% | run 3 |
+| Idle power / full load | <= 15% | 6.6% (trial routed database, estimate) | see note |
+| Partial-load power / full load | <= 55% | 41.3% (trial routed database, estimate) | see note |
+| Flops behind clock gates | >= 90% | 98.3% of flops, synthesized netlist | run 1 |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 4 |
+| Static IR drop per rail | <= 3% | 4.81% VDD, 4.65% VSS (missed) | run 4 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 4 |
+| Placed cells | about 85,000 | 93,507 at LANES = 3 | run 4 |
+
+The power ratios come from the project's own power script on a trial routed
+database of the same RTL. They use the SRAMs' typical-only models and are
+estimates. The figures of the final database are added when its run is
+recorded.
 
 ## Use
 
