@@ -178,8 +178,10 @@ $(BUILD)/$(DESIGN_TOP)_place.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
 early: $(PNR_DIR)/2_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
-check-floorplan: $(PNR_DIR)/2_place.odb
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def \
+# The chains are re-ordered by clock leaf in the clock-tree stage, so the
+# final layout is the one that holds the chain targets.
+check-floorplan: $(PNR_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def \
 	  --floorplan-def $(PNR_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 test:
