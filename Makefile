@@ -188,7 +188,7 @@ test:
 	python3 -m pytest -q tests
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early $(BUILD)/views
 
 # ------------------------------------------------------------------
 # Own checks: four-state reset check and cell statistics
@@ -379,6 +379,58 @@ ci-function:
 ci: test ci-function final flow-gate early check-floorplan eqcheck-layout
 
 # The whole sign-off run and the project's own checks, from a clean build
-signoff: final
+signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
 	$(MAKE) xcheck cell-stats scan-sim eqcheck power clock-report
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_CHECKS  := abstract fill $(addprefix timing-,$(VIEW_MODES)) model
+
+VIEW_LAYOUT  := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v _fill.v .spef)
+VIEW_FILES   := $(VIEW_LAYOUT) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+export VIEWS_DIR
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/check.log
+
+# One session writes the abstract, both netlists and the parasitics.
+$(VIEW_LAYOUT) &: $(PNR_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=layout $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+
+# One session a corner, from constraints without port drivers
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).spef flow/views.tcl constraints/pimc_views.sdc \
+                                  $(SYNTH_SDCS)
+	VIEW=liberty VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
+
+# Written by OpenSTA, which picks the reference registers as sign-off does
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).spef flow/views.tcl constraints/pimc_%.sdc \
+                                  constraints/pimc_common.sdc
+	VIEW=sdc VIEW_MODE=$* openroad -no_splash -threads $(THREADS) -exit flow/views.tcl \
+	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+# Every view read back by the open tools
+$(VIEWS_DIR)/check.log: $(VIEW_FILES) flow/views_check.tcl
+	@rm -f $@.new
+	@for check in $(VIEW_CHECKS); do \
+	  VIEW_CHECK=$${check%%-*} VIEW_MODE=$${check#*-} VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DEF=$(PNR_DIR)/6_final.def \
+	    openroad -no_splash -threads $(THREADS) -exit flow/views_check.tcl >> $@.new 2>&1 \
+	    || { grep '^views' $@.new; tail -5 $@.new; exit 1; }; \
+	done
+	yosys -p "$(foreach corner,$(VIEW_CORNERS),read_liberty -lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib;)" \
+	  >> $@.new 2>&1 || { tail -10 $@.new; exit 1; }
+	@! grep -E "(WARNING|ERROR|Warning|Error).*$(VIEWS_DIR)/" $@.new || { echo "warnings on the views"; exit 1; }
+	@mv -f $@.new $@
+	@grep '^views' $@
