@@ -381,7 +381,8 @@ ci: test ci-function final flow-gate early check-floorplan eqcheck-layout
 # The whole sign-off run and the project's own checks, from a clean build
 signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
-	$(MAKE) xcheck cell-stats scan-sim eqcheck power clock-report
+	$(MAKE) xcheck scan-sim eqcheck power clock-report
+	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
 
 # ------------------------------------------------------------------
 # Hand-off views
