@@ -610,3 +610,30 @@ cells with an allowance for the scan flops, plus macros, fill 62% of the L
 core. For the current netlist the bounding box is 315.4 x 157.7 um (49,734
 um2), with an L core of 31,131 um2 (the core box is 47,709 um2). The outline is
 fixed at RTL freeze from the frozen netlist.
+
+10.3 RTL freeze
+---------------
+
+The RTL is frozen at commit ce09358. The frozen outline follows from its
+synthesized netlist, as derived below. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, written in the run
+record.
+
+===============================================  ==================
+Quantity                                         Value
+===============================================  ==================
+Standard cells, synthesized                      12,597 um2
+Scan flop allowance (11.0%)                      1,387 um2
+SRAM macros (five 256x64, five 128x64)           5,317 um2
+Sum                                              19,301 um2
+L core at 62% starting utilization               31,131 um2
+Notch (2/3 of the width, 1/2 of the height)      210.276 x 78.84 um
+Core box (2:1)                                   311.094 x 153.36 um
+Core margin on every side                        2.16 um
+Die bounding box                                 315.414 x 157.68 um
+Die bounding-box area                            49,734 um2
+===============================================  ==================
+
+The sign-off command reports utilization over the rectangular core box, so
+its figure (42.9%) counts the notch as free area. Over the L core the placed
+cells, taps and macros fill 62.4%.

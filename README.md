@@ -30,19 +30,24 @@ figure and the run that gave it. Run numbers refer to `runs/README.rst`.
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +15.1 ps (func and shift) | run 4 |
 | Hold at SS and FF | slack >= 0 | +7.7 ps at FF, +29.9 ps at SS | run 4 |
-| SLVT share of cells | <= 25% | 13.1% | run 3 |
-| Idle power / full load | <= 15% | 6.6% (trial routed database, estimate) | see note |
-| Partial-load power / full load | <= 55% | 41.3% (trial routed database, estimate) | see note |
-| Flops behind clock gates | >= 90% | 98.3% of flops, synthesized netlist | run 1 |
+| SLVT share of cells | <= 25% | 13.03% of 93,507 routed cells | `make cell-stats`, 06b7359 |
+| Idle power / full load | <= 15% | 5.13% (3.80 of 74.18 mW, estimate) | `make power`, 06b7359 |
+| Partial-load power / full load | <= 55% | 40.84% (30.29 of 74.18 mW, estimate) | `make power`, 06b7359 |
+| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983), routed netlist | `make cell-stats`, 06b7359 |
 | RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 4 |
 | Static IR drop per rail | <= 3% | 4.81% VDD, 4.65% VSS (missed) | run 4 |
 | RX samples per cycle, sustained | = 1.0 | 1.0 | run 4 |
 | Placed cells | about 85,000 | 93,507 at LANES = 3 | run 4 |
 
-The power ratios come from the project's own power script on a trial routed
-database of the same RTL. They use the SRAMs' typical-only models and are
-estimates. The figures of the final database are added when its run is
-recorded.
+The power ratios come from the project's own power script: gate-level
+activity of the routed netlist over the three bench runs, standard-cell power
+at TT with extracted parasitics, SRAM macros excluded. They rest on the SRAMs'
+typical-only models and are estimates. Skew and insertion delay per clock are
+in `doc/integration.rst` (`make clock-report`).
+
+The RTL is frozen at commit ce09358. The frozen outline is an L core of
+31,131 um2 at 62% starting utilization in a die bounding box of 315.414 x
+157.68 um (49,734 um2); section 10.3 of the block specification derives it.
 
 ## Use
 
