@@ -188,7 +188,7 @@ test:
 	python3 -m pytest -q tests
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early $(BUILD)/views
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early $(BUILD)/views $(MAPS_DIR)
 
 # ------------------------------------------------------------------
 # Own checks: four-state reset check and cell statistics
@@ -435,3 +435,26 @@ $(VIEWS_DIR)/check.log: $(VIEW_FILES) flow/views_check.tcl
 	@! grep -E "(WARNING|ERROR|Warning|Error).*$(VIEWS_DIR)/" $@.new || { echo "warnings on the views"; exit 1; }
 	@mv -f $@.new $@
 	@grep '^views' $@
+
+# ------------------------------------------------------------------
+# Heat maps
+# ------------------------------------------------------------------
+
+MAPS_DIR := $(BUILD)/maps
+MAPS     := $(MAPS_DIR)/$(DESIGN_TOP)_density.png $(MAPS_DIR)/$(DESIGN_TOP)_congestion.png
+
+.PHONY: maps
+maps: $(MAPS)
+
+# map_rule,KIND,STAGE: heat map KIND of the layout written by STAGE
+define map_rule
+$(MAPS_DIR)/$(DESIGN_TOP)_$(1).png: $(PNR_DIR)/$(2).odb flow/maps.tcl flow/settings.tcl $(FLOW_SDCS)
+	@mkdir -p $(MAPS_DIR)
+	MAP_KIND=$(1) MAP_DEF=$(PNR_DIR)/$(2).def MAP_PNG=$$@ STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/maps.tcl > $(MAPS_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(MAPS_DIR)/$(1).log; exit 1; }
+	@test -s $$@
+endef
+
+$(eval $(call map_rule,density,2_place))
+$(eval $(call map_rule,congestion,4_groute))
