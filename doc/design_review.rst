@@ -77,7 +77,8 @@ are named by their ``+test`` argument.
      - Four lanes in the south bar overload one leg of the L.
      - serious
      - Six lanes in the west column and the rest east of the inside corner.
-     - floorplan utilization per region (runs/)
+     - floorplan utilization per region; density and congestion maps
+       (runs/)
    * - R9
      - 385 lags ignore the window's extra samples, so nine lags read
        uncaptured samples.
