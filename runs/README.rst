@@ -77,3 +77,15 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 93,507
      - 15,038
      - ``04_signoff_whole.rst``
+   * - 5
+     - 33ef2d5
+     - 3
+     - routed, power and IR checks
+     - +10.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 93,500
+     - 15,040
+     - ``05_power_grid.rst``
