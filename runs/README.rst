@@ -86,6 +86,6 @@ of each run, with its cause and fix, is in the file named in the last column.
      - +8.1
      - 0
      - 0
-     - 93,500
-     - 15,040
+     - see run 6
+     - see run 6
      - ``05_power_grid.rst``
