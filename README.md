@@ -51,22 +51,38 @@ The RTL is frozen at commit ce09358. The frozen outline is an L core of
 
 ## Use
 
-The project needs the installed sign-off command `signoff` and the tools
-listed in `tools/README.rst`. The test command, which CI runs, is
+The project needs the installed sign-off command `signoff`, which is its
+sign-off, and the tools listed in `tools/README.rst` (synthesis, layout,
+simulation and equivalence, with OpenROAD and KLayout for pictures and the
+GDS merge). `build/` should be a link to a folder outside the checkout. The
+test command, which CI runs, is
 
     make ci
 
-It runs the unit tests, the sign-off command's lock, design, bench and mutant
-checks, the flow at full size as far as it goes, the early sign-off checks on
-the placed design and the floorplan check. `make place` builds the placed
-block from a clean checkout; every stage reruns only when the content of its
-inputs changes. `build/` should be a link to a folder outside the checkout.
+It runs the unit tests, the sign-off command's lock, design, bench, coverage
+and mutant checks, the flow at full size from the RTL to the GDS, the gate on
+the final stage's reports, the early checks on the placed block, the
+floorplan and scan check, and the equivalence proof of the routed netlist.
+It takes about 20 minutes. Other targets:
+
+| Target | Result |
+|---|---|
+| `make final` | Routed block and GDS in `build/pnr` (about 4 minutes) |
+| `make views` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
+| `make signoff` | The whole sign-off run and the project's own checks |
+| `make power` | The three power figures from gate-level activity |
+| `make clock-report` | Skew and insertion delay per clock |
+| `make scan-sim` | Shift through every scan chain of the routed netlist |
+| `make xcheck` | Four-state check of the control outputs after reset |
+| `make maps` | Placement density and congestion pictures |
+
+Every stage reruns only when the content of its inputs changes.
 
 ## Contents
 
 | Folder | Content |
 |---|---|
-| `doc/` | Block specification, interface specification, design review |
+| `doc/` | Block specification, interface specification, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file, list in `rtl/files.f` |
 | `sim/` | Behavioural models of the two SRAM macros |
 | `tb/` | Top-level testbench and the four-state reset bench |
