@@ -86,6 +86,18 @@ of each run, with its cause and fix, is in the file named in the last column.
      - +8.1
      - 0
      - 0
-     - see run 6
-     - see run 6
+     - 94,129 (run 6)
+     - 15,061 (run 6)
      - ``05_power_grid.rst``
+   * - 6
+     - 33ef2d5
+     - 3
+     - whole sign-off, recorded
+     - +16.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 94,129
+     - 15,061
+     - ``06_signoff_recorded.rst``

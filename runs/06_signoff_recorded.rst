@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. 06_signoff_recorded.rst    Whole sign-off runs after the grid change
+.. ===========================================================================
+
+=============================================
+Runs 6 and 7: whole sign-off after the grid
+=============================================
+
+1. Run 6
+========
+
+The sign-off command ran whole with ``--record`` on the block of commit
+33ef2d5, in 20 minutes. Every check passed but one, as the last lines of its
+report show.
+
+::
+
+    PASS  slack        45 of 45 items passed, 391 s
+    PASS  crossings    8 of 8 items passed, 407 s
+    PASS  ir           2 of 2 items passed, 976 s
+            note: static, with ideal supplies: VDD over its 29 pin shapes on M9; ...
+    PASS  rtl          7 of 7 items passed, 1150 s
+            note: not a full proof: 1060 of 57775 compare points rest on 20000 random cycles
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row pimc:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pimc (not signed off): 28 passed; failed: record
+
+The record check failed only because signoff/pending still listed it. The
+row was removed and the recorded figures were committed with it.
+
+2. Figures
+==========
+
+The figures of run 6 are listed below.
+
+==============================  ====================================
+Figure                          Value
+==============================  ====================================
+Setup slack, worst corner       +16.7 ps (SS)
+Hold slack, worst corner        +8.5 ps (FF), +29.3 ps at SS
+Shift mode setup, SS            +916 ps
+Clock skew, latency             29.4 ps, 249 ps
+Clock slew at TT                26.7 ps
+Port register skew              18.6 ps
+Placed cells                    94,129
+Cell area                       15,061 um2
+Power, workload                 113.7 mW (43.0 mW SRAM macros)
+Static IR drop                  1.65% VDD
+Lines and branches covered      98.8%, 97.6%
+Mutants caught                  86.7% of 30, 95% of 20 in control logic
+Router and DRC violations       0, 0
+==============================  ====================================
+
+The rtl check rests 1,060 of its 57,775 compare points (the lanes' basis
+part products, which synthesis restructures) on 20,000 random cycles instead
+of a proof, and the DRC deck ran on 103 of the die's 512 windows.

@@ -9,45 +9,64 @@ the receive carrier and subtracts it from the received samples three cycles
 after they arrive. An on-chip solver captures one branch, finds the lag,
 selects terms by orthogonal matching pursuit and switches the new weights in
 on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
-(section 1 of `runs/01_trial_size.rst` gives the choice).
+(`runs/01_trial_size.rst` gives the choice).
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: not signed off.** The first whole run of the sign-off command
-(run 4, commit 7c4bae2) passed 26 checks, among them setup and hold in both
-modes at every corner, DRC, LVS, equivalence, gate-level simulation,
-coverage and mutants. It failed the static IR drop (4.81% against 3%), the
-crossings (not yet listed then, passing alone since) and the record. The open
-items stand in `signoff/pending`. The block is one flat level, so the sign-off
-command's own timing is its flat timing; no hierarchy exists.
+**Status: see the last line of run 7 in `runs/README.rst`.** Run 6
+(commit 33ef2d5) passed every check of the sign-off command but the record,
+which failed only on its own pending row; the figures it recorded are in
+`runs/signoff.csv`. The block is one flat level, so the sign-off command's
+own timing is its flat timing; no hierarchy exists.
 
 ## Targets
 
-The targets of the requirements are listed below with the latest measured
-figure and the run that gave it. Run numbers refer to `runs/README.rst`.
+The targets of the requirements are listed below with the measured figure
+and the run that gave it. Run numbers refer to `runs/README.rst`; the other
+figures come from the project's own scripts on the routed block of commit
+33ef2d5.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +15.1 ps (func and shift) | run 4 |
-| Hold at SS and FF | slack >= 0 | +7.7 ps at FF, +29.9 ps at SS | run 4 |
-| SLVT share of cells | <= 25% | 13.03% of 93,507 routed cells | `make cell-stats`, 06b7359 |
-| Idle power / full load | <= 15% | 5.13% (3.80 of 74.18 mW, estimate) | `make power`, 06b7359 |
-| Partial-load power / full load | <= 55% | 40.84% (30.29 of 74.18 mW, estimate) | `make power`, 06b7359 |
-| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983), routed netlist | `make cell-stats`, 06b7359 |
-| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 4 |
-| Static IR drop per rail | <= 3% | 4.81% VDD, 4.65% VSS (missed) | run 4 |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | run 4 |
-| Placed cells | about 85,000 | 93,507 at LANES = 3 | run 4 |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 6 |
+| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 6 |
+| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | `make cell-stats` |
+| Idle power / full load | <= 15% | 4.49% (3.32 of 73.81 mW, estimate) | `make power` |
+| Partial-load power / full load | <= 55% | 40.52% (29.91 of 73.81 mW, estimate) | `make power` |
+| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | `make cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 6 |
+| Static IR drop per rail | <= 3% | 1.65% VDD, 1.63% VSS | run 6, run 5 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 6 |
+| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 6 |
 
-The power ratios come from the project's own power script: gate-level
-activity of the routed netlist over the three bench runs, standard-cell power
-at TT with extracted parasitics, SRAM macros excluded. They rest on the SRAMs'
-typical-only models and are estimates. Skew and insertion delay per clock are
-in `doc/integration.rst` (`make clock-report`).
+The power ratios come from gate-level activity of the routed netlist over
+the three bench runs, standard-cell power at TT with extracted parasitics,
+SRAM macros excluded. They rest on the SRAMs' typical-only models and are
+estimates. Skew and insertion delay per clock are in `doc/integration.rst`
+(`make clock-report`).
 
 The RTL is frozen at commit ce09358. The frozen outline is an L core of
 31,131 um2 at 62% starting utilization in a die bounding box of 315.414 x
 157.68 um (49,734 um2); section 10.3 of the block specification derives it.
+
+## Open items and weaknesses
+
+- The abstract LEF obstructs the notch and the RX pins stand 0.096 um inside
+  its edges, so a test top routed by OpenROAD found no access point to the RX
+  pins (`abstract_notch` in `signoff/pending`).
+- The placed cell count is 11% over 85,000 at the lowest accepted `LANES`,
+  because the solver and the two rotators came out larger than planned.
+- The reference model applies a COMMIT written in the cycle of a strobe at
+  that strobe, where the specification says the next one. No case output
+  depends on it, so the testbench does not show it.
+- Four mutants survive: two power-only clock-gate enables, the test-mode
+  hold-off of an SRAM chip enable and one divider bit.
+- The sign-off rtl check rests 1,060 of 57,775 compare points on random
+  cycles, and its DRC deck ran on 103 of the die's 512 windows.
+- The IR check takes the supply as ideal along every M9 strap; real bump
+  positions will give a higher drop.
+- The scan check simulates shift only, without delays; there is no capture
+  or ATPG run.
 
 ## Use
 
