@@ -56,21 +56,21 @@ This is listed as an open item.
 3. Clocks and resets
 ====================
 
-The clock insertion delays of the routed block are given below, from the
-project's clock report (late arrivals with derates, registers and SRAM clock
+The clock insertion delays of the routed block of commit 33ef2d5 are given
+below, from the project's clock report (late arrivals with derates, registers and SRAM clock
 pins). The top balances its own registers at the block's ports against the
 mean arrival.
 
 ===========  ======  ===========  ===========  ===========  ==========
 Clock        Corner  Min (ps)     Mean (ps)    Max (ps)     Skew (ps)
 ===========  ======  ===========  ===========  ===========  ==========
-clk_core     SS      214.4        252.9        269.8        55.4
-clk_core     FF      129.9        151.6        165.2        35.4
-clk_fabric   SS      266.5        269.5        272.6        6.1
-clk_fabric   FF      155.1        157.7        159.5        4.3
+clk_core     SS      224.5        255.0        274.4        49.9
+clk_core     FF      133.3        150.5        165.3        32.1
+clk_fabric   SS      264.0        269.3        271.9        7.9
+clk_fabric   FF      154.5        158.7        161.0        6.5
 ===========  ======  ===========  ===========  ===========  ==========
 
-The SRAM clock pins are about 30 ps earlier than the registers, which is
+The SRAM clock pins are about 25 ps earlier than the registers, which is
 what doubles the skew of ``clk_core`` when they are counted. The fabric root
 is delayed to the core's mean arrival so that scan shift, which clocks both
 pins in phase, meets hold across the domains.
