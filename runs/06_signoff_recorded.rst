@@ -55,3 +55,24 @@ Router and DRC violations       0, 0
 The rtl check rests 1,060 of its 57,775 compare points (the lanes' basis
 part products, which synthesis restructures) on 20,000 random cycles instead
 of a proof, and the DRC deck ran on 103 of the die's 512 windows.
+
+3. Run 7
+========
+
+The sign-off command then ran whole again, without ``--record``, on the same
+block with the committed record (commit 8b78b03), in 23 minutes. Its last
+lines are below.
+
+::
+
+    PASS  ir           2 of 2 items passed, 1129 s
+    PASS  drc          3 of 3 items passed, 1129 s
+    PASS  mutants      2 of 2 items passed, 1150 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Frozen, rebuilt, levels and faults have nothing to judge, and ASAP7 has no
+antenna rules. On the same block the project's own scripts passed: the
+four-state reset check, the scan shift through all 16 chains, the cell
+statistics, the power figures, the clock report and the equivalence proofs
+of the synthesized and the routed netlist.

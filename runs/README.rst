@@ -101,3 +101,15 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 94,129
      - 15,061
      - ``06_signoff_recorded.rst``
+   * - 7
+     - 8b78b03
+     - 3
+     - whole sign-off, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 94,129
+     - 15,061
+     - ``06_signoff_recorded.rst``

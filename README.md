@@ -13,18 +13,19 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: see the last line of run 7 in `runs/README.rst`.** Run 6
-(commit 33ef2d5) passed every check of the sign-off command but the record,
-which failed only on its own pending row; the figures it recorded are in
-`runs/signoff.csv`. The block is one flat level, so the sign-off command's
-own timing is its flat timing; no hierarchy exists.
+**Status: signed off.** The whole run of the sign-off command on the routed
+block of commit 8b78b03 (run 7) ended in SIGNOFF PASS with 29 checks passed
+and five with nothing to judge, and the project's own scripts passed on the
+same block. One hand-off item stays open: the abstract LEF closes the notch
+in front of the RX pins (see below). The block is one flat level, so the
+sign-off command's own timing is its flat timing; no hierarchy exists.
 
 ## Targets
 
 The targets of the requirements are listed below with the measured figure
-and the run that gave it. Run numbers refer to `runs/README.rst`; the other
-figures come from the project's own scripts on the routed block of commit
-33ef2d5.
+and the run that gave it. Run numbers refer to `runs/README.rst`; runs 6
+and 7 read the same block, and the other figures come from the project's own
+scripts on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
