@@ -76,3 +76,7 @@ antenna rules. On the same block the project's own scripts passed: the
 four-state reset check, the scan shift through all 16 chains, the cell
 statistics, the power figures, the clock report and the equivalence proofs
 of the synthesized and the routed netlist.
+
+A run of ``.ci/run`` in a fresh clone, with an empty home folder, passed in
+15 minutes and rebuilt the synthesized netlist and the final DEF of run 7
+byte for byte.
