@@ -308,6 +308,13 @@ strobe on the port in cycle t applies to TX and RX samples on the port in
 cycle t + 1 and later. The branch enables and the four NCO steps are copied
 from their staged registers at every strobe.
 
+A write word is issued in the core cycle in which the register block takes
+it. A staged setting issued in cycle t is copied at the first strobe in
+cycle t + 2 or later, and a COMMIT issued in cycle t switches at the first
+strobe in cycle t + 1 or later. The issue cycle follows the crossing of the
+command FIFO, so a host that needs a write to act at a given strobe
+completes it well ahead of that strobe.
+
 5.2 Weight sets
 ---------------
 
@@ -524,7 +531,9 @@ that domain. All other flops use a synchronous reset from the synchronized
 reset, or none, because no ASAP7 scan flop has an asynchronous reset. A reset
 must last at least three cycles of its clock. The synchronized core reset is
 ORed into every clock-gate enable, so that gated flops see the reset edge.
-In ``test_mode`` the synchronizers are bypassed.
+In ``test_mode`` the synchronizers are bypassed. The state of the block is
+undefined after ``test_mode`` has been high, so a core reset must come
+before functional operation resumes.
 
 A core reset returns every core register to its reset value: branches
 disabled, NCO steps and phases zero, both weight sets zero with delay 4, no
