@@ -398,7 +398,9 @@ picture: $(BUILD)/$(DESIGN_TOP)_final.png
 flow-gate: final
 	python3 scripts/check_flow.py --reports $(PNR_REPORTS)
 
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
 
 # Sign-off checks that need only the sources
 ci-function:
@@ -411,7 +413,7 @@ ci: test ci-function final flow-gate early check-floorplan equivalence-layout
 
 # The whole sign-off run and the project's own checks, from a clean build
 signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) xcheck xcheck-netlist scan-sim equivalence power clock-report
 	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
 
