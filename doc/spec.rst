@@ -636,7 +636,7 @@ edge.
 Signals use M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh, M7
 straps at the mesh pitch, and M8 and M9 straps for power only, with the
 block's supply pins on M9. SRAM supply pins on M4 are joined by M5 straps
-over each macro. Section 2 of the integration notes gives every layer's
+over each macro. Section 3 of the integration notes gives every layer's
 width, spacing, pitch and offset.
 
 9.1 Frozen outline and pins
