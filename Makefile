@@ -200,6 +200,7 @@ CHECKS_DIR          = $(BUILD)/checks
 XCHECK_FILELIST    ?= $(RTL_FILELIST)
 XCHECK_LOG         ?= $(CHECKS_DIR)/xcheck.log
 XCHECK_SEED        ?= 1
+XCHECK_DEFINES     ?=
 XCHECK_CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                       $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
                       $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -215,14 +216,15 @@ CELL_STATS_NETLIST ?= $(SYNTH_NETLIST)
 xcheck:
 	@test "$(RTL_LANES)" = "$(LANES)" || { echo "LANES=$(LANES) but the RTL default is $(RTL_LANES)"; exit 1; }
 	@mkdir -p $(dir $(XCHECK_LOG))
-	$(call four_state_sim,$(XCHECK_FILELIST),$(XCHECK_CELL_MODELS),$(XCHECK_SOURCES),pimc_xcheck_tb,$(XCHECK_SEED),PIMC_LANES=$(LANES)) \
+	$(call four_state_sim,$(XCHECK_FILELIST),$(XCHECK_CELL_MODELS),$(XCHECK_SOURCES),pimc_xcheck_tb,$(XCHECK_SEED),PIMC_LANES=$(LANES) $(XCHECK_DEFINES)) \
 	  > $(XCHECK_LOG) 2>&1 || { tail -20 $(XCHECK_LOG); exit 1; }
 	@grep -q '^XCHECK PASS' $(XCHECK_LOG) || { tail -20 $(XCHECK_LOG); echo "no pass line in $(XCHECK_LOG)"; exit 1; }
 	@grep '^checked' $(XCHECK_LOG)
 
 # The same bench on the routed netlist, with every kit cell model and its
 # LVT and SLVT copies from the power flow. Taps and fillers get the kit's
-# empty models in all three flavours.
+# empty models in all three flavours. XCHECK_NETLIST selects the flattened
+# names of the clock gate cells that the bench watches.
 XCHECK_PHYSICAL = $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
 $(XCHECK_NETLIST_DIR)/physical.v: $(XCHECK_PHYSICAL)
@@ -234,7 +236,7 @@ xcheck-netlist: $(PNR_DIR)/6_final.odb $(XCHECK_NETLIST_DIR)/physical.v
 	  --out $(XCHECK_NETLIST_DIR) --netlist-only
 	$(MAKE) --no-print-directory $(POWER_DIR)/cells.f
 	$(MAKE) --no-print-directory xcheck XCHECK_FILELIST=$(POWER_DIR)/cells.f \
-	  XCHECK_CELL_MODELS=$(XCHECK_NETLIST_DIR)/physical.v \
+	  XCHECK_CELL_MODELS=$(XCHECK_NETLIST_DIR)/physical.v XCHECK_DEFINES=XCHECK_NETLIST \
 	  XCHECK_SOURCES="$(XCHECK_NETLIST_DIR)/$(DESIGN_TOP).v $(XCHECK_SOURCES)" XCHECK_LOG=$(CHECKS_DIR)/xcheck_netlist.log
 
 cell-stats: $(CELL_STATS_NETLIST)

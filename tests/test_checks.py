@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "checks"
 WORK = ROOT / "build" / "checks" / "tests"
@@ -35,8 +37,8 @@ def make(*arguments):
 # Four-state reset check
 # ------------------------------------------------------------------
 
-def broken_copy(name, source, line):
-    """Copy the RTL into the build folder with one line taken out of one file."""
+def broken_copy(name, source, line, replacement=None):
+    """Copy the RTL into the build folder with one line of one file taken out or replaced."""
     copy = WORK / name
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", copy)
@@ -45,7 +47,10 @@ def broken_copy(name, source, line):
     lines = path.read_text().splitlines(keepends=True)
     matches = [index for index, text in enumerate(lines) if text.strip() == line]
     assert len(matches) == 1, f"{source}: expected one line '{line}', found {len(matches)}"
-    del lines[matches[0]]
+    if replacement is None:
+        del lines[matches[0]]
+    else:
+        lines[matches[0]] = lines[matches[0]].replace(line, replacement)
     path.write_text("".join(lines))
 
     entries = (ROOT / "rtl" / "files.f").read_text().splitlines()
@@ -72,6 +77,36 @@ def test_xcheck_fails_on_missing_output_reset():
     text = log.read_text()
     assert "XCHECK FAIL" in text
     assert re.search(r"rx_out_branch x+ unknown", text), text[-2000:]
+
+
+GATE_ENABLES = [
+    ("u_basis_cap.u_unit_gate", "pimc_capwin.sv", ".enable    (enable | reset),"),
+    ("u_solver.u_unit_gate", "pimc_solver.sv", ".enable    (unit_enable | reset),"),
+    ("u_solver.u_engine_gate", "pimc_solver.sv", ".enable    (computing | reset),"),
+]
+
+
+@pytest.mark.parametrize("gate, source, line", GATE_ENABLES, ids=[gate for gate, _, _ in GATE_ENABLES])
+def test_xcheck_fails_on_gate_held_open(gate, source, line):
+    copy = broken_copy("open_" + gate.replace(".", "_"), source, line, ".enable    (1'b1),")
+    log = copy / "xcheck.log"
+    result = make("xcheck", f"XCHECK_FILELIST={copy / 'files.f'}", f"XCHECK_LOG={log}")
+    assert result.returncode != 0
+    text = log.read_text()
+    assert "XCHECK FAIL" in text
+    for phase in ("after configuration", "after a solve"):
+        assert f"{gate}: ENA not low in 200 of 200 idle cycles {phase}" in text, text[-2000:]
+        assert f"{gate}: gated clock toggled 400 times in 200 idle cycles {phase}" in text, text[-2000:]
+
+
+def test_xcheck_fails_on_engine_gate_never_open():
+    copy = broken_copy("shut_engine_gate", "pimc_solver.sv", ".enable    (computing | reset),", ".enable    (reset),")
+    log = copy / "xcheck.log"
+    result = make("xcheck", f"XCHECK_FILELIST={copy / 'files.f'}", f"XCHECK_LOG={log}")
+    assert result.returncode != 0
+    text = log.read_text()
+    assert "XCHECK FAIL" in text
+    assert "u_solver.u_engine_gate: gated clock never toggled during the solve" in text, text[-2000:]
 
 
 def test_xcheck_refuses_lanes_other_than_the_rtl_default():

@@ -93,7 +93,7 @@ It takes about 20 minutes. Other targets:
 | `make power` | The three power figures from gate-level activity |
 | `make clock-report` | Skew and insertion delay per clock |
 | `make scan-sim` | Shift through every scan chain of the routed netlist |
-| `make xcheck` | Four-state check of the control outputs after reset |
+| `make xcheck` | Four-state check of the control outputs after reset, and of the solver and capture-window clock gates when idle |
 | `make maps` | Placement density and congestion pictures |
 
 Every stage reruns only when the content of its inputs changes.
