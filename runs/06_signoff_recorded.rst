@@ -73,9 +73,12 @@ lines are below.
 
 Frozen, rebuilt, levels and faults have nothing to judge, and ASAP7 has no
 antenna rules. On the same block the project's own scripts passed: the
-four-state reset check, the scan shift through all 16 chains, the cell
-statistics, the power figures, the clock report and the equivalence proofs
-of the synthesized and the routed netlist.
+scan shift through all 16 chains, the cell statistics, the power figures,
+the clock report and the equivalence proofs of the synthesized and the
+routed netlist. The four-state reset check also passed, but its bench then
+fixed ``LANES`` at 8 and so simulated an 8-lane RTL build, not the delivered
+3-lane block, and it did not run on the netlist. Run 10 gives the check on
+the delivered RTL and on its routed netlist.
 
 A run of ``.ci/run`` in a fresh clone, with an empty home folder, passed in
 15 minutes and rebuilt the synthesized netlist and the final DEF of run 7

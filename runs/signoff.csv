@@ -1,8 +1,8 @@
 name,figure,value
 pimc,bench_cycles,61936
 pimc,bench_rx_samples_per_cycle,1
-pimc,bench_window_end_ns,42021.1
-pimc,bench_window_start_ns,1301.76
+pimc,bench_window_end_ns,30210.3
+pimc,bench_window_start_ns,1703.14
 pimc,cell_area_um2,15061.4
 pimc,core_area_um2,47709.4
 pimc,die_area_um2,49734.5
@@ -11,7 +11,7 @@ pimc,exceptions,14
 pimc,hold_slack_ns,0.008453
 pimc,max_delays_ns,0.678
 pimc,period_ns,0.678168
-pimc,power_mw,113.727
+pimc,power_mw,127.566
 pimc,setup_slack_ns,0.016669
 pimc,synth_cells,82840
 pimc,timed_endpoints,77622
