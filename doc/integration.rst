@@ -10,90 +10,300 @@ Gangjin-PIMC integration notes
 ========
 
 The block is delivered as one flat hard macro. ``make views`` builds every
-view from the routed database into ``build/views``, as listed below. None of
-them is kept in the repository.
+view from the routed database into ``build/views``. The abstract and the
+three Liberty models are also kept in ``views/``, and the sign-off run holds
+them equal to the ones it rebuilds. The GDS, the netlists and the
+parasitics are built by make only. The views are listed below.
 
-====================  ==============================================================
-File                  Content
-====================  ==============================================================
-``pimc.lef``          Abstract: bounding box 315.414 x 157.68 um, supply pins on M9
-``pimc.gds``          Layout (``build/pnr/6_final.gds``), SRAMs as their LEF views
-``pimc.v``            Netlist without taps and fill; ``pimc_fill.v`` with them
-``pimc.spef``         Parasitics, one RC set (ASAP7 has one set of rules)
-``pimc_SS.lib``       Timing model at SS 0.63 V 100 C, functional mode
-``pimc_TT.lib``       Timing model at TT
-``pimc_FF.lib``       Timing model at FF
-``pimc_func.sdc``     Constraints of the functional mode, flat
-``pimc_shift.sdc``    Constraints of the scan shift mode, flat
-====================  ==============================================================
+=========================  ==============================================================
+File                       Content
+=========================  ==============================================================
+``pimc.lef``               Abstract (section 2), supply pins on M9 (section 3)
+``pimc.gds``               Layout (``build/pnr/6_final.gds``), SRAMs as their LEF views
+``pimc.v``                 Netlist without taps and fill; ``pimc_fill.v`` with them
+``pimc.spef``              Parasitics, one RC set (ASAP7 has one set of rules)
+``pimc_SS.lib``            Timing model at SS 0.63 V 100 C, functional mode
+``pimc_TT.lib``            Timing model at TT
+``pimc_FF.lib``            Timing model at FF
+``pimc_func.sdc``          Constraints of the functional mode, flat
+``pimc_shift.sdc``         Constraints of the scan shift mode, flat
+``pimc_<run>.saif``        Switching activity of the three power runs (section 7)
+=========================  ==============================================================
 
-Each Liberty view was written in a session with that corner alone, from
-constraints without port drivers, and includes the block's own 5% derate
-(10% on the SRAMs). The top must time these models with propagated clocks,
-because with ideal clocks OpenSTA subtracts the model's clock-tree delay from
-its arcs. There is no timing model of the shift mode.
+``make views`` reads every view back with the open tools and fails on a
+mismatch. The abstract must match the die box and the L outline, leave the
+notch open on every layer, give each RX pin a clear track to the notch edge
+and have the ports of the netlist. Both netlists must link, the SPEF must
+annotate every driven net with a load, each written SDC must give the same
+slack as the project's constraints, and the pins of each Liberty model must
+match the abstract, with clock-to-output falling from SS to FF. ``make
+pin-access`` then routes a test top to the abstract (section 2).
 
 2. Outline and pins
 ===================
 
-The outline is an L in the bounding box above, with the north-east
-rectangle of 210.276 x 78.84 um notched out for the uplink channel filter.
-The layout blocks placement and routing on every layer over the notch, and
-the abstract marks the notch as an obstruction on every routing layer.
+The block is an L. Its corners are (0, 0), (0, 157.68), (105.138, 157.68),
+(105.138, 78.84), (315.414, 78.84) and (315.414, 0) um, in a bounding box of
+315.414 x 157.68 um. The rectangle from (105.138, 78.84) to (315.414,
+157.68) um is the notch, which holds no part of the block and is left to the
+channel filter. The abstract states the outline in its header comment,
+because the OVERLAP layer of the technology LEF is commented out, and obstructs the L
+only, on every layer from M1 to M9, so the notch is open to the top's cells
+and routing.
 
-TX pins are on the west edge, configuration, strobe, clock, reset and scan
-pins on the south edge. RX in and RX out face the notch: ``rx_in_*`` on its
-west-facing edge (M4) and ``rx_out_*`` on its south-facing edge (M5). These
-pins stand 0.096 um inside the notch edge, because the block's router treats
-the notch blockage as an obstruction.
+The RX pins face the notch. In the layout they end 0.096 um inside the notch
+edges, because pins drawn to the edge left the router 140 violations
+against the block's own keep-out along the notch. The abstract therefore
+leaves a clear track from each RX pin to the notch edge, and a top router
+reaches the pin through it. ``make pin-access`` shows this: a test top
+places the block with a stand-in obstruction for the channel filter in the
+notch and routes every RX pin and one pin of every other interface from
+outside the block.
 
-Note that a top routed by OpenROAD could not reach the RX pins through this
-abstract (DRT-0073, no access point), because the obstruction over the notch
-closes the approach from the channel filter's side. The abstract needs the
-notch left open and the RX pins drawn to the notch edge before integration.
-This is listed as an open item.
+The pins by interface are listed below, from the built abstract. Pins are
+0.024 um wide and 0.4 um deep, on the frozen tracks of the block
+specification (section 9.1).
 
-3. Clocks and resets
+=================  =====  =====  ==========================  =========================
+Interface          Pins   Layer  Side                        Range (um)
+=================  =====  =====  ==========================  =========================
+``tx_``            35     M4     West edge of the L          y = 75.456 to 82.008
+``rx_in_``         35     M4     West edge of the notch      y = 81.984 to 88.536
+``rx_out_``        35     M5     South edge of the notch     x = 108.288 to 114.840
+``cfg_in_``        35     M5     South edge                  x = 145.104 to 151.656
+``cfg_out_``       35     M5     South edge                  x = 151.824 to 158.376
+``clk_core``       1      M5     South edge                  x = 105.120
+``clk_fabric``     1      M5     South edge                  x = 141.120
+``rst_core_n``     1      M5     South edge                  x = 108.144
+``rst_fabric_n``   1      M5     South edge                  x = 142.128
+``slot_strobe``    1      M5     South edge                  x = 109.104
+``test_mode``      1      M5     South edge                  x = 110.112
+``scan_en``        1      M5     South edge                  x = 111.120
+``scan_in``        16     M5     South edge                  x = 8.160 to 243.912
+``scan_out``       16     M5     South edge                  x = 9.168 to 244.920
+=================  =====  =====  ==========================  =========================
+
+The RX pins on the notch edges lie at x = 104.642 to 105.042 um
+(``rx_in_``) and y = 78.344 to 78.744 um (``rx_out_``). Pins on the south
+edge lie at y = 0 to 0.4 um, and the ``tx_`` pins at x = 0 to 0.4 um.
+
+3. Power grid
+=============
+
+The grid is built by the flow as listed below. Offsets count from the core
+origin at (2.16, 2.16) um. Each pair of straps holds a VDD and a VSS strap,
+the spacing being the gap between them.
+
+=====  ==========  ==========  ===========  ==========  ==========  =================================
+Layer  Direction   Width (um)  Spacing      Pitch (um)  Offset      Use
+                               (um)                     (um)
+=====  ==========  ==========  ===========  ==========  ==========  =================================
+M1     horizontal  0.018       -            0.27        rows        Rails on every row
+M2     horizontal  0.018       -            0.27        rows        Rails on every row
+M5     vertical    0.12        0.072        5.4         2.7         Mesh
+M6     horizontal  0.288       0.096        10.8        2.7         Mesh
+M7     vertical    0.544       0.544        10.8        5.4         Straps, shared with signals
+M8     horizontal  1.6         1.6          10.8        5.4         Straps, power only
+M9     vertical    1.6         1.6          10.8        5.4         Straps and supply pins
+M5     vertical    0.12        0.072        2.16        1.08        Over each SRAM, to its M4 pins
+=====  ==========  ==========  ===========  ==========  ==========  =================================
+
+The supply pins are the M9 straps, 1.6 um wide and 29 a rail. Their
+centres lie at x = 7.56 + 10.8k um (VSS) and x = 10.76 + 10.8k um (VDD),
+with k = 0 to 28. Straps k = 0 to 8 run from y = 2.151 to 155.529 um, over
+the west column and the bar, and straps k = 9 to 28 from y = 2.151 to 77.84
+um, over the bar. The chip's supply must reach these straps from above.
+M8 and M9 carry no signal.
+
+Each 10.8 um of M7 holds one VDD and one VSS strap of 0.544 um. With the
+M7 track pitch of 0.064 um and the line spacing of 0.032 um, each strap
+closes 10 tracks, so the straps take 20 of about 169 tracks a pitch, or
+12% of M7 (worked out from the LEF pitches, not counted in the layout).
+
+4. IR drop budget
+=================
+
+The requirements allow a static drop of 3% of VDD on each rail. The
+block's own drop, from sign-off run 10, is 1.70% (11.9 mV) on VDD
+and 1.68% (11.8 mV) on VSS, with every M9 strap of the block taken as an ideal
+supply along its length and the full-load workload's current. The drops of
+the levels add, so the chip's grid above the block, from its bumps down to
+these straps, may take at most 1.30% (9.1 mV) on VDD and 1.32% (9.2 mV) on
+VSS at the same current, and less where the chip keeps its own margin.
+Feeding the straps from bumps or pads at a coarser pitch than 10.8 um
+raises the drop inside the block as well, which these figures do not
+include.
+
+5. Clocks and resets
 ====================
 
-The clock insertion delays of the routed block of commit 33ef2d5 are given
-below, from the project's clock report (late arrivals with derates, registers and SRAM clock
-pins). The top balances its own registers at the block's ports against the
-mean arrival.
+The clock arrivals of the routed block of run 10 are given below, from
+``make clock-report``. They count register clock pins only: the ten SRAM
+clock pins, which sit about 25 ps earlier, and the clock gates are left
+out. Late arrivals carry the 5% late derate of the constraints and are what
+setup timing sees. Midway arrivals are the mean of early and late arrival,
+as the port budgets count them; the top balances its own registers at the
+block's ports against the midway mean.
 
-===========  ======  ===========  ===========  ===========  ==========
-Clock        Corner  Min (ps)     Mean (ps)    Max (ps)     Skew (ps)
-===========  ======  ===========  ===========  ===========  ==========
-clk_core     SS      224.5        255.0        274.4        49.9
-clk_core     FF      133.3        150.5        165.3        32.1
-clk_fabric   SS      264.0        269.3        271.9        7.9
-clk_fabric   FF      154.5        158.7        161.0        6.5
-===========  ======  ===========  ===========  ===========  ==========
+==========  ======  ========  =========  =========  =========  =========
+Clock       Corner  Arrival   Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
+==========  ======  ========  =========  =========  =========  =========
+clk_core    SS      late      242.0      255.0      274.4      32.5
+clk_core    SS      midway    223.5      235.1      252.5      29.0
+clk_fabric  SS      late      264.0      269.3      271.9      7.9
+clk_fabric  SS      midway    245.8      250.3      253.4      7.6
+clk_core    FF      late      140.3      150.5      165.3      25.0
+clk_core    FF      midway    130.2      139.5      153.4      23.3
+clk_fabric  FF      late      154.5      158.7      161.0      6.5
+clk_fabric  FF      midway    144.2      147.9      149.8      5.6
+==========  ======  ========  =========  =========  =========  =========
 
-The SRAM clock pins are about 25 ps earlier than the registers, which is
-what doubles the skew of ``clk_core`` when they are counted. The fabric root
-is delayed to the core's mean arrival so that scan shift, which clocks both
-pins in phase, meets hold across the domains.
+The ten SRAM clock pins arrive at 224.5 to 236.2 ps (late) and 208.6 to
+218.3 ps (midway) at SS. Counted with the registers, the late skew of
+``clk_core`` at SS is 49.9 ps, against 32.5 ps for the registers alone.
 
-Each reset must last at least three cycles of its clock. ``rst_core_n`` and
-``rst_fabric_n`` are asynchronous inputs released through synchronizers.
+The figures above use the flow's own extraction. The sign-off command
+reports a clock latency of 249.4 ps, the midway mean of ``clk_fabric`` at
+SS, and a clock skew of 29.4 ps, the midway register skew of ``clk_core``
+at SS (run 10). With the sign-off parasitics read in place of the flow's
+(``make clock-report CLOCK_SPEF_DIR=build/signoff/pimc/parasitics``), the
+report gives 249.3 ps and 29.4 ps, so the differences against the table
+come from the extraction.
+The fabric root is delayed to the core's mean arrival so that scan shift,
+which clocks both pins in phase, meets hold across the domains.
 
-4. Power
+Each reset must last at least three cycles of its clock. ``rst_core_n``
+and ``rst_fabric_n`` are asynchronous inputs released through two-stage
+synchronizers.
+
+6. Timing views
+===============
+
+Each Liberty model was written in a session with that corner alone, from
+the functional constraints without port drivers. Its arcs include the
+block's own derates: 5% on cells and nets, 10% on the SRAMs (a model
+written with the derates removed has a setup constraint at SS about 18 ps
+lower on the same pin). The top must therefore not derate the block's
+instance again:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_pimc]
+   set_timing_derate -late  1.0 -cell_delay [get_cells u_pimc]
+
+The top must time these models with propagated clocks, because with ideal
+clocks OpenSTA subtracts the model's clock-tree delay from its arcs.
+Exceptions with ``-through`` or ``-to`` inside the block are left out of the
+models, which makes them slightly pessimistic.
+
+There is no timing model of the shift mode. The top times scan shift flat,
+with the block's netlist, its SPEF and ``pimc_shift.sdc``, or takes the
+block's shift timing as signed off (10 ns on both clocks, setup and hold
+met at SS and FF) and times only its own paths to ``scan_in`` and from
+``scan_out`` with the budgets of that file.
+
+7. Power
 ========
 
-VDD and VSS are on M9 straps of 1.6 um at a 21.6 um pitch. The block's own
-static drop is held to the 3% of the specification, measured with the M9
-straps as ideal sources. In a hierarchy the drops of the levels add, so the
-chip's grid must stay within the share that the chip's budget leaves above
-the block. The power figures of the workload are in the README.
+Power is given at TT for standard cells, from gate-level simulation of the
+routed netlist with parasitics extracted from the routed layout
+(``make power``). Section 8.2 of the block specification defines the three
+workloads. In each of them TX and RX carry a valid sample on all four
+branches in every slot. Full load has every branch enabled and the solver
+running over the whole window, partial load has branches 0 and 2 enabled
+and the solver idle, and idle has no branch enabled and the solver idle,
+with every RX sample passed through unchanged. The figures are listed
+below, from ``make power`` on the routed block of run 10.
 
-5. Test
+==============  ================  ===============  ==========  ===========
+Workload        Window (cycles)   Cell power (mW)  SRAM (mW)   Of full
+==============  ================  ===============  ==========  ===========
+Full load       2,454 to 44,500   83.66            12.89       100%
+Partial load    1,862 to 6,422    30.02            3.35        35.9%
+Idle            1,682 to 4,644    4.71             1.29        5.6%
+==============  ================  ===============  ==========  ===========
+
+The SRAM figures come from the macros' abstract Liberty models and are
+estimates. For the IR analysis the requirements add 4 mW for each 256x64
+and 2.5 mW for each 128x64 macro (32.5 mW for the ten). The activity of each
+run is given below as toggle rate per clock domain and per unit. Toggle
+rates count output toggles per net and cycle, clock duty is the share of
+cycles in which a register's clock pin pulses, and gate duty is the mean
+share of the window in which a unit's clock-gate enables are high. Every
+pin of the netlist was annotated in all three runs.
+
+::
+
+    Domain     Run          Cycles  Registers  Toggle rate  Clock duty
+    core       workload      42046      18373       0.2299      0.6794
+    core       partial        4560      18373       0.0846      0.2208
+    core       idle           2962      18373       0.0046      0.0259
+    fabric     workload       7004        611       0.0000      0.0802
+    fabric     partial         760        611       0.0000      0.0802
+    fabric     idle            494        611       0.0001      0.0806
+
+    Unit          Cells  Toggles work  Toggles part  Toggles idle  Gates work  Gates part  Gates idle
+    clock tree     1519        1.3915        0.6281        0.2072           -           -           -
+    g_lane[0]      7436        0.2584        0.1101        0.0000      0.9126      0.5000      0.0000
+    g_lane[1]      7370        0.2707        0.1175        0.0000      0.9126      0.5000      0.0000
+    g_lane[2]      7478        0.2513        0.1106        0.0001      0.9126      0.5000      0.0000
+    other          1420        0.1163        0.1077        0.0249           -           -           -
+    u_basis_cap    3091        0.2835        0.0018        0.0005      0.9253      0.0000      0.0000
+    u_basis_live   8197        0.1886        0.1137        0.0000      0.7000      0.4000      0.0000
+    u_bulk         5148        0.1425        0.1033        0.0133      0.3696      0.2065      0.0000
+    u_cfg          5607        0.0013        0.0006        0.0001      0.0000      0.0000      0.0003
+    u_derot        6408        0.4182        0.0175        0.0162      1.0000      0.0000      0.0000
+    u_nco          1620        0.3684        0.3621        0.1338      0.5000      0.5000      0.0000
+    u_rot          9508        0.4435        0.2217        0.0004      1.0000      0.5000      0.0000
+    u_rst_core       16        0.0000        0.0000        0.0000           -           -           -
+    u_rst_fabric     12        0.0000        0.0000        0.0000           -           -           -
+    u_rx           1768        0.3631        0.2726        0.1363      0.6667      0.4167      0.3333
+    u_solver      26177        0.2004        0.0018        0.0000      0.4916      0.0000      0.0000
+    u_sum          1354        0.3989        0.2597        0.0000      1.0000      0.5000      0.0000
+
+``make power`` copies the three activity files into ``build/views`` as
+``pimc_workload.saif``, ``pimc_partial.saif`` and ``pimc_idle.saif``.
+
+8. Test
 =======
 
-``test_mode`` and ``scan_en`` are low in functional operation. Sixteen scan
-chains of 1,185 or 1,186 flops run from ``scan_in[i]`` to ``scan_out[i]``.
-The scan flops have only an inverted output, so some chains invert; the
-chain file ``build/pnr/scan_chains.txt`` gives their order, and the scan
-shift check takes each chain's polarity from the netlist. One lockup latch
-joins the clock domains where a chain crosses them. In ``test_mode`` the
-reset synchronizers are bypassed and the SRAM chip enables are held off.
+``test_mode`` and ``scan_en`` are low in functional operation. In
+``test_mode`` the reset synchronizers are bypassed, so ``rst_core_n`` and
+``rst_fabric_n`` act directly, and the SRAM chip enables are held off, so
+the memories neither read nor write during scan. Sixteen scan chains run
+from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge. The scan flops
+have only an inverted output, so a chain may invert from input to output.
+The chains are listed below, from ``make scan-sim`` on the routed block of
+run 10.
+
+=========  ==========  ======================
+Chains     Flops each  ``scan_out`` polarity
+=========  ==========  ======================
+0          1,186       inverted
+1 to 3     1,186       true
+4, 5       1,186       inverted
+6, 7       1,186       true
+8          1,185       true
+9 to 15    1,186       true
+=========  ==========  ======================
+
+The chains hold 18,975 of the block's 18,983 flops. A shift of 1,186
+cycles loads every chain.
+
+One lockup latch joins the clock domains where a chain crosses them. The
+eight flops below are on no chain, because the kit has no scan flop with an
+asynchronous reset. The floorplan and scan check fails on any other flop
+that is not chained.
+
+==========================================  ======  ===================================================
+Flops                                       Count   Reason
+==========================================  ======  ===================================================
+``u_rst_core.stage_1``, ``stage_2``         2       Core reset synchronizer, asynchronous reset
+``u_rst_fabric.stage_1``, ``stage_2``       2       Fabric reset synchronizer, asynchronous reset
+``u_cfg.u_core_reset_fabric.stage_1``, 2    2       Core reset indication into the fabric domain
+``u_cfg.u_fabric_reset_core.stage_1``, 2    2       Fabric reset indication into the core domain
+==========================================  ======  ===================================================
+
+The chain file ``build/pnr/scan_chains.txt`` gives the order of every
+chain. The scan check simulates shift only, without delays; there is no
+capture run and no ATPG.
