@@ -113,3 +113,39 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 94,129
      - 15,061
      - ``06_signoff_recorded.rst``
+   * - 8
+     - d153e70
+     - 3
+     - routed, power figures (``make power``)
+     - +16.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 94,129
+     - 15,061
+     - ``08_power.rst``
+   * - 9
+     - 2e340ed
+     - 3
+     - synthesis switch for the rtl check, routed, not adopted
+     - +15.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 92,066
+     - not recorded
+     - ``09_rtl_check.rst``
+   * - 10
+     - c89ae6d
+     - 3
+     - whole sign-off, recorded, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 94,129
+     - 15,061
+     - ``10_release.rst``

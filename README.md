@@ -13,59 +13,74 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: signed off.** The whole run of the sign-off command on the routed
-block of commit 8b78b03 (run 7) ended in SIGNOFF PASS with 29 checks passed
-and five with nothing to judge, and the project's own scripts passed on the
-same block. One hand-off item stays open: the abstract LEF closes the notch
-in front of the RX pins (see below). The block is one flat level, so the
-sign-off command's own timing is its flat timing; no hierarchy exists.
+**Status: release candidate.** The whole run of the sign-off command on
+the routed block of commit c89ae6d (run 10) ended in SIGNOFF PASS with 29
+checks passed and five with nothing to judge, and the project's own scripts
+passed on the same block. The release run from a clean checkout follows.
 
 ## Targets
 
 The targets of the requirements are listed below with the measured figure
-and the run that gave it. Run numbers refer to `runs/README.rst`; runs 6
-and 7 read the same block, and the other figures come from the project's own
-scripts on it.
+and the run that gave it. Runs are listed in `runs/README.rst`. Run 10 read
+the routed block; the figures marked "own" come from the
+project's own scripts on that block, named in the run record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 6 |
-| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 6 |
-| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | `make cell-stats` |
-| Idle power / full load | <= 15% | 4.49% (3.32 of 73.81 mW, estimate) | `make power` |
-| Partial-load power / full load | <= 55% | 40.52% (29.91 of 73.81 mW, estimate) | `make power` |
-| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | `make cell-stats` |
-| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 6 |
-| Static IR drop per rail | <= 3% | 1.65% VDD, 1.63% VSS | run 6, run 5 |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | run 6 |
-| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 6 |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 10 |
+| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 10 |
+| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | run 10, own `make cell-stats` |
+| Idle power / full load | <= 15% | 5.63% (4.71 of 83.66 mW) | run 10, own `make power` |
+| Partial-load power / full load | <= 55% | 35.88% (30.02 of 83.66 mW) | run 10, own `make power` |
+| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | run 10, own `make cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 10 |
+| Static IR drop per rail | <= 3% | 1.70% VDD, 1.68% VSS | run 10 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 10 |
+| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 10 |
+| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 10 |
 
-The power ratios come from gate-level activity of the routed netlist over
-the three bench runs, standard-cell power at TT with extracted parasitics,
-SRAM macros excluded. They rest on the SRAMs' typical-only models and are
-estimates. Skew and insertion delay per clock are in `doc/integration.rst`
-(`make clock-report`).
+The power figures are standard-cell power at TT from gate-level activity of
+the routed netlist over the three workloads of section 8.2 of the block
+specification, with parasitics extracted from the routed layout and SRAMs
+excluded. The sign-off command's own power check gave 127.57 mW for the
+full-load window, SRAMs and the requirements' SRAM allowance for IR analysis
+included; run record 8 reconciles the two. Clock arrivals per clock and
+corner, the pins, the power grid and the IR budget are in
+`doc/integration.rst`.
 
 The RTL is frozen at commit ce09358. The frozen outline is an L core of
-31,131 um2 at 62% starting utilization in a die bounding box of 315.414 x
-157.68 um (49,734 um2); section 10.3 of the block specification derives it.
+31,131 um2 at 62% starting utilization in a die box of 315.414 x 157.68 um;
+section 10.3 of the block specification derives it.
 
 ## Open items and weaknesses
 
-- The abstract LEF obstructs the notch and the RX pins stand 0.096 um inside
-  its edges, so a test top routed by OpenROAD found no access point to the RX
-  pins (`abstract_notch` in `signoff/pending`).
+Nothing is open in `signoff/pending`. The weaknesses below are known and
+stay in the release:
+
+- The RX pins stand 0.096 um inside the notch edges in the layout, not on
+  them, because pins on the edge gave 140 router violations against the
+  block's keep-out along the notch. The abstract leaves each RX pin a clear
+  track to the notch edge, and `make pin-access` routes a test top to all 70
+  RX pins without violation, but a top router must reach the pins through
+  those tracks.
 - The placed cell count is 11% over 85,000 at the lowest accepted `LANES`,
-  because the solver and the two rotators came out larger than planned.
-- The reference model applies a COMMIT written in the cycle of a strobe at
-  that strobe, where the specification says the next one. No case output
-  depends on it, so the testbench does not show it.
-- Four mutants survive: two power-only clock-gate enables, the test-mode
-  hold-off of an SRAM chip enable and one divider bit.
+  because the solver and the two rotators came out larger than planned, and
+  the block has 10 SRAM macros rather than the 15 of 8 lanes.
+- The sign-off mutant check leaves four survivors (27 of 30 and 19 of 20
+  caught). Three are caught by the project's four-state bench, which the
+  check does not run: the test-mode hold-off of an SRAM chip enable and two
+  clock-gate enables that only cost power. The fourth sits in select logic
+  that the solver never drives (run record 10).
+- The reference model copies staged branch enables and NCO steps at a
+  strobe in the cycle of the write, where the specification copies them at
+  a strobe two or more cycles later. No case places a strobe within two
+  cycles of a staged write, so the testbench does not show the difference.
 - The sign-off rtl check rests 1,060 of 57,775 compare points on random
-  cycles, and its DRC deck ran on 103 of the die's 512 windows.
+  cycles (run 9 tried a synthesis switch to remove them, without success),
+  and its DRC deck ran on 103 of the die's 512 windows.
 - The IR check takes the supply as ideal along every M9 strap; real bump
-  positions will give a higher drop.
+  positions will give a higher drop. The SRAM power figures rest on the
+  macros' typical-only abstract models.
 - The scan check simulates shift only, without delays; there is no capture
   or ATPG run.
 
@@ -89,11 +104,15 @@ It takes about 20 minutes. Other targets:
 |---|---|
 | `make final` | Routed block and GDS in `build/pnr` (about 4 minutes) |
 | `make views` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole sign-off run and the project's own checks |
+| `make signoff` | The whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make power` | The three power figures from gate-level activity |
 | `make clock-report` | Skew and insertion delay per clock |
 | `make scan-sim` | Shift through every scan chain of the routed netlist |
 | `make xcheck` | Four-state check of the control outputs after reset, and of the solver and capture-window clock gates when idle |
+| `make xcheck-netlist` | The same four-state check on the routed netlist |
+| `make pin-access` | A test top routed to every RX pin of the abstract |
+| `make equivalence` | Equivalence of the synthesized and the routed netlist with the RTL |
+| `make cell-stats` | Vt shares and gated flops (`CELL_STATS_NETLIST` names the routed netlist) |
 | `make maps` | Placement density and congestion pictures |
 
 Every stage reruns only when the content of its inputs changes.
