@@ -648,7 +648,10 @@ corner. The notch spans x = 105.138 to 315.414 um and y = 78.84 to 157.68
 um. The core stands 2.16 um inside every edge of the L, the notch edges
 included.
 
-Pins are 0.024 um wide and reach 0.4 um into the die from their edge. The
+Pins are 0.024 um wide and 0.4 um deep. Pins on the die edges start at the
+edge, and the RX pins end 0.096 um inside the notch edges, because pins on
+those edges left the router violations against the keep-out along the
+notch. The
 table below gives the centre of the first and last pin of each group along
 its edge (y on the west edges, x on the south edges). Within a sample port
 the order is ``data[0]`` to ``data[31]``, ``valid``, ``branch[0]`` and

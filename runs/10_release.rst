@@ -3,13 +3,13 @@
 .. ===========================================================================
 
 =====================================================
-Run 10: whole sign-off at the frozen outline
+Runs 10 and 11: sign-off at the frozen outline
 =====================================================
 
 1. Block
 ========
 
-The run read the block that the frozen outline gives: die box 315.414 x
+Both runs read the block that the frozen outline gives: die box 315.414 x
 157.68 um, L core of 31,131 um2, 94,129 placed cells and 10 SRAM macros.
 The build of run 10 started from an empty build folder on a new machine, and
 its final DEF (MD5 a9ee04c2834b1a306f799b6d56b3f0b9) and committed views
@@ -156,7 +156,39 @@ bench runs: an assertion on any unit A select above index 1 never fired,
 while one on the use of m6 bit 6 at index 0 or 1 fired in ``solve_corner``.
 The mutated RTL passed all twelve runs, as expected.
 
-5. Not run or not judged
+5. Run 11: release from a clean checkout
+========================================
+
+Commit f466f8f was cloned into a new folder, with ``build/`` a link to a new,
+empty folder, and built and signed off with one command, which took 39
+minutes:
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10
+
+It synthesized and laid out the block, wrote and checked the views, ran
+the sign-off command with the release bars and then the project's own
+scripts. The final DEF had the MD5 sum of run 10, and the sign-off report
+ended as below.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1217 s
+    PASS  rtl          7 of 7 items passed, 1224 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``report.json`` gives the verdict PASS with ``release`` true and no
+check left out. The record check held all 19 figures to those of run 10.
+Every view check, the pin-access check, both four-state checks, the scan
+shift check, both equivalence proofs, the power figures and the cell
+statistics passed with the figures of section 3, line for line.
+
+6. Not run or not judged
 ========================
 
 The rtl check rests 1,060 of 57,775 compare points on 20,000 random cycles

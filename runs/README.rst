@@ -149,3 +149,15 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 94,129
      - 15,061
      - ``10_release.rst``
+   * - 11
+     - f466f8f
+     - 3
+     - release from a clean checkout, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 94,129
+     - 15,061
+     - ``10_release.rst``

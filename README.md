@@ -13,31 +13,33 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: release candidate.** The whole run of the sign-off command on
-the routed block of commit c89ae6d (run 10) ended in SIGNOFF PASS with 29
-checks passed and five with nothing to judge, and the project's own scripts
-passed on the same block. The release run from a clean checkout follows.
+**Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit f466f8f (run 11) built the block from the
+RTL, gave SIGNOFF PASS under the release bars with 30 checks passed and four
+with nothing to judge, and the project's own scripts passed on the same
+block. `signoff/pending` is empty. The weaknesses listed below stay in the
+release. `doc/release.rst` gives the release notes.
 
 ## Targets
 
 The targets of the requirements are listed below with the measured figure
-and the run that gave it. Runs are listed in `runs/README.rst`. Run 10 read
-the routed block; the figures marked "own" come from the
+and the run that gave it. Runs are listed in `runs/README.rst`. Runs 10
+and 11 read the same routed block; the figures marked "own" come from the
 project's own scripts on that block, named in the run record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 10 |
-| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 10 |
-| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | run 10, own `make cell-stats` |
-| Idle power / full load | <= 15% | 5.63% (4.71 of 83.66 mW) | run 10, own `make power` |
-| Partial-load power / full load | <= 55% | 35.88% (30.02 of 83.66 mW) | run 10, own `make power` |
-| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | run 10, own `make cell-stats` |
-| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 10 |
-| Static IR drop per rail | <= 3% | 1.70% VDD, 1.68% VSS | run 10 |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | run 10 |
-| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 10 |
-| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 10 |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 11 |
+| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 11 |
+| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | run 11, own `make cell-stats` |
+| Idle power / full load | <= 15% | 5.63% (4.71 of 83.66 mW) | run 11, own `make power` |
+| Partial-load power / full load | <= 55% | 35.88% (30.02 of 83.66 mW) | run 11, own `make power` |
+| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | run 11, own `make cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 11 |
+| Static IR drop per rail | <= 3% | 1.70% VDD, 1.68% VSS | run 11 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 11 |
+| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 11 |
+| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 11 |
 
 The power figures are standard-cell power at TT from gate-level activity of
 the routed netlist over the three workloads of section 8.2 of the block
