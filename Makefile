@@ -14,7 +14,7 @@ RTL_FILELIST ?= rtl/files.f
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts groute route final early check-floorplan test clean FORCE
+.PHONY: all synth floorplan place cts groute route final early check-floorplan test test-built clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -185,7 +185,12 @@ check-floorplan: $(PNR_DIR)/6_final.odb
 	  --floorplan-def $(PNR_DIR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 test:
-	python3 -m pytest -q tests
+	python3 -m pytest -q -rs tests
+
+# The tests of the own checks that read a built layout, failing where it is missing
+test-built: $(PNR_DIR)/2_place.odb scan-sim
+	PIMC_REQUIRE_BUILD=1 python3 -m pytest -q -rs tests/test_scan.py tests/test_power.py \
+	  -k "test_layout_ or test_clock_report_fails_without_a_tree"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/$(DESIGN_TOP)_place.png $(BUILD)/signoff_early $(BUILD)/views $(MAPS_DIR)
@@ -411,7 +416,7 @@ ci-function:
 # The test command: unit tests, function checks, the flow at full size with
 # its gates, the early checks on the placed block, the floorplan check and
 # the equivalence of the routed netlist with the RTL
-ci: test ci-function final flow-gate early check-floorplan equivalence-layout
+ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built
 
 # The whole sign-off run and the project's own checks, from a clean build
 signoff: final views

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -382,6 +383,7 @@ def test_clock_report_fails_without_a_database(tmp_path):
 def test_clock_report_fails_without_a_tree(tmp_path):
     placed = ROOT / "build" / "pnr" / "2_place.odb"
     if not placed.exists():
+        assert not os.environ.get("PIMC_REQUIRE_BUILD"), f"{placed} is missing"
         pytest.skip("no placed database; make place builds one")
     result = make("clock-report", f"CLOCK_ODB={placed}", f"POWER_DIR={tmp_path}")
     assert result.returncode != 0

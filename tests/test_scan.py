@@ -200,7 +200,9 @@ def test_missing_chain_file_fails(tmp_path):
 # ------------------------------------------------------------------
 
 # The netlist and chain file that the last scan run used
-needs_layout = pytest.mark.skipif(not (LAYOUT / "pimc.v").is_file() or not (LAYOUT / "chains.txt").is_file(),
+# With PIMC_REQUIRE_BUILD set, as make test-built does, a missing netlist fails
+needs_layout = pytest.mark.skipif(not os.environ.get("PIMC_REQUIRE_BUILD")
+                                  and (not (LAYOUT / "pimc.v").is_file() or not (LAYOUT / "chains.txt").is_file()),
                                   reason="no layout netlist: run the scan shift check of the layout first")
 
 

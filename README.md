@@ -99,7 +99,8 @@ test command, which CI runs, is
 It runs the unit tests, the sign-off command's lock, design, bench, coverage
 and mutant checks, the flow at full size from the RTL to the GDS, the gate on
 the final stage's reports, the early checks on the placed block, the
-floorplan and scan check, and the equivalence proof of the routed netlist.
+floorplan and scan check, the equivalence proof of the routed netlist, and
+the tests of the own checks that read a built layout (`make test-built`).
 It takes about 20 minutes. Other targets:
 
 | Target | Result |
