@@ -22,7 +22,7 @@ run 10. Every own script passed: both four-state checks, the scan shift
 check, both equivalence proofs, the power figures, the clock report, the
 cell statistics, the view checks and the pin-access check. The run record
 *Runs 10 and 11: sign-off at the frozen outline* gives the report lines.
-Later commits change documents only.
+Later commits change documents, tests and the CI target only.
 
 2. Views
 ========
