@@ -51,14 +51,10 @@ because the OVERLAP layer of the technology LEF is commented out, and obstructs 
 only, on every layer from M1 to M9, so the notch is open to the top's cells
 and routing.
 
-The RX pins face the notch. In the layout they end 0.096 um inside the notch
-edges, because pins drawn to the edge left the router 140 violations
-against the block's own keep-out along the notch. The abstract therefore
-leaves a clear track from each RX pin to the notch edge, and a top router
-reaches the pin through it. ``make pin-access`` shows this: a test top
-places the block with a stand-in obstruction for the channel filter in the
-notch and routes every RX pin and one pin of every other interface from
-outside the block.
+The RX pins face the notch and end on its edges, where a top router meets
+them. ``make pin-access`` shows this: a test top places the block with a
+stand-in obstruction for the channel filter in the notch and routes every
+RX pin and one pin of every other interface from outside the block.
 
 The pins by interface are listed below, from the built abstract. Pins are
 0.024 um wide and 0.4 um deep, on the frozen tracks of the block
@@ -83,8 +79,8 @@ Interface          Pins   Layer  Side                        Range (um)
 ``scan_out``       16     M5     South edge                  x = 9.168 to 244.920
 =================  =====  =====  ==========================  =========================
 
-The RX pins on the notch edges lie at x = 104.642 to 105.042 um
-(``rx_in_``) and y = 78.344 to 78.744 um (``rx_out_``). Pins on the south
+The RX pins on the notch edges lie at x = 104.738 to 105.138 um
+(``rx_in_``) and y = 78.44 to 78.84 um (``rx_out_``). Pins on the south
 edge lie at y = 0 to 0.4 um, and the ``tx_`` pins at x = 0 to 0.4 um.
 
 3. Power grid

@@ -649,16 +649,14 @@ um. The core stands 2.16 um inside every edge of the L, the notch edges
 included.
 
 Pins are 0.024 um wide and 0.4 um deep. Pins on the die edges start at the
-edge, and the RX pins end 0.096 um inside the notch edges, because pins on
-those edges left the router violations against the keep-out along the
-notch. The
-table below gives the centre of the first and last pin of each group along
-its edge (y on the west edges, x on the south edges). Within a sample port
-the order is ``data[0]`` to ``data[31]``, ``valid``, ``branch[0]`` and
-``branch[1]``; within a configuration port it is ``tdata[0]`` to
-``tdata[31]``, ``tvalid``, ``tlast`` and ``tready``. Scan ports alternate
-``scan_in[i]`` and ``scan_out[i]`` 1.008 um apart, chains 0 to 7 under the
-west column and 8 to 15 under the bar.
+edge, and the RX pins end on the notch edges. The table below gives the
+centre of the first and last pin of each group along its edge (y on the
+west edges, x on the south edges). Within a sample port the order is
+``data[0]`` to ``data[31]``, ``valid``, ``branch[0]`` and ``branch[1]``;
+within a configuration port it is ``tdata[0]`` to ``tdata[31]``,
+``tvalid``, ``tlast`` and ``tready``. Scan ports alternate ``scan_in[i]``
+and ``scan_out[i]`` 1.008 um apart, chains 0 to 7 under the west column and
+8 to 15 under the bar.
 
 ============================  ===========  =====  ===========  ===========  =========
 Group                         Edge         Layer  First (um)   Last (um)    Step (um)

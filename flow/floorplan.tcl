@@ -23,11 +23,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Notch keep-out
 # ------------------------------------------------------------------
 
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $plan_notch { expr {round($value * $dbu)} }] x0 y0 x1 y1
+
+# The polygon die comes with an obstruction over the notch on every layer,
+# flush with its edges, and the router counts each RX pin that ends on those
+# edges as a short against it. On the RX pin layers it is removed, and the
+# keep-out below stands in for it.
+set rx_layers {}
+dict for {name pin} $plan_pins {
+    if {[lindex $pin 3] in {notch_west notch_south}} { lappend rx_layers [lindex $pin 0] }
+}
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $rx_layers} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # The uplink channel filter sits in the notch, so nothing of this block,
 # cells, wires or grid, may enter it. The routing keep-out stands back from
 # the notch edges by one spacing, so that the RX pins on them stay legal.
-set dbu [$block getDbUnitsPerMicron]
-lassign [lmap value $plan_notch { expr {round($value * $dbu)} }] x0 y0 x1 y1
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 set inset [expr {round(0.1 * $dbu)}]
 foreach layer [$tech getLayers] {
@@ -65,17 +80,14 @@ foreach channel $plan_channels {
 # ------------------------------------------------------------------
 
 # Each pin reaches 0.4 um into the die from its edge, centred on a track.
-# The router takes the notch for an obstruction, so pins on the notch edges
-# stand back from it by the wide-metal spacing.
 set depth 0.4
-set setback 0.096
 dict for {name pin} $plan_pins {
     lassign $pin layer x y edge
     switch $edge {
         west        { set centre [list [expr {$x + $depth / 2}] $y]; set size [list $depth 0.024] }
-        notch_west  { set centre [list [expr {$x - $setback - $depth / 2}] $y]; set size [list $depth 0.024] }
+        notch_west  { set centre [list [expr {$x - $depth / 2}] $y]; set size [list $depth 0.024] }
         south       { set centre [list $x [expr {$y + $depth / 2}]]; set size [list 0.024 $depth] }
-        notch_south { set centre [list $x [expr {$y - $setback - $depth / 2}]]; set size [list 0.024 $depth] }
+        notch_south { set centre [list $x [expr {$y - $depth / 2}]]; set size [list 0.024 $depth] }
     }
     place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
 }

@@ -24,7 +24,6 @@ TOP_SIGNAL_LAYER = 7
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 TRACK_PITCH_Y = 0.048
 NOTCH_INSET = 0.5
-NOTCH_SETBACK = 0.1      # pins on the notch edges stand back by the wide-metal spacing
 CLOCK_ENTRY_REACH = 10.0
 
 # Flops on no chain, each with its reason. The kit has no scan flop with an
@@ -290,9 +289,9 @@ def pin_edge(box, shape):
         return "east"
     if y1 >= top - eps:
         return "north"
-    if -eps <= shape["third"] - x1 <= NOTCH_SETBACK + eps and y0 >= shape["half"] - eps:
+    if abs(shape["third"] - x1) <= eps and y0 >= shape["half"] - eps:
         return "notch_west"
-    if -eps <= shape["half"] - y1 <= NOTCH_SETBACK + eps and x0 >= shape["third"] - eps:
+    if abs(shape["half"] - y1) <= eps and x0 >= shape["third"] - eps:
         return "notch_south"
     return "inside"
 

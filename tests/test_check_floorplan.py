@@ -17,7 +17,7 @@ import plan  # noqa: E402
 WIDTH, HEIGHT = plan.DIE_WIDTH, plan.DIE_HEIGHT
 THIRD, HALF = WIDTH / 3, HEIGHT / 2
 MARGIN = plan.CORE_MARGIN
-SETBACK = 0.096
+SETBACK = 0.0
 CHAINS, FLOPS = 16, 4
 LOGIC_CELLS = 13200
 SYNCHRONIZERS = ["u_rst_core", "u_rst_fabric", "u_cfg.u_core_reset_fabric", "u_cfg.u_fabric_reset_core"]
@@ -197,6 +197,10 @@ def notch_pins_inside(block):
     block.setback = 1.0
 
 
+def notch_pins_set_back(block):
+    block.setback = 0.096
+
+
 @pytest.mark.parametrize("corrupt, failing", [
     (rotated_macro, "macro_orientation"),
     (tx_on_south, "pin_sides"),
@@ -210,6 +214,7 @@ def notch_pins_inside(block):
     (sparse_cells, "utilization"),
     (pin_above_m7, "signal_layers"),
     (notch_pins_inside, "pin_sides"),
+    (notch_pins_set_back, "pin_sides"),
 ])
 def test_corrupted_block_fails(tmp_path, corrupt, failing):
     block = Block()

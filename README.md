@@ -59,12 +59,6 @@ section 10.3 of the block specification derives it.
 Nothing is open in `signoff/pending`. The weaknesses below are known and
 stay in the release:
 
-- The RX pins stand 0.096 um inside the notch edges in the layout, not on
-  them, because pins on the edge gave 140 router violations against the
-  block's keep-out along the notch. The abstract leaves each RX pin a clear
-  track to the notch edge, and `make pin-access` routes a test top to all 70
-  RX pins without violation, but a top router must reach the pins through
-  those tracks.
 - The placed cell count is 11% over 85,000 at the lowest accepted `LANES`,
   because the solver and the two rotators came out larger than planned, and
   the block has 10 SRAM macros rather than the 15 of 8 lanes.
