@@ -29,7 +29,7 @@ lassign [lmap value $plan_notch { expr {round($value * $dbu)} }] x0 y0 x1 y1
 # The polygon die comes with an obstruction over the notch on every layer,
 # flush with its edges, and the router counts each RX pin that ends on those
 # edges as a short against it. On the RX pin layers it is removed, and the
-# keep-out below stands in for it.
+# keep-out below and the edge strips after it stand in for it.
 set rx_layers {}
 dict for {name pin} $plan_pins {
     if {[lindex $pin 3] in {notch_west notch_south}} { lappend rx_layers [lindex $pin 0] }
@@ -48,6 +48,39 @@ set inset [expr {round(0.1 * $dbu)}]
 foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
         odb::dbObstruction_create $block $layer [expr {$x0 + $inset}] [expr {$y0 + $inset}] $x1 $y1
+    }
+}
+
+# On the RX pin layers, strips flush with the notch edges keep the block's
+# own wires one wide-metal spacing away from the notch, as the sign-off
+# routing check wants. Each strip opens only at the RX pins on its layer,
+# by half a pin width and the wide-metal spacing either side of the pin.
+set clear [expr {round((0.012 + 0.072) * $dbu)}]
+foreach layer_name [lsort -unique $rx_layers] {
+    set layer [$tech findLayer $layer_name]
+    foreach edge {notch_west notch_south} {
+        set centres {}
+        dict for {name pin} $plan_pins {
+            lassign $pin pin_layer x y pin_edge
+            if {$pin_layer eq $layer_name && $pin_edge eq $edge} {
+                lappend centres [expr {round(($edge eq "notch_west" ? $y : $x) * $dbu)}]
+            }
+        }
+        set spans {}
+        set start [expr {$edge eq "notch_west" ? $y0 : $x0}]
+        foreach centre [lsort -integer $centres] {
+            lappend spans $start [expr {$centre - $clear}]
+            set start [expr {$centre + $clear}]
+        }
+        lappend spans $start [expr {$edge eq "notch_west" ? $y1 : $x1}]
+        foreach {from to} $spans {
+            if {$to <= $from} continue
+            if {$edge eq "notch_west"} {
+                odb::dbObstruction_create $block $layer $x0 $from [expr {$x0 + $inset}] $to
+            } else {
+                odb::dbObstruction_create $block $layer $from $y0 $to [expr {$y0 + $inset}]
+            }
+        }
     }
 }
 

@@ -3,16 +3,16 @@ pimc,bench_cycles,61936
 pimc,bench_rx_samples_per_cycle,1
 pimc,bench_window_end_ns,30210.3
 pimc,bench_window_start_ns,1703.14
-pimc,cell_area_um2,15061.4
+pimc,cell_area_um2,15069
 pimc,core_area_um2,47709.4
 pimc,die_area_um2,49734.5
 pimc,excepted_endpoints,264
 pimc,exceptions,14
-pimc,hold_slack_ns,0.008453
+pimc,hold_slack_ns,0.007043
 pimc,max_delays_ns,0.678
 pimc,period_ns,0.678168
-pimc,power_mw,127.566
-pimc,setup_slack_ns,0.016669
+pimc,power_mw,127.892
+pimc,setup_slack_ns,0.011691
 pimc,synth_cells,82840
 pimc,timed_endpoints,77622
-pimc,wire_length_um,700729
+pimc,wire_length_um,704296
