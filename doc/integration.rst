@@ -120,11 +120,11 @@ closes 10 tracks, so the straps take 20 of about 169 tracks a pitch, or
 =================
 
 The requirements allow a static drop of 3% of VDD on each rail. The
-block's own drop, from sign-off run 10, is 1.70% (11.9 mV) on VDD
-and 1.68% (11.8 mV) on VSS, with every M9 strap of the block taken as an ideal
+block's own drop, from sign-off run 14, is 1.66% (11.6 mV) on VDD
+and 1.54% (10.8 mV) on VSS, with every M9 strap of the block taken as an ideal
 supply along its length and the full-load workload's current. The drops of
 the levels add, so the chip's grid above the block, from its bumps down to
-these straps, may take at most 1.30% (9.1 mV) on VDD and 1.32% (9.2 mV) on
+these straps, may take at most 1.34% (9.4 mV) on VDD and 1.46% (10.2 mV) on
 VSS at the same current, and less where the chip keeps its own margin.
 Feeding the straps from bumps or pads at a coarser pitch than 10.8 um
 raises the drop inside the block as well, which these figures do not
@@ -133,9 +133,9 @@ include.
 5. Clocks and resets
 ====================
 
-The clock arrivals of the routed block of run 10 are given below, from
+The clock arrivals of the routed block of run 14 are given below, from
 ``make clock-report``. They count register clock pins only: the ten SRAM
-clock pins, which sit about 25 ps earlier, and the clock gates are left
+clock pins, which sit about 20 ps earlier, and the clock gates are left
 out. Late arrivals carry the 5% late derate of the constraints and are what
 setup timing sees. Midway arrivals are the mean of early and late arrival,
 as the port budgets count them; the top balances its own registers at the
@@ -144,27 +144,26 @@ block's ports against the midway mean.
 ==========  ======  ========  =========  =========  =========  =========
 Clock       Corner  Arrival   Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ==========  ======  ========  =========  =========  =========  =========
-clk_core    SS      late      242.0      255.0      274.4      32.5
-clk_core    SS      midway    223.5      235.1      252.5      29.0
-clk_fabric  SS      late      264.0      269.3      271.9      7.9
-clk_fabric  SS      midway    245.8      250.3      253.4      7.6
-clk_core    FF      late      140.3      150.5      165.3      25.0
-clk_core    FF      midway    130.2      139.5      153.4      23.3
-clk_fabric  FF      late      154.5      158.7      161.0      6.5
-clk_fabric  FF      midway    144.2      147.9      149.8      5.6
+clk_core    SS      late      240.9      253.6      273.6      32.8
+clk_core    SS      midway    223.6      234.2      252.3      28.6
+clk_fabric  SS      late      242.7      248.9      251.1      8.4
+clk_fabric  SS      midway    226.9      232.2      235.0      8.1
+clk_core    FF      late      137.4      147.5      167.8      30.4
+clk_core    FF      midway    127.2      136.9      155.5      28.3
+clk_fabric  FF      late      142.0      145.7      147.2      5.2
+clk_fabric  FF      midway    133.2      136.4      137.9      4.7
 ==========  ======  ========  =========  =========  =========  =========
 
-The ten SRAM clock pins arrive at 224.5 to 236.2 ps (late) and 208.6 to
-218.3 ps (midway) at SS. Counted with the registers, the late skew of
-``clk_core`` at SS is 49.9 ps, against 32.5 ps for the registers alone.
+The ten SRAM clock pins arrive at 226.4 to 243.8 ps (late) and 209.1 to
+226.3 ps (midway) at SS.
 
 The figures above use the flow's own extraction. The sign-off command
-reports a clock latency of 249.4 ps, the midway mean of ``clk_fabric`` at
-SS, and a clock skew of 29.4 ps, the midway register skew of ``clk_core``
-at SS (run 10). With the sign-off parasitics read in place of the flow's
-(``make clock-report CLOCK_SPEF_DIR=build/signoff/pimc/parasitics``), the
-report gives 249.3 ps and 29.4 ps, so the differences against the table
-come from the extraction.
+reports a clock latency of 235.2 ps, the largest midway mean (``clk_core``
+at SS), and a clock skew of 29.9 ps, the largest midway register skew
+(``clk_core`` at FF), in run 14. With the sign-off parasitics read in place
+of the flow's (``make clock-report CLOCK_SPEF_DIR=build/signoff/pimc/parasitics``),
+the report gives 235.2 ps and 29.8 ps for these two rows, so the differences
+against the table come from the extraction.
 The fabric root is delayed to the core's mean arrival so that scan shift,
 which clocks both pins in phase, meets hold across the domains.
 
@@ -209,14 +208,14 @@ branches in every slot. Full load has every branch enabled and the solver
 running over the whole window, partial load has branches 0 and 2 enabled
 and the solver idle, and idle has no branch enabled and the solver idle,
 with every RX sample passed through unchanged. The figures are listed
-below, from ``make power`` on the routed block of run 10.
+below, from ``make power`` on the routed block of run 14.
 
 ==============  ================  ===============  ==========  ===========
 Workload        Window (cycles)   Cell power (mW)  SRAM (mW)   Of full
 ==============  ================  ===============  ==========  ===========
-Full load       2,454 to 44,500   83.66            12.89       100%
-Partial load    1,862 to 6,422    30.02            3.35        35.9%
-Idle            1,682 to 4,644    4.71             1.29        5.6%
+Full load       2,454 to 44,500   84.04            12.88       100%
+Partial load    1,862 to 6,422    30.24            3.35        36.0%
+Idle            1,682 to 4,644    4.95             1.29        5.9%
 ==============  ================  ===============  ==========  ===========
 
 The SRAM figures come from the macros' abstract Liberty models and are
@@ -239,23 +238,23 @@ pin of the netlist was annotated in all three runs.
     fabric     idle            494        611       0.0001      0.0806
 
     Unit          Cells  Toggles work  Toggles part  Toggles idle  Gates work  Gates part  Gates idle
-    clock tree     1519        1.3915        0.6281        0.2072           -           -           -
-    g_lane[0]      7436        0.2584        0.1101        0.0000      0.9126      0.5000      0.0000
-    g_lane[1]      7370        0.2707        0.1175        0.0000      0.9126      0.5000      0.0000
-    g_lane[2]      7478        0.2513        0.1106        0.0001      0.9126      0.5000      0.0000
-    other          1420        0.1163        0.1077        0.0249           -           -           -
-    u_basis_cap    3091        0.2835        0.0018        0.0005      0.9253      0.0000      0.0000
-    u_basis_live   8197        0.1886        0.1137        0.0000      0.7000      0.4000      0.0000
-    u_bulk         5148        0.1425        0.1033        0.0133      0.3696      0.2065      0.0000
-    u_cfg          5607        0.0013        0.0006        0.0001      0.0000      0.0000      0.0003
-    u_derot        6408        0.4182        0.0175        0.0162      1.0000      0.0000      0.0000
-    u_nco          1620        0.3684        0.3621        0.1338      0.5000      0.5000      0.0000
-    u_rot          9508        0.4435        0.2217        0.0004      1.0000      0.5000      0.0000
-    u_rst_core       16        0.0000        0.0000        0.0000           -           -           -
-    u_rst_fabric     12        0.0000        0.0000        0.0000           -           -           -
-    u_rx           1768        0.3631        0.2726        0.1363      0.6667      0.4167      0.3333
-    u_solver      26177        0.2004        0.0018        0.0000      0.4916      0.0000      0.0000
-    u_sum          1354        0.3989        0.2597        0.0000      1.0000      0.5000      0.0000
+    clock tree     1622        1.4195        0.6662        0.2646           -           -           -
+    g_lane[0]      7474        0.2576        0.1103        0.0000      0.9126      0.5000      0.0000
+    g_lane[1]      7393        0.2711        0.1181        0.0000      0.9126      0.5000      0.0000
+    g_lane[2]      7472        0.2522        0.1112        0.0000      0.9126      0.5000      0.0000
+    other          1573        0.1051        0.0985        0.0225           -           -           -
+    u_basis_cap    3093        0.2840        0.0014        0.0003      0.9253      0.0000      0.0000
+    u_basis_live   8042        0.1870        0.1125        0.0000      0.7000      0.4000      0.0000
+    u_bulk         5171        0.1422        0.1023        0.0156      0.3696      0.2065      0.0000
+    u_cfg          5557        0.0010        0.0003        0.0001      0.0000      0.0000      0.0003
+    u_derot        6320        0.4182        0.0169        0.0160      1.0000      0.0000      0.0000
+    u_nco          1599        0.3679        0.3649        0.1347      0.5000      0.5000      0.0000
+    u_rot          9535        0.4435        0.2210        0.0001      1.0000      0.5000      0.0000
+    u_rst_core       17        0.0000        0.0000        0.0000           -           -           -
+    u_rst_fabric     13        0.0000        0.0000        0.0000           -           -           -
+    u_rx           1842        0.3670        0.2692        0.1290      0.6667      0.4167      0.3333
+    u_solver      26078        0.2021        0.0019        0.0000      0.4916      0.0000      0.0000
+    u_sum          1409        0.4084        0.2731        0.0000      1.0000      0.5000      0.0000
 
 ``make power`` copies the three activity files into ``build/views`` as
 ``pimc_workload.saif``, ``pimc_partial.saif`` and ``pimc_idle.saif``.
@@ -270,17 +269,20 @@ the memories neither read nor write during scan. Sixteen scan chains run
 from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge. The scan flops
 have only an inverted output, so a chain may invert from input to output.
 The chains are listed below, from ``make scan-sim`` on the routed block of
-run 10.
+run 14.
 
 =========  ==========  ======================
 Chains     Flops each  ``scan_out`` polarity
 =========  ==========  ======================
-0          1,186       inverted
-1 to 3     1,186       true
-4, 5       1,186       inverted
+0 to 4     1,186       true
+5          1,186       inverted
 6, 7       1,186       true
 8          1,185       true
-9 to 15    1,186       true
+9          1,186       inverted
+10, 11     1,186       true
+12         1,186       inverted
+13, 14     1,186       true
+15         1,186       inverted
 =========  ==========  ======================
 
 The chains hold 18,975 of the block's 18,983 flops. A shift of 1,186

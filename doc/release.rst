@@ -9,20 +9,20 @@ Gangjin-PIMC release 1.0
 1. Release
 ==========
 
-Release 1.0 is the ``pimc`` block at commit f466f8f, with
-``LANES`` = 3 and 10 SRAM macros, routed in the frozen outline of section
-10.3 of the block specification. The release run (run 11 of the run table)
-was ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, with
-``build/`` a new link to an empty folder. It built the block from the RTL,
-wrote and checked the views, ran the sign-off command with the release
-bars, and then the project's own scripts. It took 39 minutes and ended in
+Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
+and 10 SRAM macros, routed in the frozen outline of section 10.3 of the
+block specification. The release run (run 14 of the run table) was ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` from a clean checkout,
+with ``build/`` a new link to an empty folder. It built the block from the
+RTL, wrote and checked the views, ran the sign-off command with the release
+bars, and then the project's own scripts. It took 32 minutes and ended in
 SIGNOFF PASS with 30 checks passed and four with nothing to judge (frozen,
 antenna, levels and faults), the record check holding every figure to
-run 10. Every own script passed: both four-state checks, the scan shift
+run 13. Every own script passed: both four-state checks, the scan shift
 check, both equivalence proofs, the power figures, the clock report, the
 cell statistics, the view checks and the pin-access check. The run record
-*Runs 10 and 11: sign-off at the frozen outline* gives the report lines.
-Later commits change documents, tests and the CI target only.
+*Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
+commits change documents and pictures only.
 
 2. Views
 ========
@@ -58,14 +58,14 @@ given below.
 ========================================  ==============  ========================================
 Target                                    Limit           Result
 ========================================  ==============  ========================================
-Setup at SS 0.63 V 100 C, 5% OCV          slack >= 0      +16.7 ps
-Hold at SS and FF                         slack >= 0      +29.3 ps (SS), +8.5 ps (FF)
-SLVT share of cells                       at most 25%     12.79%
-Idle standard-cell power / full load      at most 15%     5.63% (4.71 of 83.66 mW)
-Partial-load power / full load            at most 55%     35.88% (30.02 of 83.66 mW)
+Setup at SS 0.63 V 100 C, 5% OCV          slack >= 0      +11.7 ps
+Hold at SS and FF                         slack >= 0      +23.0 ps (SS), +7.0 ps (FF)
+SLVT share of cells                       at most 25%     12.25%
+Idle standard-cell power / full load      at most 15%     5.89% (4.95 of 84.04 mW)
+Partial-load power / full load            at most 55%     35.99% (30.24 of 84.04 mW)
 Flops behind clock gates                  at least 90%    98.12%
 RX latency, input to output register      at most 4       3 cycles
-Static IR drop per rail                   at most 3%      1.70% (VDD), 1.68% (VSS)
+Static IR drop per rail                   at most 3%      1.66% (VDD), 1.54% (VSS)
 RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
@@ -76,16 +76,14 @@ Die area of the frozen outline            49,735 um2      49,734 um2
 The limits below hold for this release and are stated in the README and
 the integration notes:
 
-- The block has 94,129 placed cells, 11% over the planned 85,000, and 10
+- The block has 94,210 placed cells, 11% over the planned 85,000, and 10
   SRAM macros at ``LANES`` = 3.
-- The RX pins end 0.096 um inside the notch edges. The abstract gives each
-  a clear track to the edge, through which a top router reaches it.
 - The IR figures take every M9 strap as an ideal supply. The chip's grid
-  may add at most 1.30% on VDD and 1.32% on VSS at full load.
+  may add at most 1.34% on VDD and 1.46% on VSS at full load.
 - SRAM timing and power rest on the macros' typical-only abstract models.
 - There is no timing model of scan shift; the top times shift flat.
 - The scan check simulates shift only. There is no capture or ATPG run.
-- The sign-off rtl check rests 1,060 of 57,775 compare points on random
+- The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
 5. Open items

@@ -598,17 +598,17 @@ checks bit for bit. Standard-cell power must be at most 15% (idle) and 55%
 -----------------
 
 The figures of the routed block are given below, from the run record
-*Run 8: power figures on the full-load window*.
+*Runs 12 to 14: RX pins on the notch edges*.
 
 ==============  =================  ===============  ==========  ===========
 Run             Window (cycles)    Cell power (mW)  Of full     Target
 ==============  =================  ===============  ==========  ===========
-Full load       2,454 to 44,500    83.66            100%
-Partial load    1,862 to 6,422     30.02            35.9%       at most 55%
-Idle            1,682 to 4,644     4.71             5.6%        at most 15%
+Full load       2,454 to 44,500    84.04            100%
+Partial load    1,862 to 6,422     30.24            36.0%       at most 55%
+Idle            1,682 to 4,644     4.95             5.9%        at most 15%
 ==============  =================  ===============  ==========  ===========
 
-SRAM power in the full-load window is 12.89 mW. It comes from the macros'
+SRAM power in the full-load window is 12.88 mW. It comes from the macros'
 abstract Liberty models and is an estimate. The sign-off power check adds the
 IR-analysis allowance of 4 mW per 256x64 and 2.5 mW per 128x64 (32.5 mW) to
 it, and its standard-cell figure lies 1.8% below this one because of its own
@@ -697,7 +697,7 @@ Trial synthesis gave about 64,000 cells of base and 7,300 cells a lane, so
 8 lanes placed about 132,000 cells before the clock tree. ``LANES`` is set
 to come nearest 85,000 placed cells as the sign-off command counts them,
 which gives 3, the lowest value of the accepted range. The routed block
-holds 94,129 standard cells (15,061 um2), 4,046 tap cells (118 um2) and 10
+holds 94,210 standard cells (15,069 um2), 4,046 tap cells (118 um2) and 10
 SRAM macros (five 256x64 of 702 um2 and five 128x64 of 361 um2, 5,317 um2
 in all), not counting fill. These figures are those of the routed block of
 the last run record.
@@ -713,8 +713,8 @@ Figure                                      Area       Over L core   Over core
                                             (um2)                    box
 ==========================================  =========  ============  ===========
 Floorplan: cells, taps and macros           19,415     62.4%         40.7%
-Routed: cells and macros                    20,378     65.5%         42.7%
-Routed: cells, taps and macros              20,496     65.8%         43.0%
+Routed: cells and macros                    20,386     65.5%         42.7%
+Routed: cells, taps and macros              20,504     65.9%         43.0%
 ==========================================  =========  ============  ===========
 
 The outline was sized once, at RTL freeze, so that the floorplan-stage

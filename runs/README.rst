@@ -13,6 +13,9 @@ Each run that decided something is listed below, failed ones too, with the
 stage it reached and its main figures. Slack is at the slow corner (SS,
 0.63 V, 100 C, 5% OCV) for setup and at the fast corner for hold. A record
 of each run, with its cause and fix, is in the file named in the last column.
+The pictures in this folder are of the block of runs 13 and 14:
+``pimc_final.png`` (``make picture``), ``pimc_place.png`` (``make place``),
+``pimc_density.png`` and ``pimc_congestion.png`` (``make maps``).
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +164,39 @@ of each run, with its cause and fix, is in the file named in the last column.
      - 94,129
      - 15,061
      - ``10_release.rst``
+   * - 12
+     - 91c80ad
+     - 3
+     - whole sign-off, RX pins on the notch edges, SIGNOFF FAIL (routing)
+     - +18.5
+     - 0
+     - +9.3
+     - 0
+     - 10 spacing faults
+     - -
+     - 14,963
+     - ``11_notch_pins.rst``
+   * - 13
+     - 6e8eded
+     - 3
+     - whole sign-off with edge strips, recorded, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,210
+     - 15,069
+     - ``11_notch_pins.rst``
+   * - 14
+     - 6e8eded
+     - 3
+     - release from a clean checkout, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,210
+     - 15,069
+     - ``11_notch_pins.rst``

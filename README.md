@@ -14,7 +14,7 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 ![Routed block](runs/pimc_final.png)
 
 **Status: signed off, release 1.0.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit f466f8f (run 11) built the block from the
+from a clean checkout of commit 6e8eded (run 14) built the block from the
 RTL, gave SIGNOFF PASS under the release bars with 30 checks passed and four
 with nothing to judge, and the project's own scripts passed on the same
 block. `signoff/pending` is empty. The weaknesses listed below stay in the
@@ -23,32 +23,32 @@ release. `doc/release.rst` gives the release notes.
 ## Targets
 
 The targets of the requirements are listed below with the measured figure
-and the run that gave it. Runs are listed in `runs/README.rst`. Runs 10
-and 11 read the same routed block; the figures marked "own" come from the
+and the run that gave it. Runs are listed in `runs/README.rst`. Runs 13
+and 14 read the same routed block; the figures marked "own" come from the
 project's own scripts on that block, named in the run record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +16.7 ps (func and shift) | run 11 |
-| Hold at SS and FF | slack >= 0 | +8.5 ps at FF, +29.3 ps at SS | run 11 |
-| SLVT share of cells | <= 25% | 12.79% of 94,129 cells | run 11, own `make cell-stats` |
-| Idle power / full load | <= 15% | 5.63% (4.71 of 83.66 mW) | run 11, own `make power` |
-| Partial-load power / full load | <= 55% | 35.88% (30.02 of 83.66 mW) | run 11, own `make power` |
-| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | run 11, own `make cell-stats` |
-| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 11 |
-| Static IR drop per rail | <= 3% | 1.70% VDD, 1.68% VSS | run 11 |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | run 11 |
-| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 11 |
-| Placed cells | about 85,000 | 94,129 at LANES = 3 | run 11 |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +11.7 ps (func and shift) | run 14 |
+| Hold at SS and FF | slack >= 0 | +7.0 ps at FF, +23.0 ps at SS | run 14 |
+| SLVT share of cells | <= 25% | 12.25% of 94,210 cells | run 14, own `make cell-stats` |
+| Idle power / full load | <= 15% | 5.89% (4.95 of 84.04 mW) | run 14, own `make power` |
+| Partial-load power / full load | <= 55% | 35.99% (30.24 of 84.04 mW) | run 14, own `make power` |
+| Flops behind clock gates | >= 90% | 98.12% (18,627 of 18,983) | run 14, own `make cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 14 |
+| Static IR drop per rail | <= 3% | 1.66% VDD, 1.54% VSS | run 14 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 14 |
+| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 14 |
+| Placed cells | about 85,000 | 94,210 at LANES = 3 | run 14 |
 
 The power figures are standard-cell power at TT from gate-level activity of
 the routed netlist over the three workloads of section 8.2 of the block
 specification, with parasitics extracted from the routed layout and SRAMs
-excluded. The sign-off command's own power check gave 127.57 mW for the
-full-load window, SRAMs and the requirements' SRAM allowance for IR analysis
-included; run record 8 reconciles the two. Clock arrivals per clock and
-corner, the pins, the power grid and the IR budget are in
-`doc/integration.rst`.
+excluded. The sign-off command's own power check gave 127.89 mW for the
+full-load window in run 14, SRAMs and the requirements' SRAM allowance for
+IR analysis included; run record 8 reconciles the two figures. Clock
+arrivals per clock and corner, the pins, the power grid and the IR budget
+are in `doc/integration.rst`.
 
 The RTL is frozen at commit ce09358. The frozen outline is an L core of
 31,131 um2 at 62% starting utilization in a die box of 315.414 x 157.68 um;
@@ -71,8 +71,8 @@ stay in the release:
   strobe in the cycle of the write, where the specification copies them at
   a strobe two or more cycles later. No case places a strobe within two
   cycles of a staged write, so the testbench does not show the difference.
-- The sign-off rtl check rests 1,060 of 57,775 compare points on random
-  cycles (run 9 tried a synthesis switch to remove them, without success),
+- The sign-off rtl check rests 1,058 of 57,775 compare points on random
+  cycles in run 14 (run 9 tried a synthesis switch to remove them, without success),
   and its DRC deck ran on 103 of the die's 512 windows.
 - The IR check takes the supply as ideal along every M9 strap; real bump
   positions will give a higher drop. The SRAM power figures rest on the
