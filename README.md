@@ -9,7 +9,7 @@ the receive carrier and subtracts it from the received samples three cycles
 after they arrive. An on-chip solver captures one branch, finds the lag,
 selects terms by orthogonal matching pursuit and switches the new weights in
 on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
-(`runs/01_trial_size.rst` gives the choice).
+(the run record *Run 1: trial synthesis and placement* gives the choice).
 
 ![Routed block](runs/pimc_final.png)
 
@@ -18,12 +18,12 @@ from a clean checkout of commit 6e8eded (run 14) built the block from the
 RTL, gave SIGNOFF PASS under the release bars with 30 checks passed and four
 with nothing to judge, and the project's own scripts passed on the same
 block. `signoff/pending` is empty. The weaknesses listed below stay in the
-release. `doc/release.rst` gives the release notes.
+release. The release notes, *Gangjin-PIMC release 1.0*, are in `doc/`.
 
 ## Targets
 
 The targets of the requirements are listed below with the measured figure
-and the run that gave it. Runs are listed in `runs/README.rst`. Runs 13
+and the run that gave it. Runs are numbered as in the run table in `runs/`. Runs 13
 and 14 read the same routed block; the figures marked "own" come from the
 project's own scripts on that block, named in the run record.
 
@@ -46,9 +46,10 @@ the routed netlist over the three workloads of section 8.2 of the block
 specification, with parasitics extracted from the routed layout and SRAMs
 excluded. The sign-off command's own power check gave 127.89 mW for the
 full-load window in run 14, SRAMs and the requirements' SRAM allowance for
-IR analysis included; run record 8 reconciles the two figures. Clock
+IR analysis included; the run record *Run 8: power figures on the
+full-load window* reconciles the two figures. Clock
 arrivals per clock and corner, the pins, the power grid and the IR budget
-are in `doc/integration.rst`.
+are in the *Gangjin-PIMC integration notes*.
 
 The RTL is frozen at commit ce09358. The frozen outline is an L core of
 31,131 um2 at 62% starting utilization in a die box of 315.414 x 157.68 um;
@@ -66,7 +67,8 @@ stay in the release:
   caught). Three are caught by the project's four-state bench, which the
   check does not run: the test-mode hold-off of an SRAM chip enable and two
   clock-gate enables that only cost power. The fourth sits in select logic
-  that the solver never drives (run record 10).
+  that the solver never drives (run record *Runs 10 and 11: sign-off at
+  the frozen outline*, section 4).
 - The reference model copies staged branch enables and NCO steps at a
   strobe in the cycle of the write, where the specification copies them at
   a strobe two or more cycles later. No case places a strobe within two
@@ -83,7 +85,7 @@ stay in the release:
 ## Use
 
 The project needs the installed sign-off command `signoff`, which is its
-sign-off, and the tools listed in `tools/README.rst` (synthesis, layout,
+sign-off, and the tools listed in the tools page in `tools/` (synthesis, layout,
 simulation and equivalence, with OpenROAD and KLayout for pictures and the
 GDS merge). `build/` should be a link to a folder outside the checkout. The
 test command, which CI runs, is
