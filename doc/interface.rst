@@ -124,6 +124,13 @@ A write packet is the header followed by N data words, with ``tlast`` on the
 last data word. The data words go to addresses A, A + 1, ..., A + N - 1. A
 read packet is the header alone, with ``tlast`` on it.
 
+A read must lie within one block of the register map. The blocks are 0x000
+to 0x00C, 0x010 to 0x01B, TERM and WEIGHT (0x100 to 0x100 + 8 ``LANES`` - 1)
+and their active copies (0x180 to 0x180 + 8 ``LANES`` - 1). A read whose
+first or last address lies outside every block, or whose two ends lie in
+different blocks, answers ADDRESS with N data words. Before release 1.1 the
+second block ended at 0x017.
+
 Words are executed in order, each as soon as it arrives. An error in one word
 does not stop the others, and the response reports the first error of the
 packet. Within one word, ADDRESS is checked before VALUE and VALUE before
@@ -197,6 +204,7 @@ Address          Name            Access  Content
 0x00C            COMMIT          WO      bits 3:0 mark branches pending
 0x010 + b        DELAY[b]        RW      shadow bulk delay of branch b, 4 to 511
 0x014 + b        DELAY_ACTIVE    RO      active bulk delay of branch b
+0x018 + b        SAT_COUNT[b]    RW      saturated RX output samples of branch b, bits 15:0 (from release 1.1)
 0x100 + 8i+2b    TERM[i][b]      RW      shadow term of lane i, branch b: bits 6:0 index, bit 8 in use
 0x101 + 8i+2b    WEIGHT[i][b]    RW      shadow weight: bits 13:0 I, 29:16 Q, Q2.12
 0x180 + 8i+2b    TERM_ACT[i][b]  RO      active term, as TERM
@@ -222,6 +230,22 @@ while any branch has a commit pending. A refused word changes nothing.
 
 The floors and the SOLVE fields are sampled at the start, so writing them
 during a solve affects only the next one.
+
+SAT_COUNT[b] (from release 1.1) counts the corrected RX output samples of
+branch b whose exact 17-bit difference ``r - E`` lies outside the 16-bit
+range in I or in Q, so that ``sat_16`` clipped it (block specification,
+section 4.7). A sample clipped in both I and Q counts once. A disabled
+branch passes its samples unchanged and never counts. The counter holds at
+0xFFFF. A write of any value clears it and answers OK. The value is not
+checked. Release 1.0 answers ADDRESS for 0x018 to 0x01B.
+
+The count follows the output port. A clipped sample that leaves on
+``rx_out`` in core cycle c is counted at the end of cycle c. A read returns
+the count of the cycle in which the register file samples the counter for
+that word, so a read in traffic may include a sample that leaves close to
+it or not. A clear lands two core cycles after the register file takes its
+word, in the cycle in which a staged ENABLE written at the same place of
+the packet would land.
 
 4.3 SOLVE_STATUS
 ----------------
@@ -259,13 +283,15 @@ the core before the reset keep their effect, and the rest are discarded. A
 host that needs a packet to take effect whole writes it again after the
 reset. ``cfg_in_tready`` and
 ``cfg_out_tvalid`` are low until both domains are out of reset. Settings,
-weight sets, pending commits and a running solve are not affected.
+weight sets, pending commits, a running solve and the saturation counters
+are not affected.
 
 5.2 Core reset
 --------------
 
 A core reset returns every register to its reset value (block specification,
-section 7.2) and empties both FIFOs. The fabric side keeps its packet state.
+section 7.2), clears the saturation counters (from release 1.1) and empties
+both FIFOs. The fabric side keeps its packet state.
 A command packet that the host is sending when the core reset comes is
 discarded up to its ``tlast`` and gets no response. ``cfg_in_tready`` is low
 until both domains are out of reset. A response beat that the block was
@@ -294,4 +320,10 @@ Strobe during a capture                              applies staged enables and 
 Branch disabled while it is captured                 result VOID, nothing committed
 Two writes to one register in one packet             executed in order; the last one stays
 ENABLE or NCO_STEP written twice before a strobe     the last staged value is applied
+Clear of SAT_COUNT[b] and a clipped sample of b      the sample is counted after the clear, so the counter
+counted in the same cycle                            reads 1
+Read of SAT_COUNT[b] during traffic of branch b      the count at the cycle in which the register file
+                                                     samples the counter for that word
+Core reset during traffic                            the counters read zero; samples clipped before the
+                                                     reset are not counted after it
 ===================================================  ==========================================================

@@ -295,6 +295,18 @@ is low, ``rx_out_data`` and ``rx_out_branch`` hold their last values.
 The residual tap passes each output sample of the captured branch, with the
 phase of its entry, to ``u_derot``.
 
+From release 1.1 the difference register has a flag beside it, loaded
+under the same clock gate, that is set when the exact 17-bit difference
+``r - E`` lies outside the 16-bit range in I or in Q (bit 16 differs from
+bit 15). The flag goes to the register file with the branch and the valid
+of the difference stage, one register stage later, and the saturation
+counter of that branch (interface specification, section 4.2) counts it
+when flag and valid are both set. The counter stage and the stage before
+it are gated by the valid of the stage before them, and each valid has a
+reset, so a clipped sample is counted once whatever follows it. The flag
+adds one load to each register that the subtraction reads and no logic to
+the RX path, whose latency is unchanged.
+
 5. Settings, weight sets and the slot strobe
 ============================================
 
@@ -537,8 +549,8 @@ before functional operation resumes.
 
 A core reset returns every core register to its reset value: branches
 disabled, NCO steps and phases zero, both weight sets zero with delay 4, no
-commit pending, the solver idle with result NONE, the estimate buffer zero and
-``rx_out_valid`` low. The first samples accepted after a core reset are those
+commit pending, the solver idle with result NONE, the estimate buffer zero,
+the saturation counters zero (from release 1.1) and ``rx_out_valid`` low. The first samples accepted after a core reset are those
 on the port in the second cycle after ``rst_core_n`` is first sampled high.
 
 A fabric reset alone leaves the cancellation running with its settings. The
@@ -559,7 +571,8 @@ hold their operands and no isolation logic sits on multiplier inputs. A stage
 enable is computed from a lane-local copy of the tag and valid pipeline one
 flop and one gate ahead of its clock gate, because it must settle within one
 678 ps cycle. Each SRAM clock is gated by its chip enable. The NCO phase
-accumulators are not gated. At least 90% of flops sit behind a clock gate.
+accumulators are not gated. The saturation counters of release 1.1 sit
+behind one gate, enabled by a counted sample, a clear or the core reset. At least 90% of flops sit behind a clock gate.
 SLVT cells are at most 25% of cells, and LVT is the base flavour for flops and
 clock buffers.
 
@@ -716,6 +729,11 @@ Floorplan: cells, taps and macros           19,415     62.4%         40.7%
 Routed: cells and macros                    20,386     65.5%         42.7%
 Routed: cells, taps and macros              20,504     65.9%         43.0%
 ==========================================  =========  ============  ===========
+
+Release 1.1 adds the saturation counters by an ECO on the routed block of
+release 1.0: 73 flops (64 counter bits, four clear strobes, the flag and
+its stage) and their logic, planned at 300 to 600 cells and bounded at
+1,000. The cells added and their area are given in the ECO's run record.
 
 The outline was sized once, at RTL freeze, so that the floorplan-stage
 figure came to 62%, and is now fixed (section 10.3). Placement repair,
