@@ -131,19 +131,28 @@ endef
 # The plan sizes the outline from the netlist and places macros, pins and regions.
 PLAN_INPUTS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+ifeq ($(LAYOUT_FROZEN),)
 $(PNR_DIR)/plan.tcl: $(PNR_DIR)/1_floorplan.stamp
 	@mkdir -p $(PNR_DIR)
 	python3 flow/plan.py --netlist $(SYNTH_NETLIST) --lef $(PLAN_INPUTS) --lanes $(LANES) \
 	  --tcl $@ --json $(PNR_DIR)/plan.json
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/plan.tcl
+endif
 
+# LAYOUT_FROZEN=1 checks a finished layout in PNR_DIR, such as the ECO's,
+# and never builds one there.
+ifeq ($(LAYOUT_FROZEN),)
 $(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb))
 $(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
 $(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb))
 $(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/5_route.odb))
+else
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/2_place.odb:
+	@test -f $@ || { echo "no layout $@"; exit 1; }
+endif
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(BUILD)/$(DESIGN_TOP)_place.png
@@ -160,10 +169,12 @@ LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS    := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
 
 # The SRAMs have no drawn layout and keep their LEF view.
+ifeq ($(LAYOUT_FROZEN),)
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd design=$(PNR_DIR)/6_final.def -rd lyt=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@ \
 	  > $(PNR_DIR)/merge.log 2>&1 || { tail -20 $(PNR_DIR)/merge.log; exit 1; }
+endif
 
 # ------------------------------------------------------------------
 # Picture and checks
@@ -513,3 +524,9 @@ endef
 
 $(eval $(call map_rule,density,2_place))
 $(eval $(call map_rule,congestion,4_groute))
+
+# ------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------
+
+include eco/eco.mk

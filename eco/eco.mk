@@ -1,0 +1,138 @@
+# ------------------------------------------------------------------
+# eco.mk    Release 1.1: saturation counter ECO on the release layout
+# ------------------------------------------------------------------
+
+ECO_DIR     := $(BUILD)/eco
+ECO_PNR     := $(ECO_DIR)/pnr
+RELEASE_PNR := $(BUILD)/pnr
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+ECO_LIST    := $(ECO_DIR)/rtl.f
+ECO_SYNTH   := $(ECO_DIR)/synth/$(DESIGN_TOP).v
+ECO_LOGIC   := $(ECO_DIR)/logic/pimc_eco.v
+ECO_CELLS   := $(ECO_DIR)/logic/pimc_eco.tcl
+ECO_SOURCES  = $(ECO_DIR)/rtl/pimc_clock_gate.sv $(ECO_DIR)/rtl/pimc_sat_counters.sv eco/pimc_eco.sv
+
+.PHONY: eco-sources eco-synth eco eco-final eco-flow-gate eco-check-floorplan eco-equivalence eco-views \
+        eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-cell-stats eco-signoff \
+        eco-ci-function eco-picture
+
+# The checks of the ECO block run the release's targets in a make of their
+# own with LAYOUT_FROZEN=1, which builds nothing here.
+ifeq ($(LAYOUT_FROZEN),)
+
+# ------------------------------------------------------------------
+# Patched copies
+# ------------------------------------------------------------------
+
+# The copies are made anew whenever a source or a patch changes, and a
+# patch that does not apply exactly stops the build.
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$(wildcard rtl/* tb/* model/*) $(ECO_PATCHES),)
+
+$(ECO_LIST): $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
+	cp -r rtl tb model $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	sed 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_DIR)/rtl/files.f > $@
+
+eco-sources: $(ECO_LIST)
+
+# ------------------------------------------------------------------
+# Reference synthesis and the ECO logic alone
+# ------------------------------------------------------------------
+
+# The whole patched RTL by the release's own synthesis script: the
+# reference of the equivalence proofs. The release's rule makes it, in a
+# make of its own with the ECO's folder and file list.
+eco-synth: $(ECO_LIST)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILELIST=$(ECO_LIST)
+
+$(ECO_DIR)/logic/synth.stamp: $(ECO_LIST) FORCE
+	$(call stamp,$(ECO_SOURCES) eco/synth.tcl eco/pimc_eco.sdc,"$(SYNTH_VERSION)" "$(DONT_USE_CELLS)" $(LIB_SLOW))
+
+$(ECO_LOGIC): $(ECO_DIR)/logic/synth.stamp
+	ECO_NETLIST=$@ ECO_SDC=eco/pimc_eco.sdc ECO_SOURCES="$(ECO_SOURCES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  gatesyn eco/synth.tcl > $(ECO_DIR)/logic/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logic/synth.log; exit 1; }
+
+$(ECO_CELLS): $(ECO_LOGIC) eco-synth eco/patch.py
+	python3 eco/patch.py --netlist $(ECO_LOGIC) --reference $(ECO_SYNTH) --out $@
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# The ECO edits the release's routed database, places, routes and repairs
+# the new logic, and fills. The release's final stage then checks it.
+$(ECO_PNR)/eco.stamp: $(RELEASE_PNR)/6_final.odb $(ECO_CELLS) FORCE
+	$(call stamp,$(RELEASE_PNR)/6_final.odb $(RELEASE_PNR)/scan_chains.txt $(ECO_CELLS) eco/eco.tcl $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
+
+$(ECO_PNR)/eco_4_fill.odb: $(ECO_PNR)/eco.stamp
+	@mkdir -p $(ECO_PNR)/reports
+	PNR_DIR=$(ECO_PNR) PNR_REPORTS=$(ECO_PNR)/reports STAGE=eco_4_fill STAGE_INPUT=$(RELEASE_PNR)/6_final.odb \
+	  ECO_CELLS=$(ECO_CELLS) ECO_CHAINS=$(RELEASE_PNR)/scan_chains.txt \
+	  $(RUN_LAYOUT) eco/eco.tcl > $(ECO_PNR)/eco.log 2>&1 || { tail -40 $(ECO_PNR)/eco.log; exit 1; }
+
+$(ECO_PNR)/plan.tcl: $(RELEASE_PNR)/plan.tcl
+	@mkdir -p $(ECO_PNR)
+	cp $(RELEASE_PNR)/plan.tcl $(RELEASE_PNR)/plan.json $(ECO_PNR)/
+
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/eco_4_fill.odb $(ECO_PNR)/plan.tcl flow/final.tcl
+	PNR_DIR=$(ECO_PNR) PNR_REPORTS=$(ECO_PNR)/reports STAGE=6_final STAGE_INPUT=$(ECO_PNR)/eco_4_fill.odb \
+	  $(RUN_LAYOUT) flow/final.tcl > $(ECO_PNR)/6_final.log 2>&1 || { tail -40 $(ECO_PNR)/6_final.log; exit 1; }
+
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd design=$(ECO_PNR)/6_final.def -rd lyt=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@ \
+	  > $(ECO_PNR)/merge.log 2>&1 || { tail -20 $(ECO_PNR)/merge.log; exit 1; }
+
+eco: $(ECO_PNR)/6_final.gds
+eco-final: eco
+
+# ------------------------------------------------------------------
+# Checks of the ECO block, by the release's own rules
+# ------------------------------------------------------------------
+
+# Each runs the release's target on the ECO's folders, with the patched
+# copies of the RTL and benches.
+ECO_VARS = LAYOUT_FROZEN=1 PNR_DIR=$(ECO_PNR) SYNTH_DIR=$(ECO_DIR)/synth RTL_FILELIST=$(ECO_LIST) \
+           CHECKS_DIR=$(ECO_DIR)/checks SCANEQ_DIR=$(ECO_DIR)/scaneq POWER_DIR=$(ECO_DIR)/power \
+           VIEWS_DIR=$(ECO_DIR)/views MAPS_DIR=$(ECO_DIR)/maps \
+           XCHECK_SOURCES="$(foreach macro,$(MACROS),sim/$(macro).sv) $(ECO_DIR)/tb/pimc_xcheck_tb.sv" \
+           BENCH_SOURCES="$(BENCH_MODELS) $(ECO_DIR)/tb/pimc_tb.sv" POWER_RUNS="$(ECO_POWER_RUNS)"
+
+# The full-load workload of the ECO has clipped samples, so that the
+# counters count in it.
+ECO_POWER_RUNS ?= workload partial idle
+
+eco-flow-gate: eco
+	python3 scripts/check_flow.py --reports $(ECO_PNR)/reports
+
+eco-check-floorplan: eco
+	python3 scripts/check_floorplan.py --def $(ECO_PNR)/6_final.def \
+	  --floorplan-def $(RELEASE_PNR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+eco-equivalence: eco eco-synth
+	$(MAKE) --no-print-directory equivalence-layout $(ECO_VARS)
+
+eco-views: eco
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+
+eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-picture: eco
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_VARS)
+
+eco-cell-stats: eco-scan-sim
+	$(MAKE) --no-print-directory cell-stats $(ECO_VARS) CELL_STATS_NETLIST=$(ECO_DIR)/scaneq/scan/$(DESIGN_TOP).v
+
+# Sign-off checks of the ECO that need only the sources
+eco-ci-function: $(ECO_LIST)
+	signoff run signoff/pimc_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_DIR)/ci/function
+
+# The whole sign-off run of the ECO and the project's own checks on its block
+eco-signoff: eco eco-synth eco-views
+	signoff run signoff/pimc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
+	$(MAKE) --no-print-directory eco-xcheck eco-xcheck-netlist eco-scan-sim eco-equivalence eco-power \
+	  eco-clock-report eco-cell-stats eco-check-floorplan
+
+endif
