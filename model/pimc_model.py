@@ -18,6 +18,7 @@ WINDOW           = 10
 L_EST            = 40
 RX_LATENCY       = 4
 COPY_DELAY       = 48
+STAGE_DELAY      = 2
 CAPTURE_TX       = 512
 CAPTURE_RESIDUAL = 128
 LAGS             = 376
@@ -472,6 +473,9 @@ class Block:
         self.active_enable = 0
         self.staged_step = [0] * BRANCHES
         self.active_step = [0] * BRANCHES
+        self.loaded_enable = 0
+        self.loaded_step = [0] * BRANCHES
+        self.staged_writes = collections.deque()
         self.nco = [0] * BRANCHES
         self.active = [WeightSet(self.lanes) for _ in range(BRANCHES)]
         self.shadow = [WeightSet(self.lanes) for _ in range(BRANCHES)]
@@ -506,6 +510,8 @@ class Block:
             self.log["reset"].append(cycle)
             self.cycle += 1
             return output
+
+        self._load_staged(cycle)
 
         # Estimate path
         if port.tx_valid and (self.active_enable >> port.tx_branch) & 1:
@@ -657,16 +663,29 @@ class Block:
         solver.result = RESULT_VOID
         self.solves[-1].update(complete=cycle, end=cycle, outcome=SolveResult(RESULT_VOID))
 
+    def _load_staged(self, cycle):
+        # A staged write issued in cycle t passes the bus stage and reaches
+        # its register at the edge ending t + 1, so only a strobe in t + 2 or
+        # later copies it. Reads return the written value at once, because
+        # every read of a script comes long after its writes.
+        writes = self.staged_writes
+        while writes and writes[0][0] <= cycle:
+            _, branch, value = writes.popleft()
+            if branch is None:
+                self.loaded_enable = value
+            else:
+                self.loaded_step[branch] = value
+
     def _strobe(self, cycle):
         self.log["strobe"].append(cycle)
         for branch in range(BRANCHES):
             was = (self.active_enable >> branch) & 1
-            now = (self.staged_enable >> branch) & 1
+            now = (self.loaded_enable >> branch) & 1
             if now and not was:
                 self.branches[branch].count = 0
                 self.branches[branch].epoch += 1
-        self.active_enable = self.staged_enable
-        self.active_step = list(self.staged_step)
+        self.active_enable = self.loaded_enable
+        self.active_step = list(self.loaded_step)
 
         for branch in range(BRANCHES):
             if (self.pending >> branch) & 1:
@@ -765,9 +784,12 @@ class Block:
         """Status of one register write, applied in place"""
         if address == REG_ENABLE:
             self.staged_enable = data & 0xF
+            self.staged_writes.append((self.cycle + STAGE_DELAY, None, self.staged_enable))
             return STATUS_OK
         if REG_NCO_STEP <= address < REG_NCO_STEP + BRANCHES:
-            self.staged_step[address - REG_NCO_STEP] = data & 0xFFFFFFFF
+            branch = address - REG_NCO_STEP
+            self.staged_step[branch] = data & 0xFFFFFFFF
+            self.staged_writes.append((self.cycle + STAGE_DELAY, branch, self.staged_step[branch]))
             return STATUS_OK
         if address == REG_SOLVE:
             branch = data & 3

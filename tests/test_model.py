@@ -359,15 +359,72 @@ def test_hold_when_not_valid():
     assert outputs[8] == (0, 3, pack_sample(5, -5))
 
 
+def pass_stage_delay(block):
+    # A staged write reaches the strobe two cycles after its issue
+    block.step(idle_port())
+    block.step(idle_port())
+
+
 def test_nco_runs_on_every_slot_of_its_branch():
     block = model.Block()
     leave_reset(block)
     run_packet(block, [(0x10010004, False), (0x40000000, True)])
+    pass_stage_delay(block)
     block.step(idle_port(strobe=1, tx_branch=1))
     for cycle in range(8):
         block.step(idle_port(tx_branch=cycle % 4))
     assert block.nco[0] == 2 * 0x40000000
     assert block.nco[1] == 0
+
+
+@pytest.mark.parametrize("offset, applied", [(0, False), (1, False), (2, True), (3, True)])
+def test_staged_enable_waits_two_cycles_for_a_strobe(offset, applied):
+    block = model.Block()
+    leave_reset(block)
+    run_packet(block, [(0x10010001, False), (0x5, True)])
+    assert [w for w, _ in run_packet(block, [(0x20010001, True)])][1:] == [0x5]
+    for _ in range(offset):
+        block.step(idle_port())
+    block.step(idle_port(strobe=1))
+    assert block.active_enable == (0x5 if applied else 0)
+    block.step(idle_port())
+    block.step(idle_port(strobe=1))
+    assert block.active_enable == 0x5
+
+
+@pytest.mark.parametrize("offset, applied", [(0, False), (1, False), (2, True)])
+def test_staged_step_waits_two_cycles_for_a_strobe(offset, applied):
+    block = model.Block()
+    leave_reset(block)
+    run_packet(block, [(0x10010006, False), (0x40000000, True)])
+    for _ in range(offset):
+        block.step(idle_port())
+    block.step(idle_port(strobe=1))
+    assert block.active_step[2] == (0x40000000 if applied else 0)
+
+
+def test_strobe_copies_the_older_of_two_staged_values():
+    block = model.Block()
+    leave_reset(block)
+    run_packet(block, [(0x10010001, False), (0x3, True)])
+    block.step(idle_port())
+    run_packet(block, [(0x10010001, False), (0xC, True)])
+    block.step(idle_port())
+    block.step(idle_port(strobe=1))
+    assert block.active_enable == 0x3
+    block.step(idle_port(strobe=1))
+    assert block.active_enable == 0xC
+
+
+def test_core_reset_drops_a_staged_write():
+    block = model.Block()
+    leave_reset(block)
+    run_packet(block, [(0x10010001, False), (0xF, True)])
+    block.step(idle_port(rst_n=0))
+    for _ in range(4):
+        block.step(idle_port())
+    block.step(idle_port(strobe=1))
+    assert block.active_enable == 0
 
 
 def enable_branch_zero(block, delay, weights):
@@ -377,23 +434,23 @@ def enable_branch_zero(block, delay, weights):
     block.shadow[0].delay = delay
     run_packet(block, [(0x10010001, False), (1, True)])
     run_packet(block, [(0x1001000C, False), (1, True)])
-    block.step(idle_port())
+    pass_stage_delay(block)
+    strobe = block.cycle
     block.step(idle_port(strobe=1))
+    return strobe
 
 
 def test_pairing_and_history():
     # Constant TX of 0.5, term 0 at 1.0, delay 4: the estimate is 0.125 once
     # the history count reaches D + 10 = 14 samples
     block = model.Block()
-    enable_branch_zero(block, 4, [(0, (4096, 0))])
-    strobe = 2
+    strobe = enable_branch_zero(block, 4, [(0, (4096, 0))])
     outputs = {}
-    for cycle in range(3, 200):
-        tx_valid = int(cycle % 4 == 3)
+    for cycle in range(strobe + 1, strobe + 198):
+        tx_valid = int((cycle - strobe) % 4 == 1)
         port = model.Port(1, 0, tx_valid, 0, pack_sample(16384, 0) if tx_valid else 0, 1, 0, 0)
         outputs[cycle] = block.step(port)
     first_valid_tx = strobe + 1 + 4 * 13
-    assert first_valid_tx == 55
     assert outputs[first_valid_tx + 38 + 4] == (1, 0, 0)
     assert outputs[first_valid_tx + 39 + 4] == (1, 0, pack_sample(-4096, 0))
 
@@ -405,6 +462,7 @@ def test_disabled_branch_passes_rx():
         tx_valid = int(cycle % 4 == 3)
         block.step(model.Port(1, 0, tx_valid, 0, pack_sample(16384, 0) if tx_valid else 0, 0, 0, 0))
     run_packet(block, [(0x10010001, False), (0, True)])
+    pass_stage_delay(block)
     strobe = block.cycle
     outputs = {}
     for cycle in range(strobe, strobe + 12):
@@ -506,23 +564,25 @@ def test_in_use_bit_comes_from_the_term_word():
 
 
 def test_capture_offset_and_pairing():
-    # Branch 0 enabled at cycle 2, start with B = 48 and K = 1, capture strobe
-    # at cycle 10: m0 is the sample of cycle 12, and the first residual pairs
-    # with sample m0 + 48 of cycle 204, on RX in cycle 245
+    # Branch 0 enabled by a strobe at cycle 4, start with B = 48 and K = 1,
+    # capture strobe at cycle 10: m0 is the sample of cycle 12 (index 1), and
+    # the first residual pairs with sample m0 + 48 of cycle 204, on RX in
+    # cycle 245
     block = model.Block()
     rng = random.Random(5)
     leave_reset(block)
     run_packet(block, [(0x10010001, False), (1, True)])
+    pass_stage_delay(block)
     block.step(idle_port(strobe=1))
     run_packet(block, [(0x10010008, False), (0x80010300, True)])
-    for cycle in range(3, 2700):
+    for cycle in range(5, 2700):
         branch = cycle % 4
         tx = pack_sample(rng.randint(-9000, 9000), rng.randint(-9000, 9000))
         block.step(model.Port(1, int(cycle == 10), 1, branch, tx, 1, (cycle - 41) % 4, 0))
     solve = block.solves[-1]
     assert solve["capture_strobe"] == 10
     assert solve["delta"] == 48
-    assert solve["pairings"][0] == 50
+    assert solve["pairings"][0] == 49
     assert solve["pairings"] == list(range(solve["pairings"][0], solve["pairings"][0] + 128))
     assert block.solver.state == "compute"
 
