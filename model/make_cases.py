@@ -191,6 +191,7 @@ class Segment:
         self.extra = 0
         self.strobe_burst = False
         self.landing = None
+        self.planned_strobes = ()
 
     def _packet(self, beats, expect_now=True):
         packet = Packet(beats, expect_now)
@@ -374,8 +375,8 @@ class Case:
         self._run_window(STROBE_GAP, strobe_burst)
         return self.now
 
-    def close_on_strobe(self, segment, landing):
-        """Run a script of one write with a strobe in the cycle in which it lands
+    def close_on_strobe(self, segment, landing, offsets=(0,)):
+        """Run a script of one write with strobes at offsets from the cycle in which it lands
 
         The landing cycle, counted from the script's wait, is the RTL's. It
         depends on the phase of the fabric clock at the wait, so it must be
@@ -383,10 +384,14 @@ class Case:
         changes.
         """
         assert len(segment.items) == 1 and segment.packets()
-        self.run_to(segment.start + landing)
-        segment.landing = self.strobe()
+        assert offsets[0] >= 0 and list(offsets) == sorted(set(offsets))
+        segment.landing = segment.start + landing
         segment.execute_at = segment.landing
-        self.run(segment.duration() - landing)
+        segment.planned_strobes = tuple(segment.landing + offset for offset in offsets)
+        for cycle in segment.planned_strobes:
+            self.run_to(cycle)
+            self.strobe()
+        self.run_to(segment.start + segment.duration() + 1)
         segment.deadline = self.now
         self.run(STROBE_GAP)
         return segment.landing
@@ -1466,9 +1471,14 @@ def case_solve_corner():
     return case
 
 
-# Core cycles from the wait of the commit_strobe script to the issue of its
-# COMMIT, from a simulation of the RTL
+# Core cycles from the wait of each commit_strobe script of one write to the
+# issue of that write, from a simulation of the RTL
 COMMIT_LANDING = 18
+STEP_LANDING   = 14
+ENABLE_LANDING = 16
+
+# Strobes after the issue of a staged write, of which only the last copies it
+STAGE_OFFSETS = (0, 1, model.STAGE_DELAY)
 
 
 def case_commit_strobe():
@@ -1509,16 +1519,52 @@ def case_commit_strobe():
     read_active(segment, 0)
     case.close(segment)
     case.run(40)
+
+    # Staged writes met by strobes 0, 1 and 2 cycles after their issue. With
+    # branch 0 in every slot, a step copied one cycle earlier shifts every
+    # later phase of branch 0, and an enable copied one cycle earlier passes
+    # one more RX sample uncorrected.
+    case.traffic.pattern = "single"
+    case.traffic.single = 0
+    case.mark("TX and RX of branch 0 in every cycle")
+    case.run(100)
+
+    segment = case.cfg()
+    segment.write(model.REG_NCO_STEP, [STEPS[0] ^ 0x40000000])
+    step_landing = case.close_on_strobe(segment, STEP_LANDING, STAGE_OFFSETS)
+    case.mark("NCO_STEP[0] issued, strobes in this cycle and the next two, the last one "
+              "applies the step", step_landing)
+    case.run(200)
+
+    segment = case.cfg()
+    segment.write(model.REG_ENABLE, [0x0])
+    enable_landing = case.close_on_strobe(segment, ENABLE_LANDING, STAGE_OFFSETS)
+    case.mark("ENABLE of 0 issued, strobes in this cycle and the next two, the last one "
+              "disables branch 0", enable_landing)
+    case.run(100)
+    case.traffic.pattern = "steady"
+
+    segment = case.cfg()
+    segment.read(model.REG_ENABLE, 2)
+    segment.read(model.REG_NCO_STEP)
+    case.close(segment)
+    case.run(40)
     case.traffic.branches = 0
     case.run(60)
     case.paragraph = (
         "Branch 0 alone enabled, traffic on all four branches. A COMMIT of branch 0 is "
         "issued in the cycle of a strobe, which must leave it pending for the next "
         "strobe, so branch 0 keeps its first weights for the %d cycles up to that "
-        "strobe and PENDING reads 1 in between. The COMMIT is issued %d core cycles "
-        "after the wait of its script, as simulated on the RTL, so a change of the "
-        "command path or of the case before that wait needs a new COMMIT_LANDING."
-        % (switch - landing, COMMIT_LANDING))
+        "strobe and PENDING reads 1 in between. Then TX and RX carry branch 0 in every "
+        "cycle, and a staged NCO_STEP[0] write and a staged ENABLE write (branch 0 off) "
+        "are each met by strobes in the cycle of their issue and in the two cycles "
+        "after it. Only the strobe two cycles after the issue copies the staged value, "
+        "which the phase of every later estimate of branch 0 and the first RX sample "
+        "passed uncorrected show. The COMMIT, NCO_STEP and ENABLE writes are issued %d, "
+        "%d and %d core cycles after the waits of their scripts, as simulated on the "
+        "RTL, so a change of the command path or of the case before a wait needs new "
+        "landing figures."
+        % (switch - landing, COMMIT_LANDING, STEP_LANDING, ENABLE_LANDING))
     return case
 
 
@@ -1567,7 +1613,7 @@ def check_schedule(case, block):
             continue
         low, high = segment.start, segment.deadline
         for cycle in strobes:
-            if low < cycle <= high + 4 and cycle != segment.landing:
+            if low < cycle <= high + 4 and cycle not in segment.planned_strobes:
                 problems.append("strobe %d inside script window %d..%d" % (cycle, low, high))
         # The synchronizer holds the core in reset for two cycles after
         # rst_core_n rises, while cfg_in_tready is still low.
