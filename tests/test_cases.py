@@ -8,8 +8,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
+ECO_RUNS = ROOT / "eco" / "bench_runs.txt"
+
 MINIMUM_RESET = 3
 OP_FABRIC_RESET = 4
+MAXIMUM_RUNS = 12
 
 
 def case_folders(root=CASES):
@@ -19,6 +22,11 @@ def case_folders(root=CASES):
 def bench_runs(design=ROOT / "design.json"):
     plusargs = json.loads(Path(design).read_text())["bench"]["plusargs"]
     return sorted(entry.split("=", 1)[1] for entry in plusargs if entry.startswith("+test="))
+
+
+def eco_runs(path=ECO_RUNS):
+    plusargs = Path(path).read_text().split("\n")
+    return [entry for entry in plusargs if entry]
 
 
 def core_reset_lengths(folder):
@@ -45,7 +53,15 @@ def fabric_reset_lengths(folder):
 # ------------------------------------------------------------------
 
 def test_every_case_is_a_bench_run():
-    assert case_folders() == bench_runs()
+    names = [entry.split("=", 1)[1] for entry in eco_runs()]
+    assert case_folders() == sorted(set(bench_runs()) | set(names))
+
+
+def test_eco_runs_replace_cfg_by_counters():
+    # The counters case begins with the whole cfg case
+    release = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+    assert len(eco_runs()) <= MAXIMUM_RUNS
+    assert eco_runs() == ["+test=counters" if entry == "+test=cfg" else entry for entry in release]
 
 
 def test_short_resets_are_minimum_length():
