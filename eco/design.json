@@ -76,7 +76,7 @@
    "+test=idle",
    "+test=resets",
    "+test=short_resets",
-   "+test=cfg",
+   "+test=counters",
    "+test=datapath",
    "+test=switching",
    "+test=solve_twice",
