@@ -426,14 +426,18 @@ ci-function:
 
 # The test command: unit tests, function checks, the flow at full size with
 # its gates, the early checks on the placed block, the floorplan check and
-# the equivalence of the routed netlist with the RTL
-ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built
+# the equivalence of the routed netlist with the RTL; then the same for the
+# release 1.1 ECO, built on the release's routed block
+ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built \
+    eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence
 
-# The whole sign-off run and the project's own checks, from a clean build
+# The whole sign-off runs of the release and of its ECO, and the project's
+# own checks on both blocks, from a clean build
 signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) xcheck xcheck-netlist scan-sim equivalence power clock-report
 	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
+	$(MAKE) eco-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -119,8 +119,16 @@ eco-equivalence: eco eco-synth
 eco-views: eco
 	$(MAKE) --no-print-directory views $(ECO_VARS)
 
-eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-picture: eco
+eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report: eco
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_VARS)
+
+# The routed block with the ECO's cells marked
+$(ECO_DIR)/$(DESIGN_TOP)_eco.png: $(ECO_PNR)/6_final.odb eco/picture.tcl
+	PICTURE_DEF=$(ECO_PNR)/6_final.def PICTURE_CELLS=$(ECO_PNR)/eco_added.txt PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+
+eco-picture: $(ECO_DIR)/$(DESIGN_TOP)_eco.png
 
 eco-cell-stats: eco-scan-sim
 	$(MAKE) --no-print-directory cell-stats $(ECO_VARS) CELL_STATS_NETLIST=$(ECO_DIR)/scaneq/scan/$(DESIGN_TOP).v

@@ -494,6 +494,7 @@ foreach inst $new_insts {
 
 global_connect
 write_db $pnr_dir/eco_1_insert.odb
+write_def $pnr_dir/eco_1_insert.def
 
 # ------------------------------------------------------------------
 # Routing

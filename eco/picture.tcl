@@ -8,7 +8,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Added cells in yellow over the release's cells
+# Added cells highlighted over the release's cells
 set block [ord::get_db_block]
 set list [open $::env(PICTURE_CELLS)]
 set added 0
@@ -16,10 +16,11 @@ foreach line [split [read $list] \n] {
     if {$line eq ""} continue
     set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $line 0]]]
     if {$inst eq "NULL"} { error "picture: no cell [lindex $line 0]" }
-    gui::select [$inst getName] 0
+    gui::highlight_inst [$inst getName] 0
     incr added
 }
 close $list
 puts "picture: $added cells marked"
-gui::set_display_option {Layers/*} false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+# Cells and macros only, the grid would hide them. The window runs from
+# the RX difference register to the register file.
+save_image -area {70 0 200 78} -width 1600 -display_option {{Layers/*} false} $::env(PICTURE_PNG)

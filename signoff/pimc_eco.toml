@@ -127,7 +127,8 @@ max    = 2000
 # ------------------------------------------------------------------
 
 # The modules that the ECO leaves as they are are simulated as written, so
-# that the draw falls in the modules that it changes or adds.
+# that the draw falls in the modules that it changes or adds. A kept
+# module keeps the modules inside it.
 
 [[mutants.keep]]
 module = "pimc_clock_gate"
@@ -139,14 +140,6 @@ reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_reset_sync"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_sram_256x64"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_sram_128x64"
 reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
@@ -166,27 +159,11 @@ module = "pimc_nco"
 reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
-module = "pimc_envelope"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
 module = "pimc_basis"
 reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_capwin"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_term_select"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_carry_save"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_complex_multiply"
 reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
@@ -199,26 +176,6 @@ reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_cordic"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_divider"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_booth_digits"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_solver_multiply"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_solver_select"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_solver_engine"
 reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
