@@ -481,6 +481,30 @@ foreach inst $new_insts { puts $out "[plain_name $inst] [[$inst getMaster] getNa
 close $out
 puts "eco: [dict size $touched] nets touched"
 
+# A gate and its unbuffered load take about as long as three buffers of
+# the tree, so the new gates take the clock three levels above the leaf
+# of the register file. Their flops then see the clock with the registers
+# around them, not a gate delay after them.
+set gate_levels 3
+proc tree_net_above {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        set net [pin_net $buffer A]
+    }
+    return $net
+}
+set gate_clock [tree_net_above [dict get $taps clk] $gate_levels]
+foreach inst $new_insts {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clk [$inst findITerm CLK]
+    $clk disconnect
+    $clk connect $gate_clock
+}
+puts "eco: clock gates on [$gate_clock getName], driven by [plain_name [[net_driver $gate_clock] getInst]]"
+
 # The gate of the counters drives every counter flop without a tree.
 foreach inst $new_insts {
     set master [[$inst getMaster] getName]
@@ -518,7 +542,7 @@ foreach net $release_nets {
         incr keep_nets
     }
 }
-foreach net [list [dict get $taps clk] [dict get $taps difference_clk]] { $net setDoNotTouch 1 }
+foreach net [list [dict get $taps clk] [dict get $taps difference_clk] $gate_clock] { $net setDoNotTouch 1 }
 foreach inst $release_insts { $inst setDoNotTouch 1 }
 puts "eco: [llength $release_insts] release cells and $keep_nets release nets held"
 
