@@ -1,5 +1,5 @@
 diff --git a/model/make_cases.py b/model/make_cases.py
-index ee66dc3..e84d6ac 100644
+index ee66dc3..ce647f8 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -142,6 +142,10 @@ class Channel:
@@ -13,17 +13,18 @@ index ee66dc3..e84d6ac 100644
          sigma = self.noise[branch]
          return model.pack_sample(model.sat(value[0] + gauss_like(self.random, sigma), 16),
                                   model.sat(value[1] + gauss_like(self.random, sigma), 16))
-@@ -270,6 +274,9 @@ class Case:
+@@ -270,6 +274,10 @@ class Case:
          self.events = []
          self.paragraph = ""
          self.solve_checks = []
 +        self.response_checks = []
 +        self.clip_checks = []
 +        self.clip_windows = []
++        self.rx_full_scale = {}
  
      @property
      def now(self):
-@@ -384,7 +391,7 @@ class Case:
+@@ -384,7 +392,7 @@ class Case:
          changes.
          """
          assert len(segment.items) == 1 and segment.packets()
@@ -32,7 +33,7 @@ index ee66dc3..e84d6ac 100644
          segment.landing = segment.start + landing
          segment.execute_at = segment.landing
          segment.planned_strobes = tuple(segment.landing + offset for offset in offsets)
-@@ -406,6 +413,51 @@ class Case:
+@@ -406,6 +414,51 @@ class Case:
      def check_solve(self, **expected):
          self.solve_checks.append(expected)
  
@@ -84,7 +85,7 @@ index ee66dc3..e84d6ac 100644
  
  def program(segment, sets, commit=True):
      """Shadow TERM, WEIGHT and DELAY writes, then COMMIT of the branches given
-@@ -1568,9 +1620,197 @@ def case_commit_strobe():
+@@ -1568,9 +1621,281 @@ def case_commit_strobe():
      return case
  
  
@@ -273,17 +274,115 @@ index ee66dc3..e84d6ac 100644
 +    return case
 +
 +
++# RX samples of a branch from one clipped sample to the next (500 cycles)
++CLIP_INTERVAL = 125
++
++# Port cycles around the capture of branch 1 in which it never clips
++CAPTURE_MARGIN = 64
++
++
++def release_estimates(case, expect):
++    """Estimate of each RX sample, from a case in which no difference clips"""
++    estimates = {}
++    for cycle, record in enumerate(case.stim[:len(expect) - model.RX_LATENCY]):
++        if not record[5]:
++            continue
++        valid, branch, data = expect[cycle + model.RX_LATENCY]
++        assert valid and branch == record[6]
++        received, corrected = model.unpack_sample(record[7]), model.unpack_sample(data)
++        estimates[cycle] = (received[0] - corrected[0], received[1] - corrected[1])
++    return estimates
++
++
++def case_workload_clipped():
++    # The release case is simulated first for the estimates, which the
++    # clipped samples leave unchanged
++    release = case_workload()
++    release_block, release_expect = simulate(release)
++    assert not release_block.log["clip"]
++    release.figure = (release.figure[0], release.figure[1](release_block))
++    first, last = figure_window(release, release_expect)
++    estimates = release_estimates(release, release_expect)
++    solve = release_block.solves[0]
++    capture = range(solve["capture_strobe"] - CAPTURE_MARGIN, solve["complete"] + CAPTURE_MARGIN)
++
++    case = case_workload()
++    case.name = "workload_clipped"
++    modes = (("oppose", (True, True)), ("oppose_i", (True, False)), ("oppose_q", (False, True)))
++    counts = [0] * model.BRANCHES
++    for branch in range(model.BRANCHES):
++        samples = [cycle for cycle in range(first - model.RX_LATENCY, last + 1 - model.RX_LATENCY)
++                   if cycle in estimates and case.stim[cycle][6] == branch
++                   and not (branch == 1 and cycle in capture)]
++        index = (2 * branch + 1) * CLIP_INTERVAL // 8
++        while index < len(samples):
++            mode, parts = modes[counts[branch] % len(modes)]
++            cycle = samples[index]
++            estimate = estimates[cycle]
++            # A part with a zero estimate cannot clip
++            if not all(estimate[part] for part in range(2) if parts[part]):
++                index += 1
++                continue
++            case.rx_full_scale[cycle] = tuple((32767 if estimate[part] < 0 else -32768) if parts[part]
++                                              else None for part in range(2))
++            case.clip_checks.append((cycle + model.RX_LATENCY, mode))
++            counts[branch] += 1
++            index += CLIP_INTERVAL
++    clipped = sorted(case.rx_full_scale)
++    case.mark("first clipped RX sample of the throughput window (branch %d)"
++              % case.stim[clipped[0]][6], clipped[0])
++    case.mark("last clipped RX sample of the throughput window (branch %d)"
++              % case.stim[clipped[-1]][6], clipped[-1])
++
++    final = case.cfg()
++    case.mark("the script reads SAT_COUNT[0] to SAT_COUNT[3]")
++    read_counters(case, final, counts)
++    case.close(final)
++    case.run(40)
++    case.paragraph = (
++        "Full-load workload of release 1.1, in which the saturation counters count. It is "
++        "made by the function of the workload case with the same seeds, and keeps its "
++        "configuration script, throughput window and solve checks. Inside the window, "
++        "each branch has one RX sample in %d cycles (one in %d of its own samples) set to "
++        "full scale against the sign of its estimate, so that the difference clips. The "
++        "clipped samples take I and Q, I alone and Q alone in turn. The channel draws its "
++        "noise for these samples too, so all other RX samples and outputs are those of "
++        "the workload case. Branch 1 does not clip from %d cycles before its capture "
++        "strobe to %d cycles after its capture ends, and its solve commits the same terms "
++        "and weights. In all, %d samples clip (%d, %d, %d and %d on branches 0 to 3), and "
++        "after the traffic stops the script reads these counts from SAT_COUNT[0] to "
++        "SAT_COUNT[3]. The ECO's run list takes this case in place of the workload case, "
++        "which it contains apart from the clipped samples and the final read."
++        % ((CLIP_INTERVAL * model.BRANCHES, CLIP_INTERVAL, CAPTURE_MARGIN, CAPTURE_MARGIN,
++            sum(counts)) + tuple(counts)))
++    return case
++
++
  CASES = (case_workload, case_partial, case_idle, case_resets, case_short_resets, case_cfg,
           case_datapath, case_switching, case_solve_twice, case_solve_edge, case_solve_corner,
 -         case_commit_strobe)
-+         case_commit_strobe, case_counters)
++         case_commit_strobe, case_counters, case_workload_clipped)
 +
 +# Cases of release 1.1, described in their own folders
-+ECO_CASES = ("counters",)
++ECO_CASES = ("counters", "workload_clipped")
  
  
  # ---------------------------------------------------------------------------
-@@ -1636,6 +1876,31 @@ def check_schedule(case, block):
+@@ -1596,6 +1921,13 @@ def simulate(case):
+             channel.on_tx(cycle, tx_branch, tx_data, block.nco[tx_branch] >> 16)
+         if rx_valid and rx_data is None:
+             rx_data = channel.rx(cycle, rx_branch)
++            # The channel draws its noise first, so that the RX samples after
++            # a forced one stay as they were
++            forced = case.rx_full_scale.get(cycle)
++            if forced is not None:
++                drawn = model.unpack_sample(rx_data)
++                rx_data = model.pack_sample(*(part if value is None else value
++                                              for part, value in zip(drawn, forced)))
+             record[7] = rx_data
+         expect.append(block.step(model.Port(*record)))
+     return block, expect
+@@ -1636,6 +1968,31 @@ def check_schedule(case, block):
      if block.log["capture_entry_mismatch"]:
          problems.append("captured residual paired with a stale entry")
  
@@ -315,7 +414,7 @@ index ee66dc3..e84d6ac 100644
      done = [solve for solve in block.solves if "outcome" in solve]
      for expected, solve in zip(case.solve_checks, done):
          outcome = solve["outcome"]
-@@ -1651,6 +1916,41 @@ def check_schedule(case, block):
+@@ -1651,6 +2008,41 @@ def check_schedule(case, block):
          raise SystemExit("case %s: %s" % (case.name, "; ".join(problems)))
  
  
@@ -357,7 +456,7 @@ index ee66dc3..e84d6ac 100644
  def script_lines(case):
      lines = []
  
-@@ -1741,6 +2041,7 @@ def build(case_function):
+@@ -1741,6 +2133,7 @@ def build(case_function):
      case = case_function()
      block, expect = simulate(case)
      check_schedule(case, block)
@@ -365,7 +464,7 @@ index ee66dc3..e84d6ac 100644
      if case.figure is not None and callable(case.figure[1]):
          case.figure = (case.figure[0], case.figure[1](block))
      first, last = figure_window(case, expect)
-@@ -1802,26 +2103,46 @@ def readme_text(results):
+@@ -1802,26 +2195,46 @@ def readme_text(results):
      lines.append("%-13s  %12d" % ("Total", sum(len(case.stim) for case, _, _, _ in results)))
      lines += ["=============  ============", ""]
      for case, block, files, window in results:
@@ -429,7 +528,7 @@ index ee66dc3..e84d6ac 100644
  def wrap(text, width=78):
      lines, line = [], ""
      for word in text.split():
-@@ -1837,14 +2158,18 @@ def wrap(text, width=78):
+@@ -1837,14 +2250,18 @@ def wrap(text, width=78):
  
  def write_all(directory, results):
      os.makedirs(directory, exist_ok=True)
