@@ -1,4 +1,4 @@
-+test=workload
++test=workload_clipped
 +test=partial
 +test=idle
 +test=resets

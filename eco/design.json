@@ -71,7 +71,7 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
+   "+test=workload_clipped",
    "+test=partial",
    "+test=idle",
    "+test=resets",
