@@ -13,7 +13,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 MODEL_PATCH = ROOT / "eco" / "model.patch"
-ECO_CASE = "counters"
+ECO_CASES = ("counters", "workload_clipped")
 CASE_FILES = ("stim.mem", "expect.mem", "cfg.mem", "meta.mem")
 
 SAT_COUNT = 0x018
@@ -49,9 +49,10 @@ def load_model(directory):
 # Generator check
 # ------------------------------------------------------------------
 
-def test_committed_eco_case_exists():
+@pytest.mark.parametrize("case", ECO_CASES)
+def test_committed_eco_case_exists(case):
     for name in CASE_FILES + ("README.rst",):
-        assert (CASES / ECO_CASE / name).is_file(), name
+        assert (CASES / case / name).is_file(), name
 
 
 def test_patched_generator_matches_every_committed_case(tmp_path):
@@ -63,7 +64,7 @@ def test_patched_generator_matches_every_committed_case(tmp_path):
 
 
 # The release model has no counters: the reads of 0x018 to 0x01B answer
-# ADDRESS with data 0, so the committed responses of the ECO case differ.
+# ADDRESS with data 0, so the committed responses of each ECO case differ.
 # The address is given to it, since the patched generator names it.
 RELEASE_RUN = """
 import sys
@@ -71,7 +72,7 @@ sys.path.insert(0, sys.argv[1])
 import pimc_model
 pimc_model.REG_SAT_COUNT = %d
 import make_cases
-case = make_cases.case_counters()
+case = getattr(make_cases, "case_" + sys.argv[3])()
 block, expect = make_cases.simulate(case)
 files = {"stim.mem": make_cases.stim_lines(case), "cfg.mem": make_cases.script_lines(case),
          "expect.mem": make_cases.expect_lines(expect)}
@@ -82,15 +83,86 @@ for name, lines in sorted(files.items()):
 """ % SAT_COUNT
 
 
-def test_release_model_fails_the_eco_case(tmp_path):
+@pytest.mark.parametrize("case", ECO_CASES)
+def test_release_model_fails_the_eco_case(tmp_path, case):
     copy = patched_copy(tmp_path, restore_model=True)
     assert not hasattr(load_model(copy), "REG_SAT_COUNT")
     result = subprocess.run([sys.executable, "-c", RELEASE_RUN, str(copy / "model"),
-                             str(CASES / ECO_CASE)], capture_output=True, text=True)
+                             str(CASES / case), case], capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
     verdicts = dict(line.split() for line in result.stdout.splitlines())
     assert verdicts["stim.mem"] == "same"
     assert verdicts["cfg.mem"] == "differs"
+
+
+# ------------------------------------------------------------------
+# Workload with clipped samples
+# ------------------------------------------------------------------
+
+OP_EXPECT = 3
+OP_END = "0" * 24
+FULL_SCALE = (0x7FFF, 0x8000)
+CAPTURE_CYCLES = 4 * 512
+
+
+def case_lines(case, name):
+    return (CASES / case / name).read_text().split()
+
+
+def parts(word):
+    return word >> 16 & 0xFFFF, word & 0xFFFF
+
+
+def test_workload_clipped_is_the_workload_with_clipped_samples():
+    stim = case_lines("workload", "stim.mem")
+    clipped_stim = case_lines("workload_clipped", "stim.mem")
+    assert len(clipped_stim) > len(stim)
+
+    # Inputs differ in RX data only, and only where RX is valid
+    clipped = {}
+    for cycle, (release, word) in enumerate(zip(stim, clipped_stim)):
+        if release != word:
+            release, word = int(release, 16), int(word, 16)
+            assert release >> 32 == word >> 32 and word >> 34 & 1, cycle
+            clipped[cycle] = (word >> 32 & 3, parts(word), parts(release))
+    assert clipped
+
+    # Outputs differ four cycles later, at full scale in the clipped parts
+    expect = case_lines("workload", "expect.mem")
+    clipped_expect = case_lines("workload_clipped", "expect.mem")
+    changed = [cycle for cycle, (release, word) in enumerate(zip(expect, clipped_expect))
+               if release != word]
+    assert changed == [cycle + 4 for cycle in sorted(clipped)]
+    in_i = in_q = 0
+    for cycle in changed:
+        word = int(clipped_expect[cycle], 16)
+        branch, forced, _ = clipped[cycle - 4]
+        assert word >> 32 & 3 == branch
+        for part, (output, received) in enumerate(zip(parts(word), forced)):
+            if output != parts(int(expect[cycle], 16))[part]:
+                assert output in FULL_SCALE and received in FULL_SCALE, cycle
+                in_i += part == 0
+                in_q += part == 1
+    assert in_i and in_q
+
+    # Same window, and every clipped output inside it
+    meta = [int(word, 16) for word in case_lines("workload", "meta.mem")]
+    clipped_meta = [int(word, 16) for word in case_lines("workload_clipped", "meta.mem")]
+    assert clipped_meta[1:] == meta[1:]
+    assert meta[1] <= changed[0] and changed[-1] <= meta[2]
+
+    # The script is the workload's, then one read of the four counters,
+    # which answers the clipped samples of each branch
+    script = case_lines("workload", "cfg.mem")
+    clipped_script = case_lines("workload_clipped", "cfg.mem")
+    assert script[-1] == OP_END and clipped_script[:len(script) - 1] == script[:-1]
+    responses = [int(line[8:16], 16) for line in clipped_script[len(script) - 1:]
+                 if int(line[0], 16) == OP_EXPECT]
+    assert responses[0] == 0x20040000 | SAT_COUNT
+    counts = [sum(1 for branch, _, _ in clipped.values() if branch == number) for number in range(4)]
+    assert responses[1:] == counts
+    # About one in 500 cycles on each branch, branch 1 none in its capture
+    assert min(counts) >= (meta[2] - meta[1] - CAPTURE_CYCLES) // 500
 
 
 # ------------------------------------------------------------------
