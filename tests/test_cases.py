@@ -57,11 +57,19 @@ def test_every_case_is_a_bench_run():
     assert case_folders() == sorted(set(bench_runs()) | set(names))
 
 
-def test_eco_runs_replace_cfg_by_counters():
-    # The counters case begins with the whole cfg case
+# The ECO cases that begin with, or contain, a release case
+ECO_REPLACES = {"+test=cfg": "+test=counters", "+test=workload": "+test=workload_clipped"}
+
+
+def test_eco_runs_replace_cfg_and_workload():
     release = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
     assert len(eco_runs()) <= MAXIMUM_RUNS
-    assert eco_runs() == ["+test=counters" if entry == "+test=cfg" else entry for entry in release]
+    assert eco_runs() == [ECO_REPLACES.get(entry, entry) for entry in release]
+
+
+def test_eco_design_names_the_eco_runs():
+    design = json.loads((ROOT / "eco" / "design.json").read_text())
+    assert design["bench"]["plusargs"] == eco_runs()
 
 
 def test_short_resets_are_minimum_length():
