@@ -300,7 +300,8 @@ include tools/power.mk
 .PHONY: power clock-report
 
 POWER_DIR     := $(BUILD)/power
-POWER_RUNS    := workload partial idle
+POWER_FULL    := workload
+POWER_RUNS    := $(POWER_FULL) partial idle
 POWER_SCOPE   := pimc_tb/dut
 POWER_NETLIST := $(POWER_DIR)/$(DESIGN_TOP).v
 BENCH_MODELS  := $(foreach macro,$(MACROS),sim/$(macro).sv)
@@ -334,14 +335,14 @@ $(POWER_NETLIST): $(POWER_DIR)/netlist.stamp
 	POWER_ODB=$(POWER_ODB) POWER_NETLIST=$@ $(POWER_LAYOUT) scripts/power_netlist.tcl \
 	  > $(POWER_DIR)/netlist.log 2>&1 || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
 
-$(POWER_DIR)/reference.log: $(RTL_FILES) $(BENCH_SOURCES) $(wildcard tests/cases/workload/*.mem) $(POWER_DIR)/cells.f
+$(POWER_DIR)/reference.log: $(RTL_FILES) $(BENCH_SOURCES) $(wildcard tests/cases/$(POWER_FULL)/*.mem) $(POWER_DIR)/cells.f
 	$(call power_reference,$(RTL_FILELIST) -f $(POWER_DIR)/cells.f,$(BENCH_SOURCES)) > $@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	@mv -f $@.new $@
 
 # Rewritten only when the window moves, so that a script edit alone reruns no simulation
 $(POWER_DIR)/%.window.json: $(POWER_DIR)/reference.log scripts/power.py tests/cases/%/stim.mem tests/cases/%/meta.mem
-	python3 scripts/power.py window --run $* --reference $< --out $@.new
+	python3 scripts/power.py --full $(POWER_FULL) window --run $* --reference $< --out $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Activity of the final netlist over the run's window
@@ -364,10 +365,10 @@ $(POWER_DIR)/%.power.json: $(POWER_DIR)/%.pins.saif scripts/power.tcl tools/layo
 
 # The activity files go to the hand-off views with the figures that they gave.
 power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
-	python3 scripts/power.py summary --dir $(POWER_DIR) --out $(POWER_DIR)/power.json --table $(POWER_DIR)/power.txt
+	python3 scripts/power.py --full $(POWER_FULL) summary --dir $(POWER_DIR) --out $(POWER_DIR)/power.json --table $(POWER_DIR)/power.txt
 	@cat $(POWER_DIR)/power.txt
-	@mkdir -p $(BUILD)/views
-	@for run in $(POWER_RUNS); do cp $(POWER_DIR)/$$run.pins.saif $(BUILD)/views/$(DESIGN_TOP)_$$run.saif; done
+	@mkdir -p $(VIEWS_DIR)
+	@for run in $(POWER_RUNS); do cp $(POWER_DIR)/$$run.pins.saif $(VIEWS_DIR)/$(DESIGN_TOP)_$$run.saif; done
 
 .PRECIOUS: $(POWER_DIR)/%.window.json $(POWER_DIR)/%.saif $(POWER_DIR)/%.pins.saif
 

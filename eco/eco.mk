@@ -95,16 +95,13 @@ eco-final: eco
 # ------------------------------------------------------------------
 
 # Each runs the release's target on the ECO's folders, with the patched
-# copies of the RTL and benches.
+# copies of the RTL and benches. The ECO's full-load case is the workload
+# with clipped samples, so that the counters count in its power figure.
 ECO_VARS = LAYOUT_FROZEN=1 PNR_DIR=$(ECO_PNR) SYNTH_DIR=$(ECO_DIR)/synth RTL_FILELIST=$(ECO_LIST) \
            CHECKS_DIR=$(ECO_DIR)/checks SCANEQ_DIR=$(ECO_DIR)/scaneq POWER_DIR=$(ECO_DIR)/power \
            VIEWS_DIR=$(ECO_DIR)/views MAPS_DIR=$(ECO_DIR)/maps \
            XCHECK_SOURCES="$(foreach macro,$(MACROS),sim/$(macro).sv) $(ECO_DIR)/tb/pimc_xcheck_tb.sv" \
-           BENCH_SOURCES="$(BENCH_MODELS) $(ECO_DIR)/tb/pimc_tb.sv" POWER_RUNS="$(ECO_POWER_RUNS)"
-
-# The full-load workload of the ECO has clipped samples, so that the
-# counters count in it.
-ECO_POWER_RUNS ?= workload partial idle
+           BENCH_SOURCES="$(BENCH_MODELS) $(ECO_DIR)/tb/pimc_tb.sv" POWER_FULL=workload_clipped
 
 eco-flow-gate: eco
 	python3 scripts/check_flow.py --reports $(ECO_PNR)/reports

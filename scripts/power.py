@@ -10,7 +10,15 @@ import re
 import sys
 from pathlib import Path
 
-RUNS = ("workload", "partial", "idle")
+# The full-load run comes first; a run with another name can take its place.
+FULL = "workload"
+RUNS = (FULL, "partial", "idle")
+
+
+def set_full(run):
+    global FULL, RUNS
+    FULL = run
+    RUNS = (run, "partial", "idle")
 
 # Share of an activity file's net time that may be unknown (X)
 UNKNOWN_LIMIT = 0.05
@@ -57,7 +65,7 @@ def window(cases, run, reference):
     the timing reference run, which fix the time of its first window cycle
     and the simulated period.
     """
-    workload_meta, _ = read_case(cases, "workload")
+    workload_meta, _ = read_case(cases, FULL)
     figures = read_figures(reference)
     try:
         start_ns = figures["window_start_ns"]
@@ -467,10 +475,10 @@ def summary(folder, out, table=None):
         fault = parasitics_fault(run, figure)
         if fault:
             failed.append(fault)
-    duty = activity["workload"][1]["gates"].get(SOLVER_GATE)
+    duty = activity[FULL][1]["gates"].get(SOLVER_GATE)
     if duty is None or duty < SOLVER_DUTY:
-        failed.append(f"workload: solver gate enabled in {duty} of the window, not running throughout")
-    full = figures["workload"]["cell_mw"]
+        failed.append(f"{FULL}: solver gate enabled in {duty} of the window, not running throughout")
+    full = figures[FULL]["cell_mw"]
     if full <= 0:
         raise PowerError("full load shows no standard-cell power")
     ratios = {}
@@ -518,7 +526,7 @@ def table_text(result):
     header += "".join(f" {'Toggles ' + run[:4]:>13s}" for run in RUNS)
     header += "".join(f" {'Gates ' + run[:4]:>11s}" for run in RUNS)
     lines.append(header)
-    for unit, record in activity["workload"]["units"].items():
+    for unit, record in activity[FULL]["units"].items():
         line = f"{unit:12s} {record['cells']:>6d}"
         for run in RUNS:
             line += f" {activity[run]['units'].get(unit, {}).get('toggle_rate', 0.0):>13.4f}"
@@ -536,10 +544,11 @@ def table_text(result):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Power figures of the workload, partial and idle runs")
+    parser.add_argument("--full", default="workload", help="case of the full-load run")
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("window", help="window of one run")
-    command.add_argument("--run", required=True, choices=RUNS)
+    command.add_argument("--run", required=True)
     command.add_argument("--cases", default="tests/cases")
     command.add_argument("--reference", required=True, help="log of the timing reference run")
     command.add_argument("--out", required=True)
@@ -559,7 +568,10 @@ def main(argv=None):
     command.add_argument("--table", help="text table of the figures and the activity")
 
     args = parser.parse_args(argv)
+    set_full(args.full)
     try:
+        if args.command == "window" and args.run not in RUNS:
+            raise PowerError(f"run {args.run} is none of {', '.join(RUNS)}")
         if args.command == "window":
             result = window(args.cases, args.run, args.reference)
             Path(args.out).write_text(json.dumps(result, indent=1) + "\n")

@@ -42,9 +42,10 @@ model = ["sim/fakeram7_128x64.sv"]
 # Power
 # ------------------------------------------------------------------
 
-# The full-load window of the power figures, in which the solver runs
+# The full-load window of the power figures, in which the solver runs and
+# some RX samples clip
 [power]
-workload = "test=workload"
+workload = "test=workload_clipped"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 

@@ -11,8 +11,8 @@ POWER_THREADS ?= 4
 POWER_SIM = poppy sim --timescale 1ns/1ps --threads $(POWER_THREADS)
 
 # $(call power_reference,FILE_LIST,SOURCES)
-# RTL workload run, whose window figures give the cycle times
-power_reference = $(POWER_SIM) -f $(1) -nospecify $(2) --top pimc_tb +test=workload
+# RTL run of the full-load case, whose window figures give the cycle times
+power_reference = $(POWER_SIM) -f $(1) -nospecify $(2) --top pimc_tb +test=$(POWER_FULL)
 
 # $(call power_activity,FILE_LIST,SOURCES,RUN,FROM_PS,TO_PS,ACTIVITY,STATUS)
 # Registers and SRAM arrays start at zero, because flops without a reset in
