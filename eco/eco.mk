@@ -14,7 +14,7 @@ ECO_SOURCES  = $(ECO_DIR)/rtl/pimc_clock_gate.sv $(ECO_DIR)/rtl/pimc_sat_counter
 
 .PHONY: eco-sources eco-synth eco eco-final eco-flow-gate eco-check-floorplan eco-equivalence eco-views \
         eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-cell-stats eco-signoff \
-        eco-ci-function eco-picture
+        eco-ci-function eco-picture eco-paths
 
 # The checks of the ECO block run the release's targets in a make of their
 # own with LAYOUT_FROZEN=1, which builds nothing here.
@@ -66,7 +66,7 @@ $(ECO_CELLS): $(ECO_LOGIC) eco-synth eco/patch.py
 # The ECO edits the release's routed database, places, routes and repairs
 # the new logic, and fills. The release's final stage then checks it.
 $(ECO_PNR)/eco.stamp: $(RELEASE_PNR)/6_final.odb $(ECO_CELLS) FORCE
-	$(call stamp,$(RELEASE_PNR)/6_final.odb $(RELEASE_PNR)/scan_chains.txt $(ECO_CELLS) eco/eco.tcl $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
+	$(call stamp,$(RELEASE_PNR)/6_final.odb $(RELEASE_PNR)/scan_chains.txt $(ECO_CELLS) eco/eco.tcl tools/eco.tcl $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
 
 $(ECO_PNR)/eco_4_fill.odb: $(ECO_PNR)/eco.stamp
 	@mkdir -p $(ECO_PNR)/reports
@@ -126,6 +126,18 @@ $(ECO_DIR)/$(DESIGN_TOP)_eco.png: $(ECO_PNR)/6_final.odb eco/picture.tcl
 	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 
 eco-picture: $(ECO_DIR)/$(DESIGN_TOP)_eco.png
+
+# Worst paths through the new logic and the RX path, before and after
+eco-paths: eco
+	PNR_DIR=$(RELEASE_PNR) PNR_REPORTS=$(ECO_DIR)/paths STAGE=paths STAGE_INPUT=$(RELEASE_PNR)/6_final.odb \
+	  PATHS_OUT=$(ECO_DIR)/paths_release.tsv $(RUN_LAYOUT) eco/paths.tcl > $(ECO_DIR)/paths_release.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/paths_release.log; exit 1; }
+	PNR_DIR=$(ECO_PNR) PNR_REPORTS=$(ECO_DIR)/paths STAGE=paths STAGE_INPUT=$(ECO_PNR)/6_final.odb \
+	  PATHS_OUT=$(ECO_DIR)/paths_eco.tsv $(RUN_LAYOUT) eco/paths.tcl > $(ECO_DIR)/paths_eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/paths_eco.log; exit 1; }
+	awk -F'\t' -v OFS='\t' 'NR == FNR { before[$$1 FS $$2 FS $$3] = $$4; next } \
+	  { key = $$1 FS $$2 FS $$3; print $$1, $$2, $$3, (key in before ? before[key] : "-"), $$4, $$5 }' \
+	  $(ECO_DIR)/paths_release.tsv $(ECO_DIR)/paths_eco.tsv | tee $(ECO_DIR)/paths.tsv
 
 eco-cell-stats: eco-scan-sim
 	$(MAKE) --no-print-directory cell-stats $(ECO_VARS) CELL_STATS_NETLIST=$(ECO_DIR)/scaneq/scan/$(DESIGN_TOP).v

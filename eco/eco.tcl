@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/scan.tcl
 source flow/reports.tcl
+source tools/eco.tcl
 read_stage_input
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -25,7 +26,7 @@ foreach inst $release_insts {
 }
 
 # The edit session of the router opens before the first edit.
-follow_edits
+open_edit_session
 
 # ------------------------------------------------------------------
 # Queries
@@ -524,7 +525,7 @@ write_def $pnr_dir/eco_1_insert.def
 # Routing
 # ------------------------------------------------------------------
 
-set routed [follow_edits -detailed -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+set routed [route_edits [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/eco_2_route_drc.rpt]]
 puts "eco: routed $routed"
 write_db $pnr_dir/eco_2_route.odb
@@ -546,7 +547,10 @@ foreach net [list [dict get $taps clk] [dict get $taps difference_clk] $gate_clo
 foreach inst $release_insts { $inst setDoNotTouch 1 }
 puts "eco: [llength $release_insts] release cells and $keep_nets release nets held"
 
-repair_routed $routed_hold_margin $bottom_layer $top_layer
+# The new paths get a setup margin of 10 ps for the difference between the
+# flow's extraction and sign-off's.
+set eco_setup_margin 10
+repair_edits $eco_setup_margin $routed_hold_margin $bottom_layer $top_layer
 
 foreach net $release_nets { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 foreach inst $release_insts { $inst setDoNotTouch 0 }
@@ -558,8 +562,8 @@ dict for {inst status} $release_status {
 
 # The router can leave a ring of wire on a rerouted net, which the wiring
 # check of the final stage counts as a fault.
-set left [finish_route]
-if {$left > 0} { error "eco: $left router markers left after finish_route" }
+set left [mend_routing]
+if {$left > 0} { error "eco: $left router markers left after mending" }
 write_db $pnr_dir/eco_3_repair.odb
 
 # ------------------------------------------------------------------
