@@ -111,7 +111,6 @@ proc nearest_tree_net {root_inst root_pin place} {
 # ------------------------------------------------------------------
 
 source $::env(ECO_CELLS)
-set eco_wide_gate ICGx4_ASAP7_75t_L
 
 set parser    u_cfg.u_parser
 set registers_unit u_cfg.u_registers
@@ -317,9 +316,23 @@ for {set i -$reach} {$i < $reach} {incr i} {
         }
     }
 }
+# Cells on a release net stay where they are: the edits beside the
+# registers that they feed, and the first cell behind each tap beside its
+# register, so that a tap adds no long wire to a release net.
+proc on_release_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net in $::clock_nets || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {![dict exists $::new_set [$other getInst]]} { return 1 }
+        }
+    }
+    return 0
+}
+
 set pull 0.25
 foreach inst $new_insts {
-    if {[on_rx_side $inst]} continue
+    if {[on_rx_side $inst] || [on_release_net $inst]} continue
     lassign [dict get $placed $inst] x y
     set x [expr {int([lindex $anchor 0] + $pull * ($x - [lindex $anchor 0]))}]
     set y [expr {int([lindex $anchor 1] + $pull * ($y - [lindex $anchor 1]))}]
@@ -330,6 +343,57 @@ puts [format "eco: register file side drawn to (%.1f, %.1f) um, %.0f um2 free ar
     [expr {double([lindex $anchor 0]) / $micron}] [expr {double([lindex $anchor 1]) / $micron}] \
     [expr {double($best_free) / $micron / $micron}]]
 puts "eco: [dict size $rx_side] cells beside the RX difference register, [expr {[llength $new_insts] - [dict size $rx_side]}] beside the register file"
+
+# A gate that clocks more flops than a leaf buffer of the tree does gets
+# leaf buffers of its own, one for each group of flops by place. Without
+# them, the counters' gate drove 64 flops and its clock rose in 114 ps at
+# TT, against the 60 ps limit.
+set leaf_size 16
+set leaf_buffer BUFx6f_ASAP7_75t_L
+set leaves 0
+foreach gate $new_insts {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [pin_net $gate GCLK]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] <= $leaf_size} continue
+
+    # Groups of sinks in order of place, along x within bands of y
+    set order {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend order [list [expr {$y / (2 * [$block getDbUnitsPerMicron])}] $x $iterm]
+    }
+    set order [lsort -integer -index 1 [lsort -integer -index 0 $order]]
+    set groups [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]
+    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "eco_clock_leaf_$leaves"
+        set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        incr leaves
+    }
+    puts "eco: [plain_name $gate] drives [llength $sinks] clock pins through $groups leaf buffers"
+}
 
 # Only the new cells move in legalization.
 detailed_placement
@@ -482,10 +546,10 @@ foreach inst $new_insts { puts $out "[plain_name $inst] [[$inst getMaster] getNa
 close $out
 puts "eco: [dict size $touched] nets touched"
 
-# A gate and its unbuffered load take about as long as three buffers of
-# the tree, so the new gates take the clock three levels above the leaf
-# of the register file. Their flops then see the clock with the registers
-# around them, not a gate delay after them.
+# A gate takes about as long as three buffers of the tree, so the new gates
+# take the clock three levels above the leaf of the register file. Their
+# flops then see the clock close to the registers around them, not a gate
+# delay after them.
 set gate_levels 3
 proc tree_net_above {net levels} {
     for {set level 0} {$level < $levels} {incr level} {
@@ -505,17 +569,6 @@ foreach inst $new_insts {
     $clk connect $gate_clock
 }
 puts "eco: clock gates on [$gate_clock getName], driven by [plain_name [[net_driver $gate_clock] getInst]]"
-
-# The gate of the counters drives every counter flop without a tree.
-foreach inst $new_insts {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master]} continue
-    set sinks [llength [[pin_net $inst GCLK] getITerms]]
-    if {$sinks > 16} {
-        $inst swapMaster [$db findMaster $eco_wide_gate]
-        puts "eco: [plain_name $inst] drives $sinks clock pins, sized to $eco_wide_gate"
-    }
-}
 
 global_connect
 write_db $pnr_dir/eco_1_insert.odb
