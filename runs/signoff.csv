@@ -16,3 +16,20 @@ pimc,setup_slack_ns,0.011691
 pimc,synth_cells,82840
 pimc,timed_endpoints,77622
 pimc,wire_length_um,704296
+pimc-eco,bench_cycles,62362
+pimc-eco,bench_rx_samples_per_cycle,1
+pimc-eco,bench_window_end_ns,30210.3
+pimc-eco,bench_window_start_ns,1703.14
+pimc-eco,cell_area_um2,15138
+pimc-eco,core_area_um2,47709.4
+pimc-eco,die_area_um2,49734.5
+pimc-eco,excepted_endpoints,264
+pimc-eco,exceptions,14
+pimc-eco,hold_slack_ns,0.007043
+pimc-eco,max_delays_ns,0.678
+pimc-eco,period_ns,0.678168
+pimc-eco,power_mw,128.029
+pimc-eco,setup_slack_ns,0.011754
+pimc-eco,synth_cells,83801
+pimc-eco,timed_endpoints,77918
+pimc-eco,wire_length_um,711436
