@@ -221,7 +221,7 @@ XCHECK_CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
                       $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
                       $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 XCHECK_SOURCES      = $(foreach macro,$(MACROS),sim/$(macro).sv) tb/pimc_xcheck_tb.sv
-XCHECK_NETLIST_DIR  = $(BUILD)/scaneq/xcheck
+XCHECK_NETLIST_DIR  = $(SCANEQ_DIR)/xcheck
 CELL_STATS_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: xcheck xcheck-netlist cell-stats

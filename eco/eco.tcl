@@ -404,10 +404,11 @@ check_placement
 # ------------------------------------------------------------------
 
 # Each new flop joins the chain whose flop on the core clock lies nearest to
-# it, and a chain takes at most chain_room more flops, so that the lengths
-# stay within the floorplan check's spread. The flops join a chain in a run
-# after that nearest flop, ordered by a walk from it.
-set chain_room 11
+# it, and no chain grows past the shortest by more than chain_spread flops,
+# the floorplan check's spread (1% of the mean length). The flops join a
+# chain in a run after that nearest flop, ordered by a walk from it.
+set chain_spread 11
+set scan_buffer BUFx2_ASAP7_75t_L
 set chain_lines {}
 set chain_file [open $::env(ECO_CHAINS)]
 foreach line [split [read $chain_file] \n] {
@@ -415,6 +416,12 @@ foreach line [split [read $chain_file] \n] {
     lappend chain_lines $line
 }
 close $chain_file
+
+set lengths [dict create]
+foreach line $chain_lines {
+    if {[lindex $line 3] eq "flop"} { dict incr lengths [lindex $line 0] }
+}
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
 
 set anchors {}
 foreach line $chain_lines {
@@ -424,6 +431,7 @@ foreach line $chain_lines {
 }
 
 set room [dict create]
+dict for {chain length} $lengths { dict set room $chain [expr {$shortest + $chain_spread - $length}] }
 set joins [dict create]
 foreach flop $new_flops {
     set place [inst_centre $flop]
@@ -431,7 +439,7 @@ foreach flop $new_flops {
     set best_distance inf
     foreach anchor $anchors {
         lassign $anchor chain name anchor_place
-        if {[dict exists $room $chain] && [dict get $room $chain] == 0} continue
+        if {[dict get $room $chain] <= 0} continue
         set reach [distance $place $anchor_place]
         if {$reach < $best_distance} {
             set best $anchor
@@ -439,7 +447,6 @@ foreach flop $new_flops {
         }
     }
     lassign $best chain name
-    if {![dict exists $room $chain]} { dict set room $chain $chain_room }
     dict set room $chain [expr {[dict get $room $chain] - 1}]
     dict lappend joins $chain [list $flop $name]
 }
@@ -488,7 +495,15 @@ dict for {chain members} $joins {
         set bterm [$block findBTerm "scan_out\[$chain\]"]
         set net [$bterm getNet]
     }
-    set previous_net $net
+    # The run's scan input leaves the release net through a buffer beside
+    # the anchor, so that its wire to the new flops loads no release path.
+    set head [odb::dbInst_create $block [$db findMaster $scan_buffer] "eco_scan_head_$chain"]
+    $head setLocation {*}[$anchor getLocation]
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $net
+    set previous_net [odb::dbNet_create $block "eco_scan_head_${chain}_net"]
+    [$head findITerm Y] connect $previous_net
+    lappend new_insts $head
     foreach flop $flops {
         [$flop findITerm SI] connect $previous_net
         set previous_net [pin_net $flop QN]
@@ -510,6 +525,9 @@ dict for {chain members} $joins {
     foreach flop $flops { lappend added [list $chain 0 [plain_name $flop] flop clk_core] }
     set chain_lines [linsert $chain_lines [expr {$at + 1}] {*}$added]
 }
+
+detailed_placement
+check_placement
 
 set out [open $pnr_dir/scan_chains.txt w]
 puts $out "# chain position instance kind clock, from scan_in\[chain\] to scan_out\[chain\]"
