@@ -213,6 +213,7 @@ clean:
 include tools/checks.mk
 
 CHECKS_DIR          = $(BUILD)/checks
+SCANEQ_DIR         := $(BUILD)/scaneq
 XCHECK_FILELIST    ?= $(RTL_FILELIST)
 XCHECK_LOG         ?= $(CHECKS_DIR)/xcheck.log
 XCHECK_SEED        ?= 1
@@ -267,7 +268,6 @@ cell-stats: $(CELL_STATS_NETLIST)
 include tools/scan.mk
 include tools/equivalence.mk
 
-SCANEQ_DIR   := $(BUILD)/scaneq
 SCAN_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MACROS  := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
 EQ_CLOCKS    := clk_core clk_fabric
