@@ -305,3 +305,35 @@ Flops                                       Count   Reason
 The chain file ``build/pnr/scan_chains.txt`` gives the order of every
 chain. The scan check simulates shift only, without delays; there is no
 capture run and no ATPG.
+
+9. Release 1.1
+==============
+
+Release 1.1 adds the saturation counters SAT_COUNT[b] at 0x018 + b by an
+ECO on the routed block of release 1.0 (interface specification, sections
+4.1 and 4.2). What changes for the chip is listed below. The figures are
+those of the release run of release 1.1 (run 17), with its views in
+``build/eco/views`` and committed under ``views/eco/``.
+
+=====================  ========================================================================
+Item                   Change from release 1.0
+=====================  ========================================================================
+Registers              SAT_COUNT[0] to [3] at 0x018 to 0x01B, RW, cleared by a write and by a
+                       core reset; a read may span 0x010 to 0x01B. These addresses answered
+                       ADDRESS before.
+Pins and outline       None. The abstract LEF is equal, byte for byte, to release 1.0's.
+Netlist                529 cells added (69.1 um2), none removed or moved; 94,739 placed cells
+Liberty                Rebuilt from the ECO's block; same pins and arcs
+Clocks                 The counters' branch arrives up to 299 ps (late, SS), the latest release
+                       register 274 ps; port skew 39.4 ps (18.5 ps before)
+Scan                   73 flops more, on chains 5 (3), 6 (10) and 9 to 14 (10 each); chains of
+                       1,185 to 1,196 flops; ``scan_out`` inverted on chains 9, 12 and 15
+Power                  84.18 mW full load with clipped samples, 30.37 mW partial, 5.02 mW
+                       idle (standard cells at TT; 84.04, 30.24 and 4.95 mW before)
+IR drop                1.66% VDD, 1.54% VSS, as before
+=====================  ========================================================================
+
+The chain file of release 1.1 is ``build/eco/pnr/scan_chains.txt``. A
+shift of 1,196 cycles loads every chain. The host clears a counter by
+writing any value to it, and reads the count of the cycle in which the
+register file samples it for that word.

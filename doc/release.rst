@@ -3,11 +3,115 @@
 .. ===========================================================================
 
 =================================
-Gangjin-PIMC release 1.0
+Gangjin-PIMC release notes
 =================================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: four saturation
+counters, SAT_COUNT[b] at 0x018 + b, which count the corrected RX output
+samples of each branch that ``sat_16`` clipped (interface specification,
+sections 3.2, 4.1, 4.2, 5 and 6). The release is commit 8a1d1e6. Its RTL,
+constraints and layout scripts of release 1.0 are unchanged, and ``make
+final`` rebuilds the routed database of release 1.0 bit for bit. ``make
+eco`` applies ``eco/rtl.patch`` to a copy of the RTL and adds the change to
+that database by the ECO stage: 529 cells of 69.1 um2, none of release 1.0
+moved or removed, 746 nets rerouted. The run record *Runs 15 to 17:
+saturation counters by functional ECO* describes the stage and what failed
+on the way.
+
+The release run (run 17) was ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=12`` from a clean checkout of 8a1d1e6, with ``build/`` a new
+link to an empty folder. It built release 1.0 and ran its sign-off and own
+scripts, then built the ECO and ran the sign-off command with the
+configuration ``signoff/pimc_eco.toml`` and the own scripts on the ECO's
+block. It took 62 minutes. Both configurations gave SIGNOFF PASS under the
+release bars: release 1.0 with 30 checks passed and four with nothing to
+judge (frozen, antenna, levels and faults), the ECO with 31 passed and
+three with nothing to judge (antenna, levels and faults), its record check
+holding all 19 figures to run 16 and its frozen check finding no change of
+ports, pins, pin order, outline or placement. The release's final DEF had
+the MD5 sum aa80dbbc1d37dcf27db8ebea57149f15 of release 1.0, the ECO's
+5a222c35a41fc572cff96cf022a1ab6f. Every own script passed on both blocks:
+the four-state checks on RTL and routed netlist, the scan shift check, the
+equivalence proofs, the power figures, the clock report, the cell
+statistics, the floorplan and scan check, the view checks and the
+pin-access check. Later commits change documents and pictures only.
+
+1.2 Views
+---------
+
+The views of release 1.1 are built by ``make eco-views`` into
+``build/eco/views`` by the same scripts as release 1.0's. The abstract and
+the three Liberty models are committed under ``views/eco/``, and the ECO's
+sign-off run holds them equal to the rebuilt ones. The abstract is equal,
+byte for byte, to release 1.0's: the pins, their order and the outline are
+unchanged. The Liberty models are rebuilt from the ECO's block. The view
+checks passed as for release 1.0 (section 2.2), with ``make pin-access``
+routing a test top to all 70 RX pins without a violation. The netlist
+holds the 73 new flops on the scan chains (integration notes, section 9).
+
+1.3 Targets and results
+-----------------------
+
+The targets of the requirements and the results of the release run on the
+ECO's block are given below.
+
+========================================  ==============  ========================================
+Target                                    Limit           Result
+========================================  ==============  ========================================
+Setup at SS 0.63 V 100 C, 5% OCV          slack >= 0      +6.1 ps (func), +797 ps (shift)
+Hold at SS and FF                         slack >= 0      +23.0 ps (SS), +7.0 ps (FF)
+SLVT share of cells                       at most 25%     12.24%
+Idle standard-cell power / full load      at most 15%     5.97% (5.02 of 84.18 mW)
+Partial-load power / full load            at most 55%     36.07% (30.37 of 84.18 mW)
+Flops behind clock gates                  at least 90%    98.11%
+RX latency, input to output register      at most 4       3 cycles
+Static IR drop per rail                   at most 3%      1.66% (VDD), 1.54% (VSS)
+RX samples per cycle                      1.0             1.0
+Die area of the frozen outline            49,735 um2      49,734 um2
+ECO cells added                           at most 1,000   529 (69.1 um2)
+ECO nets rerouted                         at most 2,000   746
+Release cells moved or removed            none            none (frozen placement, ports, pins)
+========================================  ==============  ========================================
+
+The full-load power is that of ``workload_clipped``, the release's
+full-load case with one clipped RX sample of each branch in 500 cycles.
+The setup figure is that of a counter path, the hold figure that of a
+release path.
+
+1.4 Known limits
+----------------
+
+The limits of release 1.0 (section 2.4) hold, with 94,739 placed cells.
+The counters' clock branch arrives up to 25 ps after the latest register
+of release 1.0 at SS, so the largest register skew is 72.9 ps (29.9 ps in
+release 1.0) and the port skew 39.4 ps (18.5 ps). The counters' paths meet
+setup with 6.2 ps and the flag's with 8.0 ps by the flow's extraction.
+
+1.5 Open items
+--------------
+
+Nothing is open in ``signoff/pending``. The ECO's mutant check draws in the
+modules that the ECO changes or adds and leaves four survivors, within its
+bars: two only open a clock gate, which the four-state check catches, and
+two change nothing that the block does. Release 1.0 misses one item that
+release 1.1 fixes: its reference model copied staged branch enables and NCO
+steps at a strobe in the cycle of the write, where the specification copies
+them at a strobe two or more cycles later. The model now follows the
+specification, and the case ``commit_strobe`` places strobes zero, one and
+two cycles after a staged ENABLE and NCO_STEP write. The release RTL passes
+it, so no RTL change followed.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
 and 10 SRAM macros, routed in the frozen outline of section 10.3 of the
@@ -24,8 +128,8 @@ cell statistics, the view checks and the pin-access check. The run record
 *Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
 commits change documents and pictures only.
 
-2. Views
-========
+2.2 Views
+---------
 
 The hand-off views are built by ``make views`` into ``build/views`` and are
 described in section 1 of the integration notes. The abstract and the three
@@ -49,8 +153,8 @@ View                     Checks passed
 ``pimc_*.saif``          Written by ``make power`` for the three workloads
 =======================  =====================================================
 
-3. Targets and results
-======================
+2.3 Targets and results
+-----------------------
 
 The targets of the requirements and the results of the release run are
 given below.
@@ -70,8 +174,8 @@ RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
 
-4. Known limits
-===============
+2.4 Known limits
+----------------
 
 The limits below hold for this release and are stated in the README and
 the integration notes:
@@ -86,8 +190,8 @@ the integration notes:
 - The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
 Nothing is open in ``signoff/pending``. The sign-off mutant check leaves
 four survivors, within its bars: the four-state bench catches three of

@@ -16,6 +16,9 @@ of each run, with its cause and fix, is in the file named in the last column.
 The pictures in this folder are of the block of runs 13 and 14:
 ``pimc_final.png`` (``make picture``), ``pimc_place.png`` (``make place``),
 ``pimc_density.png`` and ``pimc_congestion.png`` (``make maps``).
+``pimc_eco.png`` (``make eco-picture``) marks the cells that the ECO of
+release 1.1 added, on the block of run 17. Runs 15 to 17 are of the ECO's
+configuration; the cell count and area are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +203,39 @@ The pictures in this folder are of the block of runs 13 and 14:
      - 94,210
      - 15,069
      - ``11_notch_pins.rst``
+   * - 15
+     - b0e0554
+     - 3
+     - ECO whole sign-off, clock slew failed
+     - +11.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 94,850
+     - 15,148
+     - ``12_eco.rst``
+   * - 16
+     - de5b70b
+     - 3
+     - ECO whole sign-off, recorded, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,739
+     - 15,138
+     - ``12_eco.rst``
+   * - 17
+     - 8a1d1e6
+     - 3
+     - release 1.1 from a clean checkout: release and ECO
+     - +6.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,739
+     - 15,138
+     - ``12_eco.rst``
