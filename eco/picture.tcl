@@ -23,4 +23,4 @@ close $list
 puts "picture: $added cells marked"
 # Cells and macros only, the grid would hide them. The window runs from
 # the RX difference register to the register file.
-save_image -area {70 0 200 78} -width 1600 -display_option {{Layers/*} false} $::env(PICTURE_PNG)
+save_image -area {70 0 200 78} -width 1200 -display_option {{Layers/*} false} $::env(PICTURE_PNG)
