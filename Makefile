@@ -535,3 +535,4 @@ $(eval $(call map_rule,congestion,4_groute))
 # ------------------------------------------------------------------
 
 include eco/eco.mk
+include eco/recovery/recovery.mk

@@ -1,0 +1,196 @@
+# ------------------------------------------------------------------
+# pimc_recovery.toml    Release 1.2 power recovery ECO sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pimc.limits.toml"
+name    = "pimc-recovery"
+design  = "eco/recovery/design.json"
+
+# The design files are the patched copies that make writes under build/eco,
+# and the reference netlist is the whole patched RTL synthesized by the
+# release's own script.
+[files]
+synth = "build/recovery/synth/pimc.v"
+def   = "build/recovery/pnr/6_final.def"
+gds   = "build/recovery/pnr/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pimc_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The full-load window of the power figures, in which the solver runs and
+# some RX samples clip
+[power]
+workload = "test=workload_clipped"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage_1", "u_rst_core.stage_2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
+modes  = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_reset_fabric.stage_2"]
+reason = "each domain's synchronized reset empties the other side of both FIFOs through a reset synchronizer of that side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.u_command_fifo.read_gray", "u_cfg.u_command_fifo.write_gray",
+          "u_cfg.u_response_fifo.read_gray", "u_cfg.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_response_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_fabric.cfg_out_tdata", "u_cfg.u_fabric.cfg_out_tlast", "u_cfg.u_fabric.out_open"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
+
+# ------------------------------------------------------------------
+# Frozen release layout
+# ------------------------------------------------------------------
+
+# The release's routed layout is the start: no release cell may move or go.
+[frozen]
+start  = "build/pnr/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Targets of the ECO on the frozen figures
+[[goal]]
+figure = "cells_added"
+max    = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2000
+
+# ------------------------------------------------------------------
+# Mutants in the new logic
+# ------------------------------------------------------------------
+
+# The modules that the ECO leaves as they are are simulated as written, so
+# that the draw falls in the modules that it changes or adds. A kept
+# module keeps the modules inside it.
+
+[[mutants.keep]]
+module = "pimc_clock_gate"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_sync"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_reset_sync"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_async_fifo"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_cfg_fabric"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_bulk"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_nco"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_basis"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_capwin"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_lane"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_sum"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_cordic"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_solver"
+reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eco/pimc.lef"
+built     = "build/recovery/views/pimc.lef"
+
+[[rebuilt]]
+committed = "views/eco/pimc_*.lib"
+built     = "build/recovery/views/pimc_*.lib"
