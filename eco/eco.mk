@@ -50,11 +50,10 @@ eco-synth: $(ECO_LIST)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILELIST=$(ECO_LIST)
 
 $(ECO_DIR)/logic/synth.stamp: $(ECO_LIST) FORCE
-	$(call stamp,$(ECO_SOURCES) eco/synth.tcl eco/pimc_eco.sdc,"$(SYNTH_VERSION)" "$(DONT_USE_CELLS)" $(LIB_SLOW))
+	$(call stamp,$(ECO_SOURCES) $(ECO_SYNTH_SCRIPT) eco/pimc_eco.sdc,"$(SYNTH_VERSION)" "$(DONT_USE_CELLS)" $(LIB_SLOW))
 
 $(ECO_LOGIC): $(ECO_DIR)/logic/synth.stamp
-	ECO_NETLIST=$@ ECO_SDC=eco/pimc_eco.sdc ECO_SOURCES="$(ECO_SOURCES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  gatesyn eco/synth.tcl > $(ECO_DIR)/logic/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logic/synth.log; exit 1; }
+	$(call eco_synthesize,pimc_eco,$(ECO_SOURCES),eco/pimc_eco.sdc,$@)
 
 $(ECO_CELLS): $(ECO_LOGIC) eco-synth eco/patch.py
 	python3 eco/patch.py --netlist $(ECO_LOGIC) --reference $(ECO_SYNTH) --out $@

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# synth.tcl    Synthesis of the ECO logic alone
+# eco_synth.tcl    Synthesis of one ECO's logic alone
 # ------------------------------------------------------------------
 
 set netlist $::env(ECO_NETLIST)
@@ -12,7 +12,7 @@ read_lef {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
 flow_source $::env(LAYER_RC_TCL)
 set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
-read_rtl -top pimc_eco {*}$::env(ECO_SOURCES)
+read_rtl -top $::env(ECO_TOP) {*}$::env(ECO_SOURCES)
 
 set_register_policy keep
 set_keep_registers
