@@ -6,9 +6,9 @@ include = "signoff/pimc.limits.toml"
 name    = "pimc-recovery"
 design  = "eco/recovery/design.json"
 
-# The design files are the patched copies that make writes under build/eco,
-# and the reference netlist is the whole patched RTL synthesized by the
-# release's own script.
+# The design files are the twice-patched copies that make writes under
+# build/recovery, and the reference netlist is the whole twice-patched RTL
+# synthesized by the release's own script.
 [files]
 synth = "build/recovery/synth/pimc.v"
 def   = "build/recovery/pnr/6_final.def"
@@ -106,22 +106,40 @@ to     = ["u_cfg.u_fabric.cfg_out_tdata", "u_cfg.u_fabric.cfg_out_tlast", "u_cfg
 reason = "response FIFO words, read only after the synchronized write pointer shows them written"
 
 # ------------------------------------------------------------------
-# Frozen release layout
+# Frozen release 1.1 layout
 # ------------------------------------------------------------------
 
-# The release's routed layout is the start: no release cell may move or go.
+# Release 1.1's routed layout is the start: none of its cells may move or
+# go, and its ports, pins and outline stay.
 [frozen]
-start  = "build/pnr/6_final.def"
+start  = "build/eco/pnr/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Targets of the ECO on the frozen figures
+# Goals of the ECO. The bound on rerouted nets and the power bound are
+# derived in the run record of release 1.2: power_mw is the full-load
+# target of 79.97 mW of standard cells scaled by the sign-off command's
+# reading of release 1.1 (82.66 against 84.18 mW), with release 1.1's
+# 45.37 mW of SRAM. The skew bounds are release 1.0's 29.9 and 18.5 ps
+# plus 5 and 2 ps.
 [[goal]]
 figure = "cells_added"
-max    = 1000
+max    = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 600
+
+[[goal]]
+figure = "power_mw"
+max    = 123.90
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.0349
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0205
 
 # ------------------------------------------------------------------
 # Mutants in the new logic
@@ -188,9 +206,9 @@ reason = "unchanged by the ECO; its mutants were drawn in the release's run"
 # ------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/eco/pimc.lef"
+committed = "views/recovery/pimc.lef"
 built     = "build/recovery/views/pimc.lef"
 
 [[rebuilt]]
-committed = "views/eco/pimc_*.lib"
+committed = "views/recovery/pimc_*.lib"
 built     = "build/recovery/views/pimc_*.lib"

@@ -135,6 +135,41 @@ proc get_name {iterm} {
 }
 
 # ------------------------------------------------------------------
+# Operand loads (review P4)
+# ------------------------------------------------------------------
+
+# Each load of a difference register bit that feeds the de-rotator alone
+# is to take the held operand, if its paths keep operand_margin of setup
+# slack for the gate in between, placed beside the register, and the
+# longer wire behind it. Bits 0, 1, 16 and 17 start the first
+# stage's carry chains at under 10 ps of slack, so some of their loads stay
+# on the register. A buffer or inverter that feeds both the output register
+# and the de-rotator gets a twin on the held operand for its de-rotator
+# loads. The plan is made on the start's timing, before any edit.
+set operand_margin 40
+set operand_plan {}
+set kept 0
+for {set bit 0} {$bit < 32} {incr bit} {
+    set holds {}
+    set twins_of_bit {}
+    foreach iterm [function_loads [net_at [register "u_rx.res_data\[$bit\]"] QN]] {
+        set inst [$iterm getInst]
+        if {[only_in [reached_registers $iterm] u_derot.]} {
+            if {[pin_slack $iterm] >= $operand_margin} { lappend holds $iterm } else { incr kept }
+            continue
+        }
+        if {![string match INV* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+        set derot_loads {}
+        foreach load [function_loads [net_at $inst Y]] {
+            if {![only_in [reached_registers $load] u_derot.]} continue
+            if {[pin_slack $load] >= $operand_margin} { lappend derot_loads $load } else { incr kept }
+        }
+        if {[llength $derot_loads]} { lappend twins_of_bit [list $inst $derot_loads] }
+    }
+    lappend operand_plan [list $bit $holds $twins_of_bit]
+}
+
+# ------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------
 
@@ -162,6 +197,27 @@ if {[llength $tap_loads] != 1 || ![string match INV* [[[[lindex $tap_loads 0] ge
 set tap_inverter [[lindex $tap_loads 0] getInst]
 dict set taps tap_open [net_at $tap_inverter Y]
 
+# Taps on the solver and RX registers leave their nets through a buffer
+# beside the register, so that the wire to the ECO logic loads no release
+# path: the solver's state drives its own next-state logic at 5 ps of
+# slack, and the sample branch selects the estimate on the RX path.
+set tap_buffer BUFx2_ASAP7_75t_L
+set new_insts {}
+foreach port [dict keys $taps] {
+    if {![regexp {^(state_n|branch_n|sample_branch_n)\[} $port]} continue
+    set net [dict get $taps $port]
+    set register_inst [[net_driver $net] getInst]
+    set name "recovery_tap_[string map {[ _ ] {}} $port]"
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation {*}[$register_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set taps $port $out
+}
+
 # New nets of the ECO's outputs
 foreach {direction port} $eco_ports {
     if {$direction eq "output"} { dict set taps $port [odb::dbNet_create $block "recovery_[string map {[ _ ] {}} $port]"] }
@@ -172,7 +228,6 @@ foreach {direction port} $eco_ports {
 # Cells
 # ------------------------------------------------------------------
 
-set new_insts {}
 foreach cell $eco_cells {
     lassign $cell name master pins
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -223,43 +278,19 @@ lappend edited $tap_net
 # Operand hold (review P4)
 # ------------------------------------------------------------------
 
-# Each load of a difference register bit that feeds the de-rotator alone
-# takes the held operand, if its paths keep operand_margin of setup slack
-# for the gate in between. Bits 0, 1, 16 and 17 start the first stage's
-# carry chains at under 10 ps of slack, so some of their loads stay on
-# the register. A buffer or inverter that feeds both the output register
-# and the de-rotator gets a twin on the held operand for its de-rotator
-# loads.
-set operand_margin 25
 set held 0
-set kept 0
 set twins 0
-proc hold_load {iterm operand} {
-    $iterm disconnect
-    $iterm connect $operand
-    incr ::held
-}
-for {set bit 0} {$bit < 32} {incr bit} {
+foreach entry $operand_plan {
+    lassign $entry bit holds twins_of_bit
     set operand [dict get $taps "operand_n\[$bit\]"]
-    set source [dict get $taps "res_data_n\[$bit\]"]
-    foreach iterm [function_loads $source] {
-        set inst [$iterm getInst]
-        if {[lsearch -exact $new_insts $inst] >= 0} continue
-        set reach [reached_registers $iterm]
-        if {[only_in $reach u_derot.]} {
-            if {[pin_slack $iterm] >= $operand_margin} { hold_load $iterm $operand } else { incr kept }
-            continue
-        }
-        set master [$inst getMaster]
-        if {![string match INV* [$master getName]] && ![string match BUF* [$master getName]]} continue
-        set derot_loads {}
-        foreach load [function_loads [net_at $inst Y]] {
-            if {[only_in [reached_registers $load] u_derot.] && [pin_slack $load] >= $operand_margin} {
-                lappend derot_loads $load
-            }
-        }
-        if {[llength $derot_loads] == 0} continue
-        set twin [odb::dbInst_create $block $master "recovery_twin_$twins"]
+    foreach iterm $holds {
+        $iterm disconnect
+        $iterm connect $operand
+        incr held
+    }
+    foreach twin_entry $twins_of_bit {
+        lassign $twin_entry inst derot_loads
+        set twin [odb::dbInst_create $block [$inst getMaster] "recovery_twin_$twins"]
         set twin_net [odb::dbNet_create $block "recovery_twin_${twins}_net"]
         [$twin findITerm A] connect $operand
         [$twin findITerm Y] connect $twin_net
@@ -274,7 +305,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
         lappend edited [net_at $inst Y]
         incr twins
     }
-    lappend edited $source
+    lappend edited [dict get $taps "res_data_n\[$bit\]"]
 }
 
 # A bit with no held load needs no gate.
@@ -296,14 +327,28 @@ puts "recovery: $held operand loads held, $kept kept on the register for slack, 
 # Places
 # ------------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed pins that it shares nets
-# with; legalization follows and moves only the new cells.
+# A gate on a difference register bit goes beside the register. Each other
+# new cell starts at the mean of the placed pins that it shares nets with;
+# legalization follows and moves only the new cells.
 set placed [dict create]
 foreach inst $start_insts {
     if {[[$inst getMaster] getType] eq "CORE"} { dict set placed $inst [centre $inst] }
 }
 foreach inst $new_insts {
     if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst [centre $inst] }
+}
+set operand_sources [dict create]
+for {set bit 0} {$bit < 32} {incr bit} { dict set operand_sources [dict get $taps "res_data_n\[$bit\]"] 1 }
+foreach inst $new_insts {
+    if {[dict exists $placed $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $operand_sources [$iterm getNet]]} {
+            $inst setLocation {*}[[[net_driver [$iterm getNet]] getInst] getLocation]
+            $inst setPlacementStatus PLACED
+            dict set placed $inst [centre $inst]
+            break
+        }
+    }
 }
 set waiting {}
 foreach inst $new_insts {
