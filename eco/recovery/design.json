@@ -82,7 +82,7 @@
    "+test=solve_twice",
    "+test=solve_edge",
    "+test=solve_corner",
-   "+test=commit_strobe"
+   "+test=solve_branches"
   ]
  },
  "spec": "doc/spec.rst",
