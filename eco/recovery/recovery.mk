@@ -36,3 +36,5 @@ recovery-synth: $(RECOVERY_LIST)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RECOVERY_DIR)/synth RTL_FILELIST=$(RECOVERY_LIST)
 
 endif
+
+include eco/recovery/checks.mk
