@@ -124,65 +124,73 @@ figure = "nets_rerouted"
 max    = 2000
 
 # ------------------------------------------------------------------
-# Mutants in the new logic
+# Mutants in the changed modules
 # ------------------------------------------------------------------
 
-# The modules that the ECO leaves as they are are simulated as written, so
-# that the draw falls in the modules that it changes or adds. A kept
-# module keeps the modules inside it.
+# Every module but pimc_rx, pimc_solver and pimc is simulated as written,
+# so that the draw falls in the three modules that this ECO changes. A kept
+# module keeps the modules inside it, so the entries below are those that the
+# three changed modules instantiate, the solver's units among them.
 
 [[mutants.keep]]
 module = "pimc_clock_gate"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_sync"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_reset_sync"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
-module = "pimc_async_fifo"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
-
-[[mutants.keep]]
-module = "pimc_cfg_fabric"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+module = "pimc_cfg"
+reason = "unchanged by this ECO; its mutants were drawn in release 1.1's run"
 
 [[mutants.keep]]
 module = "pimc_bulk"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_nco"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_basis"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_capwin"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_lane"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_sum"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
 module = "pimc_cordic"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
 [[mutants.keep]]
-module = "pimc_solver"
-reason = "unchanged by the ECO; its mutants were drawn in the release's run"
+module = "pimc_divider"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 
+[[mutants.keep]]
+module = "pimc_solver_select"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_solver_engine"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_sram_256x64"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
+
+[[mutants.keep]]
+module = "pimc_sram_128x64"
+reason = "unchanged by this ECO; its mutants were drawn in the release's run"
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
