@@ -169,3 +169,5 @@ recovery-signoff: recovery recovery-synth recovery-views
 	  recovery-clock-groups
 
 endif
+
+include eco/recovery/checks.mk
