@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 ECO_RUNS = ROOT / "eco" / "bench_runs.txt"
+RECOVERY_RUNS = ROOT / "eco" / "recovery" / "bench_runs.txt"
 
 MINIMUM_RESET = 3
 OP_FABRIC_RESET = 4
@@ -27,6 +28,10 @@ def bench_runs(design=ROOT / "design.json"):
 def eco_runs(path=ECO_RUNS):
     plusargs = Path(path).read_text().split("\n")
     return [entry for entry in plusargs if entry]
+
+
+def recovery_runs():
+    return eco_runs(RECOVERY_RUNS)
 
 
 def core_reset_lengths(folder):
@@ -53,7 +58,7 @@ def fabric_reset_lengths(folder):
 # ------------------------------------------------------------------
 
 def test_every_case_is_a_bench_run():
-    names = [entry.split("=", 1)[1] for entry in eco_runs()]
+    names = [entry.split("=", 1)[1] for entry in eco_runs() + recovery_runs()]
     assert case_folders() == sorted(set(bench_runs()) | set(names))
 
 
