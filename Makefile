@@ -297,7 +297,7 @@ equivalence-layout: $(PNR_DIR)/6_final.odb
 
 include tools/power.mk
 
-.PHONY: power clock-report
+.PHONY: power power-units clock-report
 
 POWER_DIR     := $(BUILD)/power
 POWER_FULL    := workload
@@ -371,6 +371,23 @@ power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
 	@for run in $(POWER_RUNS); do cp $(POWER_DIR)/$$run.pins.saif $(VIEWS_DIR)/$(DESIGN_TOP)_$$run.saif; done
 
 .PRECIOUS: $(POWER_DIR)/%.window.json $(POWER_DIR)/%.saif $(POWER_DIR)/%.pins.saif
+
+# Power of every cell from the run's own database and activity, then
+# summed by unit beside the gate duty and the toggle rate
+$(POWER_DIR)/%.cells.json: $(POWER_DIR)/%.power.json scripts/power_units.tcl tools/layout.tcl
+	POWER_ODB=$(POWER_ODB) POWER_SAIF=$(POWER_DIR)/$*.pins.saif POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=$(SYNTH_SDC) \
+	  POWER_UNITS_OUT=$@ $(POWER_LAYOUT) scripts/power_units.tcl > $(POWER_DIR)/$*.cells.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/$*.cells.log; exit 1; }
+
+$(POWER_DIR)/units_%.txt: $(POWER_DIR)/%.cells.json scripts/power_units.py scripts/power.py
+	python3 scripts/power_units.py --run $* --netlist $(POWER_NETLIST) --cells $< --activity $(POWER_DIR)/$*.saif \
+	  --dir $(POWER_DIR) --scope $(POWER_SCOPE) --out $@
+
+.PRECIOUS: $(POWER_DIR)/%.cells.json
+
+power-units: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/units_$(run).txt)
+	@for run in $(POWER_RUNS); do head -n $$(grep -n '^total' $(POWER_DIR)/units_$$run.txt | cut -d: -f1) \
+	  $(POWER_DIR)/units_$$run.txt; echo; done
 
 # ------------------------------------------------------------------
 # Clock report

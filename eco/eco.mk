@@ -14,7 +14,7 @@ ECO_SOURCES  = $(ECO_DIR)/rtl/pimc_clock_gate.sv $(ECO_DIR)/rtl/pimc_sat_counter
 
 .PHONY: eco-sources eco-synth eco eco-final eco-flow-gate eco-check-floorplan eco-equivalence eco-views \
         eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-cell-stats eco-signoff \
-        eco-ci-function eco-picture eco-paths
+        eco-ci-function eco-picture eco-paths eco-power-units
 
 # The checks of the ECO block run the release's targets in a make of their
 # own with LAYOUT_FROZEN=1, which builds nothing here.
@@ -116,7 +116,7 @@ eco-equivalence: eco eco-synth
 eco-views: eco
 	$(MAKE) --no-print-directory views $(ECO_VARS)
 
-eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report: eco
+eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-power-units eco-clock-report: eco
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_VARS)
 
 # The routed block with the ECO's cells marked
