@@ -190,7 +190,7 @@ def gate_loads(cells, drivers, loads, clock_nets):
     for name, master, pins in cells:
         if not is_gate(master):
             continue
-        record = {"registers": 0, "macros": 0, "gates": [], "tree": [name]}
+        record = {"registers": [], "macros": 0, "gates": [], "tree": [name]}
         nets = list(pins.get("GCLK", []))
         seen = set(nets)
         while nets:
@@ -202,7 +202,7 @@ def gate_loads(cells, drivers, loads, clock_nets):
                 elif is_macro(load_master):
                     record["macros"] += 1
                 elif is_register(load_master, load_pins) and pin == "CLK":
-                    record["registers"] += 1
+                    record["registers"].append(load_name)
                 else:
                     record["tree"].append(load_name)
                     for out in OUTPUTS:
@@ -298,7 +298,9 @@ def unit_tables(netlist, cell_power_file, activity, power_dir, run, scope):
             "unit": unit_of(name),
             "duty": round(gated / clock, 4) if clock else 0.0,
             "enable": round(enable / duration, 4),
-            "clock_mw": round(1000 * sum(cell_power[cell]["total"] for cell in record["tree"]), 4)})
+            "clock_mw": round(1000 * sum(cell_power[cell]["total"] for cell in record["tree"]), 4),
+            "flops_mw": round(1000 * sum(cell_power[cell]["total"] for cell in record["registers"]), 4)})
+        record["registers"] = len(record["registers"])
         units.setdefault(record["unit"], new_unit())["gates"].append(record["duty"])
 
     unit_rows = {}
@@ -313,7 +315,7 @@ def unit_tables(netlist, cell_power_file, activity, power_dir, run, scope):
             "gates": len(duties),
             "gate_duty_mean": round(sum(duties) / len(duties), 4) if duties else None,
             "gate_duty_max": max(duties) if duties else None}
-    gate_rows = {name: {key: record[key] for key in ("unit", "registers", "macros", "duty", "enable", "clock_mw")}
+    gate_rows = {name: {key: record[key] for key in ("unit", "registers", "macros", "duty", "enable", "clock_mw", "flops_mw")}
                  | {"gates_below": len(record["gates"])} for name, record in gates.items()}
     return {"run": run, "window": window, "core_cycles": round(cycles),
             "cell_mw": round(1000 * standard_total, 4), "macro_mw": round(1000 * macro_total, 4),
@@ -351,14 +353,15 @@ def table_text(result):
               "flop of the unit is clocked. Duty: share of the clock's cycles that a gate",
               "passes, from its gated output against its clock input. Enable: share of the",
               "window with the enable high. Clock: power of the gate and of the clock",
-              "buffers below it, down to the next gate.", ""]
+              "buffers below it, down to the next gate. Flops: power of the flops that it",
+              "clocks.", ""]
     lines.append(f"{'Gate':58s} {'Unit':12s} {'Flops':>6s} {'SRAM':>5s} {'Below':>6s} {'Duty':>7s} "
-                 f"{'Enable':>7s} {'Clock (mW)':>11s}")
+                 f"{'Enable':>7s} {'Clock (mW)':>11s} {'Flops (mW)':>11s}")
     gates = result["gates"]
     for name in sorted(gates, key=lambda gate: (gates[gate]["unit"], gate)):
         row = gates[name]
         lines.append(f"{name:58s} {row['unit']:12s} {row['registers']:>6d} {row['macros']:>5d} "
-                     f"{row['gates_below']:>6d} {row['duty']:>7.4f} {row['enable']:>7.4f} {row['clock_mw']:>11.4f}")
+                     f"{row['gates_below']:>6d} {row['duty']:>7.4f} {row['enable']:>7.4f} {row['clock_mw']:>11.4f} {row['flops_mw']:>11.4f}")
     lines.append("")
     return "\n".join(lines)
 
