@@ -445,17 +445,20 @@ ci-function:
 # The test command: unit tests, function checks, the flow at full size with
 # its gates, the early checks on the placed block, the floorplan check and
 # the equivalence of the routed netlist with the RTL; then the same for the
-# release 1.1 ECO, built on the release's routed block
+# release 1.1 ECO, built on the release's routed block, and for the release
+# 1.2 ECO, built on release 1.1's
 ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built \
-    eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence
+    eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence \
+    recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence
 
-# The whole sign-off runs of the release and of its ECO, and the project's
-# own checks on both blocks, from a clean build
+# The whole sign-off runs of releases 1.0, 1.1 and 1.2, and the project's
+# own checks on each block, from a clean build
 signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) xcheck xcheck-netlist scan-sim equivalence power clock-report
 	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
 	$(MAKE) eco-signoff
+	$(MAKE) recovery-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# paths.tcl    Worst paths through the ECO's logic and the RX path
+# paths.tcl    Worst paths through the ECOs' logic and the RX path
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -14,6 +14,9 @@ set groups {
     decode        {u_cfg.u_registers.request_kind* u_cfg.u_registers.read_kind* u_cfg.u_parser.status*}
     rx_difference {u_rx.res_data* u_rx.res_branch* u_rx.difference_valid*}
     rx_output     {u_rx.rx_out_*}
+    tap           {u_rx.tap_open* u_rx.pair_tapped* u_rx.pair_tag* u_rx.res_phase* u_rx.res_index* u_rx.res_valid*}
+    derot_first   {u_derot.start_*}
+    solver_state  {u_solver.state* u_solver.solver_busy*}
 }
 
 set out [open $::env(PATHS_OUT) w]

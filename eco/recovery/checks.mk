@@ -2,12 +2,9 @@
 # checks.mk    Release 1.2 benches on the patched copies
 # ------------------------------------------------------------------
 
+# RECOVERY_VARS, in recovery.mk, runs the release's rules on this ECO's
+# folders, with the patched four-state bench.
 RECOVERY_CHECKS  := $(RECOVERY_DIR)/checks
-RECOVERY_XCHECK   = $(foreach macro,$(MACROS),sim/$(macro).sv) $(RECOVERY_DIR)/tb/pimc_xcheck_tb.sv
-RECOVERY_VARS     = LAYOUT_FROZEN=1 PNR_DIR=$(RECOVERY_PNR) SYNTH_DIR=$(RECOVERY_DIR)/synth \
-                    RTL_FILELIST=$(RECOVERY_LIST) CHECKS_DIR=$(RECOVERY_CHECKS) \
-                    SCANEQ_DIR=$(RECOVERY_DIR)/scaneq POWER_DIR=$(RECOVERY_DIR)/power \
-                    XCHECK_SOURCES="$(RECOVERY_XCHECK)"
 
 # One case of the bench in the four-state simulator, on the patched RTL or
 # on a copy named by its file list

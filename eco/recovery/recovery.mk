@@ -148,10 +148,10 @@ recovery-picture: $(RECOVERY_DIR)/$(DESIGN_TOP)_recovery.png
 recovery-paths: recovery
 	@mkdir -p $(RECOVERY_DIR)/paths
 	PNR_DIR=$(ECO_PNR) PNR_REPORTS=$(RECOVERY_DIR)/paths STAGE=paths STAGE_INPUT=$(ECO_PNR)/6_final.odb \
-	  PATHS_OUT=$(RECOVERY_DIR)/paths_start.tsv $(RUN_LAYOUT) eco/recovery/paths.tcl > $(RECOVERY_DIR)/paths_start.log 2>&1 \
+	  PATHS_OUT=$(RECOVERY_DIR)/paths_start.tsv $(RUN_LAYOUT) eco/paths.tcl > $(RECOVERY_DIR)/paths_start.log 2>&1 \
 	  || { tail -20 $(RECOVERY_DIR)/paths_start.log; exit 1; }
 	PNR_DIR=$(RECOVERY_PNR) PNR_REPORTS=$(RECOVERY_DIR)/paths STAGE=paths STAGE_INPUT=$(RECOVERY_PNR)/6_final.odb \
-	  PATHS_OUT=$(RECOVERY_DIR)/paths_recovery.tsv $(RUN_LAYOUT) eco/recovery/paths.tcl > $(RECOVERY_DIR)/paths_recovery.log 2>&1 \
+	  PATHS_OUT=$(RECOVERY_DIR)/paths_recovery.tsv $(RUN_LAYOUT) eco/paths.tcl > $(RECOVERY_DIR)/paths_recovery.log 2>&1 \
 	  || { tail -20 $(RECOVERY_DIR)/paths_recovery.log; exit 1; }
 	awk -F'\t' -v OFS='\t' 'NR == FNR { before[$$1 FS $$2 FS $$3] = $$4; next } \
 	  { key = $$1 FS $$2 FS $$3; print $$1, $$2, $$3, (key in before ? before[key] : "-"), $$4, $$5 }' \
