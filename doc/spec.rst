@@ -292,8 +292,11 @@ sample passes unchanged. ``rx_out_valid`` and ``rx_out_branch`` follow
 ``rx_in_valid`` and ``rx_in_branch`` four cycles later. When ``rx_in_valid``
 is low, ``rx_out_data`` and ``rx_out_branch`` hold their last values.
 
-The residual tap passes each output sample of the captured branch, with the
-phase of its entry, to ``u_derot``.
+The residual tap passes the output samples of the captured branch, with the
+phase and index of their entry, to ``u_derot``. From release 1.2 the tap is
+open only while the solver is in its capture state, and only for samples of
+the branch under capture (section 6.2). Release 1.1 opened it for the
+samples of every branch while a solve ran.
 
 From release 1.1 the difference register has a flag beside it, loaded
 under the same clock gate, that is set when the exact 17-bit difference
@@ -377,6 +380,40 @@ samples of branch b, beginning with the first RX sample whose pairing ``m*``
 de-rotated as ``d_j = rot(o * 8, (2^16 - phi_j) mod 2^16)``, a 24-bit complex
 value with LSB 2^-18, where ``phi_j`` is the phase held with the estimate that
 corrected it.
+
+The residual tap is open while the solver is in its capture state. That
+state begins two register stages after the strobe, in cycle ``t_s + 3``,
+and ends in the cycle in which the solver finds the capture complete or
+void. The tap register ``tap_open`` takes the capture-state decode
+(``cap_residual``) one cycle later and acts on the sample in the RX input
+register. An RX sample that is on the port in cycle t is therefore tapped
+when its branch is b and the solver is in its capture state in cycle t.
+The tapped sample sets ``pair_tapped`` and opens the gate of the phase and
+index pair (``u_pair_tap_gate``).
+
+The branch compare sits beside ``sample_valid`` and ``tap_open`` and
+takes the branch of the input register (``sample_branch``) against the
+solver's branch register (``cap_branch``). A compare folded into the
+registered enable, or made on the branch register of a later stage, sees
+the sample before and would pass the samples of the next branch in the
+interleave in place of those of branch b. No sample of another branch
+enters the de-rotator.
+
+A residual whose pairing meets the start rule (``m*`` at least ``m0 + B``)
+is on the port at least 40 cycles after t_s, when the tap is open, so every
+such residual reaches the capture. A residual that is on the port before
+the tap opens pairs with a TX sample fewer than 128 samples older than m0,
+which never starts the capture (section 6.8).
+
+The operands of ``u_derot`` (the residual I and Q, times 8) are held at
+zero while the difference register holds no tapped sample (``res_valid``
+low). The first stage of the de-rotator is combinational ahead of its gated
+registers, and without the hold it would switch with every RX sample of
+every branch. In the routed block some loads of the two lowest bits of I
+and of Q (``res_data`` bits 0, 1, 16 and 17), which start the carry chains
+of the first stage, stay on the register, because a gate there would cost
+setup slack. The function is the same, since the first stage's registers
+load only with a tapped sample.
 
 The capture is void if branch b is disabled at t_s or by a strobe before the
 capture is complete. The active set of branch b cannot change during a
@@ -500,6 +537,17 @@ cycle after the start. A residual sample starts the residual capture when
 pairing up to 128 samples older than m0 never starts it. A disable that
 voids the capture ends the solve at once.
 
+The capture is complete when the last of its 512 TX and 128 residual
+samples is stored. A residual is stored only after it has passed the RX
+path and the de-rotator, and the samples of branch b that are on the port
+in the meantime still pass the tap. They drain through the de-rotator after
+the capture and are not stored. The gates of the residual tap
+(``u_pair_tap_gate`` and ``u_difference_tap_gate``) and the stage gates of
+``u_derot`` therefore open only from the capture strobe to
+``LAT_CORDIC + 4`` = 22 cycles after the capture is complete or void
+(``LAT_CORDIC`` = 18, the de-rotator's stage count), and
+``u_pair_tap_gate`` opens only for an RX sample of branch b.
+
 6.9 Memories of the solver
 --------------------------
 
@@ -572,9 +620,11 @@ enable is computed from a lane-local copy of the tag and valid pipeline one
 flop and one gate ahead of its clock gate, because it must settle within one
 678 ps cycle. Each SRAM clock is gated by its chip enable. The NCO phase
 accumulators are not gated. The saturation counters of release 1.1 sit
-behind one gate, enabled by a counted sample, a clear or the core reset. At least 90% of flops sit behind a clock gate.
-SLVT cells are at most 25% of cells, and LVT is the base flavour for flops and
-clock buffers.
+behind one gate, enabled by a counted sample, a clear or the core reset.
+From release 1.2 the gates of the residual tap and of ``u_derot`` open only
+during a capture and its drain (section 6.8). At least 90% of flops sit
+behind a clock gate. SLVT cells are at most 25% of cells, and LVT is the
+base flavour for flops and clock buffers.
 
 8.2 Power workloads
 -------------------
@@ -734,6 +784,11 @@ Release 1.1 adds the saturation counters by an ECO on the routed block of
 release 1.0: 73 flops (64 counter bits, four clear strobes, the flag and
 its stage) and their logic, planned at 300 to 600 cells and bounded at
 1,000. The cells added and their area are given in the ECO's run record.
+Release 1.2 changes the residual tap, the de-rotator's operands and the
+counters' clock by a second ECO on the routed block of release 1.1
+(section 11). It adds a few tens of cells, bounded at 200, and moves or
+removes no cell of release 1.1. Its figures are given in the run record *Run 18: power
+recovery ECO*.
 
 The outline was sized once, at RTL freeze, so that the floorplan-stage
 figure came to 62%, and is now fixed (section 10.3). Placement repair,
@@ -769,3 +824,45 @@ floorplan and scan check fails on any other die, on a pin off its frozen
 layer and track, and on a utilization outside 62 +- 2% at the floorplan
 stage. The sign-off command reports utilization over the core box, so its
 figure counts the notch as free area.
+
+11. Release 1.2
+===============
+
+Release 1.2 lowers the full-load power by a second ECO on the routed block
+of release 1.1. Release 1.1 opened the residual tap for the whole solve, so
+``u_derot`` de-rotated every RX sample of all four branches, although the
+capture keeps only 128 samples of one branch. Release 1.2 opens the tap in
+the capture state for the captured branch alone and holds the de-rotator's
+operands between tapped samples (section 6.2). The few samples that pass
+the tap just before it closes drain through the de-rotator (section 6.8).
+The capture state and the captured branch are read from the solver's
+existing registers.
+
+Function at the ports and in every register that a port can read is
+unchanged from release 1.1. The residual capture stores the same samples
+as in release 1.1, so ``Delta``, the add-back, the lag search, the weights
+and every result of a solve are those of release 1.1.
+
+Release 1.1 hung the gates of the counters and of the flag stage on a tree
+net three levels above the register file's leaf, and the clear strobes on
+the register file's leaf. Release 1.2 gives each of these branches its own
+buffer on the clock tree, as listed below. The counters' arrival is set
+against each register that they exchange data with (flag stage, clear
+strobes, read pipeline and scan neighbours). The largest register skew
+may exceed that of release 1.0 by at most 5 ps, and the port skew by at
+most 2 ps.
+
+===================  =====================================================  ==================================
+Branch               Clock taken from                                       Drives
+===================  =====================================================  ==================================
+Counters' gate       buffer beside the driver of the tree net four levels   one buffer beside the gate, which
+                     above the register file's leaf                         drives the four leaf buffers of
+                                                                            the 64 counter flops
+Flag stage's gate    delay buffer on the nearest release net that feeds     the four flops of the flag stage
+                     one release clock gate
+Clear strobes        leaf buffer of their own, beside the nearest free      the four clear-strobe flops
+                     leaf buffer and on its input net
+===================  =====================================================  ==================================
+
+The arrivals by register group of releases 1.0, 1.1 and 1.2 are given in
+the run record *Run 18: power recovery ECO*.
