@@ -252,3 +252,95 @@ argument and use the patched copies of the RTL, testbench and model.
        most 11 a chain, within the floorplan check's spread.
      - ``make eco-check-floorplan`` (chain lengths and unchained flops) and
        ``make eco-scan-sim`` on the ECO's routed block
+
+5. Release 1.2 review
+=====================
+
+The plan of the release 1.2 ECO (power recovery and the counters' clock)
+was reviewed in the same way against the requirements, the block and
+interface specifications and the RTL of the residual tap, the de-rotator
+and the capture. The table below lists the faults shown, with the fix and
+the test or run of the ECO that covers each. Runs of the ECO's bench are
+named by their ``+test`` argument and use the twice-patched copies of the
+RTL, testbench and model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tap enable is registered once (``tap_open``) and ANDed with
+       ``sample_valid``, so a compare of the captured branch folded into that
+       enable is one sample late against every branch register inside the
+       block. With the
+       interleave 0, 1, 2, 3 and a solve on branch 2, only branch-3
+       residuals enter the de-rotator, the residual capture never completes
+       and every later start answers BUSY.
+     - serious
+     - The tap enable is the capture-state decode alone, and the compare
+       takes the input register's own branch (``sample_branch``) beside
+       ``sample_valid`` and ``tap_open`` (block specification 6.2).
+     - ``solve_branches``: solves on branches 0 to 3 with RX 40 cycles
+       behind TX, then 3 to 0 with RX 43 cycles behind, each completing
+       and committing; ``tests/test_recovery_cases.py`` shows the case
+       failing with a late branch compare
+   * - P2
+     - In release 1.1 (run 17) the counters arrive at most 25 ps after the
+       latest release register, yet the largest register skew is 72.9 ps,
+       so release registers moved too, and the port-skew rise involves
+       release registers only. Moving the counters alone fixes neither, and
+       taking their gate off its feed net changes a second release clock
+       net.
+     - serious
+     - Per-register arrivals at SS of releases 1.0 and 1.1 are measured by
+       group first. Each new branch gets its own buffer on the tree, the
+       counters' arrival is set against every register that they exchange
+       data with, and the clock nets that the measurement names may be
+       rerouted, which the bound on rerouted nets counts (block
+       specification 11).
+     - Clock report of releases 1.0, 1.1 and 1.2 by register group
+       (counters, their neighbours, port registers) in *Run 18: power
+       recovery ECO*; the ECO's sign-off goals on register and port skew
+   * - P3
+     - An earlier counter clock costs hold on the paths that the counters
+       launch (read multiplexer, scan hop from the last counter flop) and
+       setup on those that they capture (flag stage, clear strobes). None is
+       on a new or touched net, so a repair held to those nets leaves a
+       hold failure on the scan hop in shift mode.
+     - serious
+     - The repair covers the fan-in and fan-out of every flop and gate
+       whose clock moves, scan hops included, in both modes.
+     - Repair scope and the setup at SS and hold at FF of those paths in
+       both modes, before and after, in *Run 18: power recovery ECO*
+   * - P4
+     - The difference register behind ``res_data`` loads in every valid slot
+       of every branch, and stage 1 of ``u_derot`` (four 22-bit sums and the
+       quadrant select) is combinational ahead of its gated registers, so
+       it switches in every slot whatever the tap does.
+     - minor
+     - The de-rotator's operands are held at zero while no tapped sample is
+       in the difference register (block specification 6.2). Some loads of
+       residual bits 0, 1, 16 and 17 stay on the register for setup slack,
+       which leaves the function unchanged.
+     - Toggle rate of ``u_derot`` at full load before and after in
+       *Run 18: power recovery ECO*
+   * - P5
+     - With B = 511 the residual capture completes last, about 23 cycles
+       after its last sample was on the port, and about five more samples
+       of the branch pass the tap before it closes. The de-rotator's gates
+       open for up to ``LAT_CORDIC`` + 4 cycles after the capture, so a
+       check that they stay shut outside a capture fails on every such
+       solve.
+     - minor
+     - The drain is part of the specification (block specification 6.8),
+       and the four-state check allows it.
+     - Four-state check of the ECO on the RTL and the routed netlist
+       (``make recovery-xcheck``, ``make recovery-xcheck-netlist``): the
+       tap's and de-rotator's gates stay shut outside a capture and its
+       drain; ``tests/test_recovery_xcheck.py`` shows it failing on release
+       1.1's RTL
