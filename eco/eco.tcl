@@ -112,7 +112,6 @@ proc nearest_tree_net {root_inst root_pin place} {
 
 source $::env(ECO_CELLS)
 
-set parser    u_cfg.u_parser
 set registers_unit u_cfg.u_registers
 set file_place [inst_centre [register $registers_unit.local_value\[0\]]]
 
@@ -425,7 +424,7 @@ set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
 
 set anchors {}
 foreach line $chain_lines {
-    lassign $line chain position name kind clock
+    lassign $line chain - name kind clock
     if {$kind ne "flop" || $clock ne "clk_core"} continue
     lappend anchors [list $chain $name [inst_centre [cell $name]]]
 }
