@@ -251,9 +251,28 @@ set edited {}
 # ------------------------------------------------------------------
 
 # The gate ahead of the tap register's D pin takes the capture decode in
-# place of the solver's busy flag.
+# place of the solver's busy flag. Synthesis shares that gate with the
+# busy flag's own hold term, so a shared gate gets a twin beside it that
+# drives the tap register alone.
 set busy_net [net_at [register u_solver.solver_busy] QN]
-set tap_driver [[net_driver [net_at $tap_register D]] getInst]
+set tap_d_net [net_at $tap_register D]
+set tap_driver [[net_driver $tap_d_net] getInst]
+if {[llength [function_loads $tap_d_net]] > 1} {
+    set twin [odb::dbInst_create $block [$tap_driver getMaster] recovery_tap_enable]
+    foreach iterm [$tap_driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set twin_net [odb::dbNet_create $block recovery_tap_enable_net]
+    [$twin findITerm Y] connect $twin_net
+    [$tap_register findITerm D] disconnect
+    [$tap_register findITerm D] connect $twin_net
+    $twin setLocation {*}[$tap_driver getLocation]
+    $twin setPlacementStatus PLACED
+    lappend new_insts $twin
+    lappend edited $tap_d_net
+    set tap_driver $twin
+}
 set swapped 0
 foreach iterm [$tap_driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq $busy_net} {
