@@ -14,9 +14,6 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-# The start's timing decides which operand loads can take a gate.
-extract_routed
-
 # Start cells stay locked through placement, routing and repair. Fill
 # goes, and comes back at the end.
 remove_fillers
@@ -122,14 +119,6 @@ proc only_in {names prefix} {
     return 1
 }
 
-# Worst setup slack of the paths through a pin, in ps
-proc pin_slack {iterm} {
-    set pin [get_pins -quiet [get_name $iterm]]
-    set paths [find_timing_paths -through $pin -path_delay max -scenes slow]
-    if {[llength $paths] == 0} { return inf }
-    return [get_property [lindex $paths 0] slack]
-}
-
 proc get_name {iterm} {
     return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
@@ -139,30 +128,27 @@ proc get_name {iterm} {
 # ------------------------------------------------------------------
 
 # Each load of a difference register bit that feeds the de-rotator alone
-# is to take the held operand, if its paths keep operand_margin of setup
-# slack for the gate in between, placed beside the register, and the
-# longer wire behind it. Bits 0, 1, 16 and 17 start the first
-# stage's carry chains at under 10 ps of slack, so some of their loads stay
-# on the register. A buffer or inverter that feeds both the output register
-# and the de-rotator gets a twin on the held operand for its de-rotator
-# loads. The plan is made on the start's timing, before any edit.
-set operand_margin 40
+# takes the held operand, through a gate placed beside the register. A
+# buffer or inverter that feeds both the output register and the
+# de-rotator gets a twin on the held operand for its de-rotator loads.
+# Every such load is held, as the RTL holds every operand bit: a load left
+# on the register lets the first stage take the register's value during a
+# core reset, where the RTL takes zero, and the routed netlist would no
+# longer be equivalent to the RTL. The repair below recovers the slack.
 set operand_plan {}
-set kept 0
 for {set bit 0} {$bit < 32} {incr bit} {
     set holds {}
     set twins_of_bit {}
     foreach iterm [function_loads [net_at [register "u_rx.res_data\[$bit\]"] QN]] {
         set inst [$iterm getInst]
         if {[only_in [reached_registers $iterm] u_derot.]} {
-            if {[pin_slack $iterm] >= $operand_margin} { lappend holds $iterm } else { incr kept }
+            lappend holds $iterm
             continue
         }
         if {![string match INV* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
         set derot_loads {}
         foreach load [function_loads [net_at $inst Y]] {
-            if {![only_in [reached_registers $load] u_derot.]} continue
-            if {[pin_slack $load] >= $operand_margin} { lappend derot_loads $load } else { incr kept }
+            if {[only_in [reached_registers $load] u_derot.]} { lappend derot_loads $load }
         }
         if {[llength $derot_loads]} { lappend twins_of_bit [list $inst $derot_loads] }
     }
@@ -299,9 +285,11 @@ lappend edited $tap_net
 
 set held 0
 set twins 0
+set operand_nets {}
 foreach entry $operand_plan {
     lassign $entry bit holds twins_of_bit
     set operand [dict get $taps "operand_n\[$bit\]"]
+    lappend operand_nets [$operand getName]
     foreach iterm $holds {
         $iterm disconnect
         $iterm connect $operand
@@ -313,6 +301,7 @@ foreach entry $operand_plan {
         set twin_net [odb::dbNet_create $block "recovery_twin_${twins}_net"]
         [$twin findITerm A] connect $operand
         [$twin findITerm Y] connect $twin_net
+        lappend operand_nets [$twin_net getName]
         $twin setLocation {*}[$inst getLocation]
         $twin setPlacementStatus PLACED
         foreach load $derot_loads {
@@ -340,7 +329,7 @@ foreach inst $new_insts {
         incr unused
     }
 }
-puts "recovery: $held operand loads held, $kept kept on the register for slack, $twins twins, $unused gates unused"
+puts "recovery: $held operand loads held, $twins twins, $unused gates unused"
 
 # ------------------------------------------------------------------
 # Places
@@ -589,6 +578,32 @@ foreach name [dict keys $scope_cells] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
     }
 }
+
+# The held operands' paths run from the difference register through the
+# new gates into the de-rotator's first stage, whose logic joins the scope.
+set operand_pins {}
+foreach name $operand_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [function_loads $net] { lappend operand_pins [get_pins [get_name $iterm]] }
+}
+set operand_cells [get_fanout -from $operand_pins -only_cells]
+set operand_ends {}
+foreach cell $operand_cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    if {[is_register $inst]} {
+        set iterm [$inst findITerm D]
+        if {$iterm ne "NULL"} { lappend operand_ends [get_pins [get_name $iterm]] }
+        continue
+    }
+    dict set scope_cells [get_full_name $cell] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
+lappend pins {*}$operand_ends
 
 set eco_setup_margin 10
 
