@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -183,3 +184,29 @@ def test_solve_branches_fails_with_late_branch_compare(recovery_sources):
     assert "BENCH PASS" not in text
     # The status read after the first solve finds it still busy
     assert "cfg.mem line" in text and "cfg_out expected" in text, text[-2000:]
+
+
+# A column pass that feeds eight samples more ahead of its window gives the
+# same weights eight cycles later, so the solver's commit of branch 1 misses
+# the strobe after its landing and the branch keeps its old weights.
+def test_solve_branches_fails_with_late_solver_commit(recovery_sources):
+    copy = WORK / "late_solver_commit"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(RECOVERY / "rtl", copy)
+    line = "assign column_reach = term_reach(term_chosen);"
+    source = copy / "pimc_solver.sv"
+    text = source.read_text()
+    assert text.count(line) == 1
+    source.write_text(text.replace(line, "assign column_reach = term_reach(term_chosen)"
+                                         " | ((int'(term_chosen) % 3 == 2) ? 4'd0 : 4'd8);"))
+    entries = (RECOVERY / "rtl.f").read_text()
+    (copy / "files.f").write_text(entries.replace(f"{(RECOVERY / 'rtl').relative_to(ROOT).as_posix()}/",
+                                                  f"{copy.relative_to(ROOT).as_posix()}/"))
+
+    log = copy / "bench.log"
+    result = bench(copy / "files.f", log)
+    assert result.returncode != 0
+    text = log.read_text()
+    assert "BENCH FAIL" in text
+    assert "BENCH PASS" not in text
+    assert re.search(r"cycle \d+ rx_out expected valid 1 branch 1", text), text[-2000:]

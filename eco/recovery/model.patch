@@ -1,6 +1,37 @@
+--- a/model/pimc_model.py
++++ b/model/pimc_model.py
+@@ -467,6 +467,7 @@
+         self.coverage = collections.Counter()
+         self.log = collections.defaultdict(list)
+         self.solves = []
++        self.solve_ends = {}
+         self._reset()
+ 
+     # -- reset ---------------------------------------------------------------
+@@ -661,7 +662,12 @@
+         solver.complete_cycle = cycle
+         # The solve bound counts from the capture end inside the block, a few
+         # cycles after the last sample leaves the port, so 100 cycles are added.
++        # A case that places strobes around the commit gives its cycle instead.
+         solver.end_cycle = cycle + 100 + solve_bound(solver.term_limit)
++        end = self.solve_ends.get(len(self.solves) - 1)
++        if end is not None:
++            assert cycle < end <= solver.end_cycle, (cycle, end)
++            solver.end_cycle = end
+         self.solves[-1].update(complete=cycle, end=solver.end_cycle, outcome=result,
+                                delta=solver.delta, pairings=list(solver.pairings))
+ 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -1890,13 +1890,109 @@
+@@ -278,6 +278,7 @@
+         self.clip_checks = []
+         self.clip_windows = []
+         self.rx_full_scale = {}
++        self.solve_ends = {}
+ 
+     @property
+     def now(self):
+@@ -1890,13 +1891,132 @@
      return case
  
  
@@ -33,6 +64,15 @@
 +)
 +
 +
++# The second solve (branch 1) commits in the cycle of a strobe, which must
++# leave it pending for the strobe in the next cycle. SOLVER_LANDING counts
++# from its capture strobe to the cycle in which the solver commits, as
++# simulated on the RTL. In the aligned interleave that cycle is followed by a
++# TX slot of the branch, so a switch one strobe early shows at the output.
++LANDING_SOLVE  = 1
++SOLVER_LANDING = 31804
++
++
 +def case_solve_branches():
 +    # The first part is the commit_strobe case, unchanged
 +    case = case_commit_strobe()
@@ -40,6 +80,7 @@
 +    for branch, (delay, terms) in enumerate(BRANCH_PIMS):
 +        case.channel(branch, pim=pim_set(delay, terms), mode="pim", noise=3)
 +
++    solve_number = 0
 +    for name, offset, solves in BRANCH_SOLVES:
 +        # The offset moves while both ports are quiet, so that no RX sample
 +        # is repeated or dropped
@@ -61,14 +102,22 @@
 +            segment.write(model.REG_SOLVE, [solve_word(branch, base, limit)])
 +            segment.read(model.REG_SOLVE_STATUS)
 +            case.close(segment)
-+            case.strobe("strobe: capture of branch %d starts (%s, K = %d, B = %d, lag %d)"
-+                        % (branch, name, limit, base, lag))
-+            case.run(4 * (max(512, base + 128) + 20) + model.solve_bound(limit) + 260)
++            capture = case.strobe("strobe: capture of branch %d starts (%s, K = %d, B = %d, lag %d)"
++                                  % (branch, name, limit, base, lag))
++            landed = solve_number == LANDING_SOLVE
++            if landed:
++                landing = capture + SOLVER_LANDING
++                case.solve_ends[solve_number] = landing
++                case.run_to(landing)
++                case.strobe("strobe in the cycle in which the solver commits branch %d" % branch)
++                case.strobe("strobe: commit of branch %d" % branch)
++            case.run_to(capture + 1 + 4 * (max(512, base + 128) + 20) + model.solve_bound(limit) + 260)
 +            segment = case.cfg()
 +            read_solver(segment, branch)
 +            case.close(segment)
-+            case.strobe("strobe: commit of branch %d" % branch)
++            case.strobe(None if landed else "strobe: commit of branch %d" % branch)
 +            case.run(500)
++            solve_number += 1
 +            case.check_solve(result=model.RESULT_COMMITTED, lag=lag, delay=BRANCH_PIMS[branch][0],
 +                             terms=terms, stop=model.STOP_TERM_LIMIT)
 +
@@ -93,7 +142,12 @@
 +        "the branch's DELAY and PENDING after each solve, and the output after each "
 +        "commit strobe is checked bit-exactly. The capture bases take the lags from 2 "
 +        "to 366, and the first solve of branch 0 adds back the three active terms "
-+        "that the first part left." % (ALIGNED_OFFSET, SHIFTED_OFFSET))
++        "that the first part left. The solver's commit of branch 1 meets a strobe in "
++        "its own cycle, which must leave it pending, and the strobe in the next cycle "
++        "switches the branch for the TX sample of branch 1 that follows. That commit "
++        "lands %d cycles after its capture strobe, as simulated on the RTL, so a "
++        "change of the solver's timing or of the case before that strobe needs a new "
++        "landing figure." % (ALIGNED_OFFSET, SHIFTED_OFFSET, SOLVER_LANDING))
 +    return case
 +
 +
@@ -111,7 +165,15 @@
  
  # ---------------------------------------------------------------------------
  # Simulation, checks and files
-@@ -2235,6 +2331,22 @@
+@@ -1904,6 +2024,7 @@
+ 
+ def simulate(case):
+     block = model.Block()
++    block.solve_ends = dict(case.solve_ends)
+     channel = Channel(case.channel_seed)
+     executions = collections.defaultdict(list)
+     for segment in case.segments:
+@@ -2235,6 +2356,22 @@
      return "\n".join(lines + case_section(case, block, window))
  
  
@@ -134,7 +196,7 @@
  def wrap(text, width=78):
      lines, line = [], ""
      for word in text.split():
-@@ -2259,7 +2371,11 @@
+@@ -2259,7 +2396,11 @@
          if case.name in ECO_CASES:
              with open(os.path.join(folder, "README.rst"), "w") as handle:
                  handle.write(eco_readme_text(case, block, window) + "\n")
