@@ -36,8 +36,11 @@ def xcheck(file_list, log):
                 f"XCHECK_SOURCES={MACRO_MODELS} {RECOVERY / 'tb' / 'pimc_xcheck_tb.sv'}")
 
 
-def changed_copy(name, source, line, replacement):
-    """The patched RTL copied with one line of one file replaced, and its own file list"""
+def changed_copy(name, source, line, replacement, occurrence=None):
+    """The patched RTL copied with one line of one file replaced, and its own file list
+
+    A line that occurs more than once is picked by its occurrence, counted from 0.
+    """
     copy = WORK / name
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(RECOVERY / "rtl", copy)
@@ -45,8 +48,10 @@ def changed_copy(name, source, line, replacement):
     path = copy / source
     lines = path.read_text().splitlines(keepends=True)
     matches = [index for index, text in enumerate(lines) if text.strip() == line]
-    assert len(matches) == 1, f"{source}: expected one line '{line}', found {len(matches)}"
-    lines[matches[0]] = lines[matches[0]].replace(line, replacement)
+    if occurrence is None:
+        assert len(matches) == 1, f"{source}: expected one line '{line}', found {len(matches)}"
+        occurrence = 0
+    lines[matches[occurrence]] = lines[matches[occurrence]].replace(line, replacement)
     path.write_text("".join(lines))
 
     entries = (RECOVERY / "rtl.f").read_text()
@@ -62,6 +67,7 @@ def test_recovery_xcheck_passes_on_patched_rtl(recovery_sources):
     text = log.read_text()
     assert "XCHECK PASS" in text
     assert "capture gates: 20 tap and de-rotator gates shut outside 4 captures and their drains" in text
+    assert re.search(r"solver capture gate: shut in \d+ cycles while solves compute", text)
     assert re.search(r"capture of branch 1 \(B = 511\) starts", text)
     assert re.search(r"capture of branch 2 void in core cycle \d+", text)
     assert "settings: 16 gates shut for 4 cycles after each of 3 core resets" in text
@@ -97,6 +103,31 @@ GATE_FAULTS = [
 def test_recovery_xcheck_fails_on_gate_opened_without_work(recovery_sources, name, source, line, replacement,
                                                            message):
     copy = changed_copy(name, source, line, replacement)
+    log = copy / "xcheck.log"
+    result = xcheck(copy / "files.f", log)
+    assert result.returncode != 0
+    text = log.read_text()
+    assert "XCHECK FAIL" in text
+    assert re.search(message, text), text[-2000:]
+
+
+# Solver gates left open after their work: the capture gate through the whole
+# solve, and the engine gate after it. Both leave every output as it is, so
+# the mutant check counts them as survivors (its mutants 19 and 91 of release
+# 1.2), and only this check sees them.
+SOLVER_GATE_FAULTS = [
+    ("capture_gate_through_solve", "pimc_solver.sv", "capturing     <= 1'b0;", 1, "capturing     <= capturing;",
+     r"u_solver\.u_capture_gate: ENA 1 in core cycle \d+, while the solve computes"),
+    ("engine_gate_after_solve", "pimc_solver.sv", "computing     <= 1'b0;", -1, "computing     <= computing;",
+     r"u_solver\.u_engine_gate: ENA not low in \d+ of \d+ idle cycles after a solve"),
+]
+
+
+@pytest.mark.parametrize("name, source, line, occurrence, replacement, message", SOLVER_GATE_FAULTS,
+                         ids=[fault[0] for fault in SOLVER_GATE_FAULTS])
+def test_recovery_xcheck_fails_on_solver_gate_left_open(recovery_sources, name, source, line, occurrence,
+                                                       replacement, message):
+    copy = changed_copy(name, source, line, replacement, occurrence)
     log = copy / "xcheck.log"
     result = xcheck(copy / "files.f", log)
     assert result.returncode != 0
