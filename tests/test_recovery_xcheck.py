@@ -68,6 +68,7 @@ def test_recovery_xcheck_passes_on_patched_rtl(recovery_sources):
     assert "XCHECK PASS" in text
     assert "capture gates: 20 tap and de-rotator gates shut outside 4 captures and their drains" in text
     assert re.search(r"solver capture gate: shut in \d+ cycles while solves compute", text)
+    assert re.search(r"solver engine gate: shut in \d+ cycles before captures were complete", text)
     assert re.search(r"capture of branch 1 \(B = 511\) starts", text)
     assert re.search(r"capture of branch 2 void in core cycle \d+", text)
     assert "settings: 16 gates shut for 4 cycles after each of 3 core resets" in text
@@ -111,15 +112,17 @@ def test_recovery_xcheck_fails_on_gate_opened_without_work(recovery_sources, nam
     assert re.search(message, text), text[-2000:]
 
 
-# Solver gates left open after their work: the capture gate through the whole
-# solve, and the engine gate after it. Both leave every output as it is, so
-# the mutant check counts them as survivors (its mutants 19 and 91 of release
-# 1.2), and only this check sees them.
+# Solver gates left open without work: the capture gate through the whole
+# solve, and the engine gate from the start of a solve whose previous capture
+# completed, through its capture. Both leave every output as it is, so the
+# mutant check counts them as survivors (its mutants 19 and 91 of release 1.2),
+# and only this check sees them.
 SOLVER_GATE_FAULTS = [
     ("capture_gate_through_solve", "pimc_solver.sv", "capturing     <= 1'b0;", 1, "capturing     <= capturing;",
      r"u_solver\.u_capture_gate: ENA 1 in core cycle \d+, while the solve computes"),
-    ("engine_gate_after_solve", "pimc_solver.sv", "computing     <= 1'b0;", -1, "computing     <= computing;",
-     r"u_solver\.u_engine_gate: ENA not low in \d+ of \d+ idle cycles after a solve"),
+    ("engine_gate_through_capture", "pimc_solver.sv", "capturing     <= 1'b1;", None,
+     "capturing     <= 1'b1; computing <= capture_done && !capture_void;",
+     r"u_solver\.u_engine_gate: ENA 1 in core cycle \d+, before the capture is complete"),
 ]
 
 
