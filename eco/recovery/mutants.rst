@@ -25,6 +25,9 @@ Commit deefd96         25 of 30 (fails)    17 of 20
 Commit 8da88a1         26 of 30            17 of 20
 =====================  ==================  ==================
 
+The same check on commit e746a2b, with the lock check added, gave 26 of 30
+and 17 of 20 again.
+
 2. Survivors
 ============
 
@@ -120,19 +123,21 @@ and 91 failed it and mutants 7, 10, 18, 24, 102 and 103 passed.
 5. Mutant 24
 ============
 
-The mutant widens the reach of the column pass of every accepted term
-whose envelope is not leading by eight samples. The samples fed ahead of
-the window shift out before they are used, so the weights stay exact and
-the solve commits eight cycles later for each such term. No case timed a
-solver commit before, because the model ends a solve at the bound of the
-block specification, section 6.8.
+The mutant widens by eight samples the reach of the column pass of every
+accepted term at lags 0 to 6 whose envelope is aligned or leading. The
+samples fed ahead of the window shift out before they are used, so the
+weights stay exact and the solve commits eight cycles later for each such
+term. No case timed a solver commit before, because the model ends a solve
+at the bound of the block specification, section 6.8.
 
 In ``solve_branches`` the solver's commit of branch 1 now meets a strobe in
 its own cycle, which must leave it pending, and the strobe in the next
 cycle switches the branch (interface specification, section 6). The
 commit lands 31,804 cycles after the capture strobe, as simulated on the
-RTL, and the model patch lets a case fix that cycle. A change of the
-solver's timing or of the case before that strobe needs a new figure. A
-landing figure one cycle early makes the bench fail, and
-``tests/test_recovery_cases.py`` shows it failing on a one-line copy of
-the mutant, whose commit lands eight cycles late.
+RTL, and the model patch lets a case fix that cycle. The case therefore
+also fixes the length of that solve in cycles, which the specification
+only bounds, and a change of the solver's timing or of the case before that
+strobe needs a new figure. A landing figure one cycle early made the bench
+fail in a run outside the repository, and ``tests/test_recovery_cases.py``
+shows it failing on a one-line copy of the mutant, whose commit lands eight
+cycles late.
