@@ -14,7 +14,7 @@ ECO_SOURCES  = $(ECO_DIR)/rtl/pimc_clock_gate.sv $(ECO_DIR)/rtl/pimc_sat_counter
 
 .PHONY: eco-sources eco-synth eco eco-final eco-flow-gate eco-check-floorplan eco-equivalence eco-views \
         eco-scan-sim eco-xcheck eco-xcheck-netlist eco-power eco-clock-report eco-cell-stats eco-signoff \
-        eco-ci-function eco-picture eco-paths eco-power-units
+        eco-ci-function eco-picture eco-paths eco-power-units eco-mutant-proofs eco-mutant-proof
 
 # The checks of the ECO block run the release's targets in a make of their
 # own with LAYOUT_FROZEN=1, which builds nothing here.
@@ -140,6 +140,61 @@ eco-paths: eco
 
 eco-cell-stats: eco-scan-sim
 	$(MAKE) --no-print-directory cell-stats $(ECO_VARS) CELL_STATS_NETLIST=$(ECO_DIR)/scaneq/scan/$(DESIGN_TOP).v
+
+# ------------------------------------------------------------------
+# Surviving mutants of the ECO
+# ------------------------------------------------------------------
+
+# Each patch in ECO_MUTANTS changes one statement of the patched parser or
+# register file. The mutated pair must give the outputs of the original
+# pair from reset, for every input. The pair is taken together because
+# each mutant is masked only by the other module's handshake. The
+# equivalence checker is tried first, from a reset of two cycles with
+# registers free. It takes no assumption on inputs after that reset, so it
+# refutes mutant 106 with a one-cycle core reset, which the reset
+# synchronizer never gives. Such a mutant goes to a sequential proof by the
+# formal tool with that assumption (at least two edges per reset, as the
+# synchronizer releases), in prove mode by signal correspondence and PDR.
+# Only a completed proof passes. A mutant that the formal tool refutes, or
+# leaves undecided within PROOF_TIMEOUT_S, fails the target. The patch
+# control.patch changes an output and must fail.
+ECO_MUTANTS    ?= 20 106
+ECO_MUTANT_DIR := $(ECO_DIR)/mutant_proofs
+ECO_MUTANT_SOURCES = pimc_pkg.sv pimc_clock_gate.sv pimc_sat_counters.sv pimc_cfg_parser_mutant.sv \
+                     pimc_cfg_registers_mutant.sv pimc_cfg_core_mutant.sv
+ECO_MUTANT_RTL     = pimc_pkg.sv pimc_clock_gate.sv pimc_sat_counters.sv pimc_cfg_parser.sv \
+                     pimc_cfg_registers.sv pimc_cfg_core.sv
+PROOF_TIMEOUT_S ?= 1800
+
+eco-mutant-proofs: $(ECO_LIST)
+	@mkdir -p $(ECO_MUTANT_DIR)
+	@for mutant in $(ECO_MUTANTS); do \
+	  $(MAKE) --no-print-directory eco-mutant-proof MUTANT=$$mutant > $(ECO_MUTANT_DIR)/$$mutant.log 2>&1; \
+	  status=$$?; grep '^mutant' $(ECO_MUTANT_DIR)/$$mutant.log; \
+	  test $$status -eq 0 || { echo "mutant $$mutant: NOT PROVED, see $(ECO_MUTANT_DIR)/$$mutant.log"; failed=1; }; \
+	done; test -z "$$failed"
+
+MUTANT_DIR = $(ECO_MUTANT_DIR)/$(MUTANT)
+MUTANT_EQ_VARS = EQ_NETLIST_TOP=pimc_cfg_core_mutant EQ_CLOCKS=clk EQ_RESET=core_reset=1 EQ_RESET_CYCLES=2 \
+                 EQ_CONSTANTS=scan_en=0 EQ_THREADS=$(THREADS)
+
+# The mutant's netlist is first proved equal to its own RTL, then compared
+# with the original pair.
+eco-mutant-proof: $(ECO_LIST)
+	@mkdir -p $(ECO_MUTANT_DIR)
+	eco/mutants/prepare.sh eco/mutants/$(MUTANT).patch $(ECO_DIR) $(MUTANT_DIR)
+	$(call eco_synthesize,pimc_cfg_core_mutant,$(addprefix $(MUTANT_DIR)/,$(ECO_MUTANT_SOURCES)),eco/mutants/pimc_cfg_core.sdc,$(MUTANT_DIR)/netlist/pimc_cfg_core_mutant.v)
+	EQ_TOP=pimc_cfg_core_mutant $(MUTANT_EQ_VARS) $(EQ_RESET_RUN) $(MUTANT_DIR)/netlist/pimc_cfg_core_mutant.v \
+	  $(MUTANT_DIR)/synthesis $(addprefix $(MUTANT_DIR)/,$(ECO_MUTANT_SOURCES))
+	if EQ_TOP=pimc_cfg_core $(MUTANT_EQ_VARS) $(EQ_RESET_RUN) $(MUTANT_DIR)/netlist/pimc_cfg_core_mutant.v \
+	     $(MUTANT_DIR)/equivalence $(addprefix $(MUTANT_DIR)/,$(ECO_MUTANT_RTL)); then \
+	  echo "mutant $(MUTANT): PROVED by the equivalence checker"; \
+	else \
+	  cd $(MUTANT_DIR) && timeout $(PROOF_TIMEOUT_S) sby -f proof.sby > proof.log 2>&1; \
+	  grep -E "summary: (engine|  failed)|DONE" proof.log | sed 's/^SBY *[0-9:]* //'; \
+	  grep -q "DONE (PASS" proof.log || exit 1; \
+	  echo "mutant $(MUTANT): PROVED by the formal tool, refuted by the equivalence checker"; \
+	fi
 
 # Sign-off checks of the ECO that need only the sources
 eco-ci-function: $(ECO_LIST)
