@@ -260,7 +260,90 @@ fails. The mutant check of the ECO
 draws in the modules that the ECO changes or adds, most of whose lines are
 the release's. Its four survivors change no output: two only open a clock
 gate, which the four-state check catches (``tests/test_eco_xcheck.py``
-shows it failing on each), and two have no effect at all, as a
-comparison of each mutant with the original by SymbiYosys showed outside
-the repository. The rtl check and the DRC deck have the limits of release
-1.0.
+shows it failing on each), and two, mutants 20 and 106, leave every output
+as it was. ``make eco-mutant-proofs`` proves this for mutant 20, and mutant
+106 rests on the reasoning of section 8, because its proof is undecided. The rtl
+check and the DRC deck have the limits of release 1.0.
+
+8. Mutants 20 and 106
+=====================
+
+The two mutants are listed below as the sign-off run's mutant table gives
+them, on the patched RTL.
+
+======  =================================  =================================================
+Mutant  Place                              Change
+======  =================================  =================================================
+20      ``pimc_cfg_registers.sv``, 348     ``request_kind[1]`` stuck at 1 in
+                                           ``request_kind == ENABLE`` (``enable_write``)
+106     ``pimc_cfg_parser.sv``, 222        ``write_wait`` stuck at 0 in ``write_wait <= 1'b1``
+======  =================================  =================================================
+
+Mutant 20 makes ``enable_write`` follow ``UNMAPPED`` (0) as well as
+``ENABLE`` (2), since the two kinds differ only in bit 1. A write is issued
+only with ``request_checked`` set, which the register file sets only when a
+request is answered with status OK, and ``UNMAPPED`` always answers
+ADDRESS. The kind can change only on a new request or a core reset. A core reset
+clears ``request_checked`` in the same edge, and the parser asks only while
+``write_idle`` is high, that is while ``request_valid`` is low.
+Because ``request_checked`` is never set without ``request_valid``, no new
+kind arrives between the check and the issue. An issued request therefore
+never has kind ``UNMAPPED``, and ``enable_write`` is unchanged.
+
+Mutant 106 leaves ``write_wait`` at 0. In the original it is 1 only in the
+cycle after a write request, and in that cycle the register file already
+holds ``request_valid``, so ``write_idle`` is low and the parser cannot ask
+again. The answer comes in the same cycle, which consumes the word and
+clears ``write_wait``, and the next word is in the beat register two cycles
+later at the earliest. The flag matters only when the core reset clears
+``request_valid`` in that cycle while the parser, whose reset is
+registered one cycle later, is still in ``WRITE``. The mutated parser then
+asks again, and a reset of one cycle lets the register file take the
+request. The core reset synchronizer holds its output for at least two
+edges, so the register file is still in reset when the request comes, and
+the parser is reset in the next cycle. The block specification (section
+7.2, Resets) also requires every reset to last three cycles.
+``write_wait`` has no other reader than ``write_request``, so the two
+parsers are otherwise alike.
+
+The proofs run on the parser and the register file together, as the
+configuration unit joins them, because each mutant is masked only by the
+other module's handshake. The parser's reset is a register of the core
+reset ORed with a free input that stands for the fabric side. Each patch in
+``eco/mutants`` changes one statement of a copy of the patched sources.
+``make eco-mutant-proofs`` synthesizes the mutated pair, proves the netlist
+equal to the mutated RTL, and compares it with the original pair from a
+reset of two cycles, with every register free and ``scan_en`` held low.
+Where the equivalence checker finds a difference, the formal tool proves a
+miter of both pairs with every output asserted equal after the first reset
+and every core reset held for at least two edges (prove mode, signal
+correspondence and PDR, clock gates as latches). Only a completed proof
+passes.
+
+``make eco-mutant-proofs THREADS=4`` was run on mutants 20 and 106 (31
+minutes, make exit 2 because 106 was not proved), and ``make
+eco-mutant-proofs ECO_MUTANTS=control THREADS=4`` once on a control mutant,
+which forces bit 2 of ``request_kind`` to 1 so that no ENABLE write takes
+effect (4.6 minutes, make exit 2, as it must). The results are given below.
+
+=======  ========================================  ==========================================
+Mutant   Equivalence checker                       Formal tool
+=======  ========================================  ==========================================
+20       EQUIVALENT (exit 0)                       not run
+106      NOT-EQUIVALENT (exit 1): a core reset of  undecided: killed at the 1,800 s time-out,
+         one edge, ``observed[133]`` differs       PDR at frame 88 after 1,298 s
+control  NOT-EQUIVALENT (exit 1)                   FAIL, assertion fails at step 21 (exit 2)
+=======  ========================================  ==========================================
+
+Mutant 20 therefore stands on the proof. Mutant 106 stands on the reasoning
+above alone, and the target fails on it. The checker named the mutated
+parser's ``write_wait`` register as the cause, and its trace holds
+``core_reset`` high for a single edge after the first reset, which it
+cannot exclude because it takes no assumption on inputs after the reset.
+A trial with the block's reset synchronizer in front of both pairs, and no
+reset assumption, was inconclusive too (exit 2, no relation found in 738
+s), so it was not kept. A decided proof of 106 needs a stronger invariant
+(register correspondence of the two pairs) than either tool found.
+
+These targets run outside ``make ci`` and build no layout, so the final DEF
+MD5 sums of releases 1.0 and 1.1 are unchanged.
