@@ -130,27 +130,60 @@ proc get_name {iterm} {
 # Each load of a difference register bit that feeds the de-rotator alone
 # takes the held operand, through a gate placed beside the register. A
 # buffer or inverter that feeds both the output register and the
-# de-rotator gets a twin on the held operand for its de-rotator loads.
-# Every such load is held, as the RTL holds every operand bit: a load left
-# on the register lets the first stage take the register's value during a
-# core reset, where the RTL takes zero, and the routed netlist would no
-# longer be equivalent to the RTL. The repair below recovers the slack.
+# de-rotator gets a twin on the held operand for its de-rotator loads, and
+# so on down a chain of them. Every de-rotator path is held, as the RTL
+# holds every operand bit: a path left on the register lets the first
+# stage take the register's value during a core reset, where the RTL takes
+# zero, and the routed netlist would no longer be equivalent to the RTL.
+# The repair below recovers the slack.
+proc derot_only {iterm} {
+    return [only_in [reached_registers $iterm] u_derot.]
+}
+
+proc reaches_derot {iterm} {
+    foreach name [reached_registers $iterm] {
+        if {[string match u_derot.* $name]} { return 1 }
+    }
+    return 0
+}
+
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match INV* $master] || [string match BUF* $master]}]
+}
+
+# Twin plan of a buffer or inverter whose loads reach the de-rotator and
+# other registers: {cell, loads to move, plans of the loads that are mixed
+# in turn}
+proc twin_plan {inst} {
+    set derot_loads {}
+    set children {}
+    foreach load [function_loads [net_at $inst Y]] {
+        if {[derot_only $load]} {
+            lappend derot_loads $load
+        } elseif {[reaches_derot $load]} {
+            if {![is_buffer [$load getInst]]} {
+                error "recovery: [plain_name [$load getInst]] feeds the de-rotator and other registers"
+            }
+            lappend children [twin_plan [$load getInst]]
+        }
+    }
+    return [list $inst $derot_loads $children]
+}
+
 set operand_plan {}
 for {set bit 0} {$bit < 32} {incr bit} {
     set holds {}
     set twins_of_bit {}
     foreach iterm [function_loads [net_at [register "u_rx.res_data\[$bit\]"] QN]] {
-        set inst [$iterm getInst]
-        if {[only_in [reached_registers $iterm] u_derot.]} {
+        if {[derot_only $iterm]} {
             lappend holds $iterm
-            continue
+        } elseif {[reaches_derot $iterm]} {
+            if {![is_buffer [$iterm getInst]]} {
+                error "recovery: [plain_name [$iterm getInst]] feeds the de-rotator and other registers"
+            }
+            lappend twins_of_bit [twin_plan [$iterm getInst]]
         }
-        if {![string match INV* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
-        set derot_loads {}
-        foreach load [function_loads [net_at $inst Y]] {
-            if {[only_in [reached_registers $load] u_derot.]} { lappend derot_loads $load }
-        }
-        if {[llength $derot_loads]} { lappend twins_of_bit [list $inst $derot_loads] }
     }
     lappend operand_plan [list $bit $holds $twins_of_bit]
 }
@@ -286,6 +319,32 @@ lappend edited $tap_net
 set held 0
 set twins 0
 set operand_nets {}
+
+# A twin on the given net in place of a buffer or inverter, for its
+# de-rotator loads
+proc make_twin {plan source} {
+    lassign $plan inst derot_loads children
+    set name "recovery_twin_$::twins"
+    incr ::twins
+    set twin [odb::dbInst_create $::block [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create $::block "${name}_net"]
+    [$twin findITerm A] connect $source
+    [$twin findITerm Y] connect $twin_net
+    lappend ::operand_nets [$twin_net getName]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    foreach load $derot_loads {
+        $load disconnect
+        $load connect $twin_net
+        incr ::held
+    }
+    foreach child $children {
+        make_twin $child $twin_net
+    }
+    lappend ::new_insts $twin
+    lappend ::edited [net_at $inst Y]
+}
+
 foreach entry $operand_plan {
     lassign $entry bit holds twins_of_bit
     set operand [dict get $taps "operand_n\[$bit\]"]
@@ -295,23 +354,8 @@ foreach entry $operand_plan {
         $iterm connect $operand
         incr held
     }
-    foreach twin_entry $twins_of_bit {
-        lassign $twin_entry inst derot_loads
-        set twin [odb::dbInst_create $block [$inst getMaster] "recovery_twin_$twins"]
-        set twin_net [odb::dbNet_create $block "recovery_twin_${twins}_net"]
-        [$twin findITerm A] connect $operand
-        [$twin findITerm Y] connect $twin_net
-        lappend operand_nets [$twin_net getName]
-        $twin setLocation {*}[$inst getLocation]
-        $twin setPlacementStatus PLACED
-        foreach load $derot_loads {
-            $load disconnect
-            $load connect $twin_net
-            incr held
-        }
-        lappend new_insts $twin
-        lappend edited [net_at $inst Y]
-        incr twins
+    foreach plan $twins_of_bit {
+        make_twin $plan $operand
     }
     lappend edited [dict get $taps "res_data_n\[$bit\]"]
 }
