@@ -48,9 +48,22 @@ for port in ${EQ_REMOVE_PORTS:-}; do
     removed+=(--remove-port "$port")
 done
 
-gatesyn ref --top "$top" "${libs[@]}" "${removed[@]}" -o "$folder/in/ref.v" \
-    --findings "$folder/in/ref.findings" "${sources[@]}" > "$folder/ref.log" 2>&1 \
-    || { tail -20 "$folder/ref.log"; echo "eqcheck: no reference"; exit 1; }
+# EQ_GOLDEN names a netlist that stands as the reference in place of the
+# RTL, such as an ECO's synthesis, itself proved against the RTL.
+golden_paths="['in/ref.v', 'in/ref.v.boxes']"
+if [[ -n ${EQ_GOLDEN:-} ]]; then
+    [[ -f $EQ_GOLDEN ]] || { echo "eqcheck: no reference netlist $EQ_GOLDEN"; exit 1; }
+    if [[ -n ${EQ_REMOVE_PORTS:-} ]]; then
+        python3 scripts/strip_ports.py "$EQ_GOLDEN" "$folder/in/ref.v" --top "$top" --ports $EQ_REMOVE_PORTS
+    else
+        cp "$EQ_GOLDEN" "$folder/in/ref.v"
+    fi
+    golden_paths="in/ref.v"
+else
+    gatesyn ref --top "$top" "${libs[@]}" "${removed[@]}" -o "$folder/in/ref.v" \
+        --findings "$folder/in/ref.findings" "${sources[@]}" > "$folder/ref.log" 2>&1 \
+        || { tail -20 "$folder/ref.log"; echo "eqcheck: no reference"; exit 1; }
+fi
 
 # ------------------------------------------------------------------
 # Netlist and hints
@@ -73,6 +86,9 @@ fi
 # Job
 # ------------------------------------------------------------------
 
+candidate_paths="['in/net.v', 'in/ref.v.boxes']"
+[[ -n ${EQ_GOLDEN:-} ]] && candidate_paths="in/net.v"
+
 quote_list() { local out=""; for item in "$@"; do out+="${out:+, }'$item'"; done; echo "[$out]"; }
 constants=""
 for pair in ${EQ_CONSTANTS:-}; do
@@ -84,8 +100,8 @@ done
 # off, so glitches and crossings are left to sign-off.
 cat > "$folder/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - $golden_paths
+  - $candidate_paths
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quote_list "${liberty[@]}")
