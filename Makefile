@@ -285,11 +285,14 @@ equivalence: equivalence-synth equivalence-layout
 equivalence-synth: $(SYNTH_NETLIST)
 	$(EQ_RUN) $(SYNTH_NETLIST) $(SCANEQ_DIR)/eq/synth $(SYNTH_STAGES)
 
+# EQ_LAYOUT_HINTS is empty where the reference is a netlist (EQ_GOLDEN).
+EQ_LAYOUT_HINTS ?= $(SYNTH_STAGES)
+
 equivalence-layout: EQ_REMOVE_PORTS := scan_out
 equivalence-layout: $(PNR_DIR)/6_final.odb
 	python3 scripts/scan_sim.py --pnr-dir $(PNR_DIR) --write-netlist "$(SCAN_WRITE_NETLIST)" \
 	  --out $(SCANEQ_DIR)/layout --netlist-only
-	$(EQ_RUN) $(SCANEQ_DIR)/layout/$(DESIGN_TOP).v $(SCANEQ_DIR)/eq/layout $(SYNTH_STAGES)
+	$(EQ_RUN) $(SCANEQ_DIR)/layout/$(DESIGN_TOP).v $(SCANEQ_DIR)/eq/layout $(EQ_LAYOUT_HINTS)
 
 # ------------------------------------------------------------------
 # Power figures

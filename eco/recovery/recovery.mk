@@ -107,8 +107,14 @@ recovery-check-floorplan: recovery
 	python3 scripts/check_floorplan.py --def $(RECOVERY_PNR)/6_final.def \
 	  --floorplan-def $(RELEASE_PNR)/1_floorplan.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# The routed netlist taken straight against the twice-patched RTL left the
+# checker without an answer (no relation between the registers found, in
+# unchanged logic too). The reference is therefore the release's synthesis
+# of that RTL, proved against it first, as it is for the sign-off check.
 recovery-equivalence: recovery recovery-synth
-	$(MAKE) --no-print-directory equivalence-layout $(RECOVERY_VARS)
+	$(MAKE) --no-print-directory equivalence-synth $(RECOVERY_VARS)
+	$(MAKE) --no-print-directory equivalence-layout $(RECOVERY_VARS) EQ_GOLDEN=$(RECOVERY_DIR)/synth/$(DESIGN_TOP).v \
+	  EQ_LAYOUT_HINTS=""
 
 recovery-views: recovery
 	$(MAKE) --no-print-directory views $(RECOVERY_VARS)
