@@ -324,9 +324,8 @@ RTL, testbench and model.
        it switches in every slot whatever the tap does.
      - minor
      - The de-rotator's operands are held at zero while no tapped sample is
-       in the difference register (block specification 6.2). Some loads of
-       residual bits 0, 1, 16 and 17 stay on the register for setup slack,
-       which leaves the function unchanged.
+       in the difference register (block specification 6.2), on every
+       path into the de-rotator.
      - Toggle rate of ``u_derot`` at full load before and after in
        *Run 18: power recovery ECO*
    * - P5

@@ -409,11 +409,11 @@ The operands of ``u_derot`` (the residual I and Q, times 8) are held at
 zero while the difference register holds no tapped sample (``res_valid``
 low). The first stage of the de-rotator is combinational ahead of its gated
 registers, and without the hold it would switch with every RX sample of
-every branch. In the routed block some loads of the two lowest bits of I
-and of Q (``res_data`` bits 0, 1, 16 and 17), which start the carry chains
-of the first stage, stay on the register, because a gate there would cost
-setup slack. The function is the same, since the first stage's registers
-load only with a tapped sample.
+every branch. The hold covers every path from the difference register into
+the de-rotator, including those of bits 0, 1, 16 and 17, which start the
+carry chains of the first stage. The first stage's registers load during a
+core reset too, so a path left on the register would load a value there
+where the RTL loads zero.
 
 The capture is void if branch b is disabled at t_s or by a strobe before the
 capture is complete. The active set of branch b cannot change during a
