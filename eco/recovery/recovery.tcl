@@ -136,8 +136,21 @@ proc get_name {iterm} {
 # stage take the register's value during a core reset, where the RTL takes
 # zero, and the routed netlist would no longer be equivalent to the RTL.
 # The repair below recovers the slack.
+# A buffer or inverter may also carry a scan hop, whose scan input is no
+# function load: it stays on the register, and only its de-rotator loads
+# move to a twin.
+proc reaches_scan {iterm} {
+    set inst [$iterm getInst]
+    if {[is_register $inst] || ![is_buffer $inst]} { return 0 }
+    foreach load [[net_at $inst Y] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] eq "SI" || [reaches_scan $load]} { return 1 }
+    }
+    return 0
+}
+
 proc derot_only {iterm} {
-    return [only_in [reached_registers $iterm] u_derot.]
+    return [expr {[only_in [reached_registers $iterm] u_derot.] && ![reaches_scan $iterm]}]
 }
 
 proc reaches_derot {iterm} {
