@@ -33,3 +33,20 @@ pimc-eco,setup_slack_ns,0.011754
 pimc-eco,synth_cells,83801
 pimc-eco,timed_endpoints,77918
 pimc-eco,wire_length_um,711436
+pimc-recovery,bench_cycles,62362
+pimc-recovery,bench_rx_samples_per_cycle,1
+pimc-recovery,bench_window_end_ns,30210.3
+pimc-recovery,bench_window_start_ns,1703.14
+pimc-recovery,cell_area_um2,15145.8
+pimc-recovery,core_area_um2,47709.4
+pimc-recovery,die_area_um2,49734.5
+pimc-recovery,excepted_endpoints,264
+pimc-recovery,exceptions,14
+pimc-recovery,hold_slack_ns,0.007043
+pimc-recovery,max_delays_ns,0.678
+pimc-recovery,period_ns,0.678168
+pimc-recovery,power_mw,119.138
+pimc-recovery,setup_slack_ns,0.011992
+pimc-recovery,synth_cells,83190
+pimc-recovery,timed_endpoints,77918
+pimc-recovery,wire_length_um,712554

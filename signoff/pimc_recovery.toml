@@ -115,19 +115,19 @@ reason = "response FIFO words, read only after the synchronized write pointer sh
 start  = "build/eco/pnr/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Goals of the ECO. The bound on rerouted nets and the power bound are
-# derived in the run record of release 1.2: power_mw is the full-load
-# target of 79.97 mW of standard cells scaled by the sign-off command's
-# reading of release 1.1 (82.66 against 84.18 mW), with release 1.1's
-# 45.37 mW of SRAM. The skew bounds are release 1.0's 29.9 and 18.5 ps
-# plus 5 and 2 ps.
+# Goals of the ECO, derived in the run record of release 1.2. The bound on
+# rerouted nets is three times the 149 nets that the edits touch, clock
+# nets included. power_mw is the full-load target of 79.97 mW of standard
+# cells scaled by the sign-off command's reading of release 1.1 (82.66
+# against 84.18 mW), with release 1.1's 45.37 mW of SRAM. The skew bounds
+# are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
 [[goal]]
 figure = "cells_added"
 max    = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 450
 
 [[goal]]
 figure = "power_mw"
