@@ -304,8 +304,8 @@ RTL, testbench and model.
        rerouted, which the bound on rerouted nets counts (block
        specification 11).
      - Clock report of releases 1.0, 1.1 and 1.2 by register group
-       (counters, their neighbours, port registers) in *Run 18: power
-       recovery ECO*; the ECO's sign-off goals on register and port skew
+       (counters, their neighbours, port registers) in *Runs 18 and 19:
+       power recovery ECO*; the ECO's sign-off goals on register and port skew
    * - P3
      - An earlier counter clock costs hold on the paths that the counters
        launch (read multiplexer, scan hop from the last counter flop) and
@@ -316,7 +316,7 @@ RTL, testbench and model.
      - The repair covers the fan-in and fan-out of every flop and gate
        whose clock moves, scan hops included, in both modes.
      - Repair scope and the setup at SS and hold at FF of those paths in
-       both modes, before and after, in *Run 18: power recovery ECO*
+       both modes, before and after, in *Runs 18 and 19: power recovery ECO*
    * - P4
      - The difference register behind ``res_data`` loads in every valid slot
        of every branch, and stage 1 of ``u_derot`` (four 22-bit sums and the
@@ -327,7 +327,7 @@ RTL, testbench and model.
        in the difference register (block specification 6.2), on every
        path into the de-rotator.
      - Toggle rate of ``u_derot`` at full load before and after in
-       *Run 18: power recovery ECO*
+       *Runs 18 and 19: power recovery ECO*
    * - P5
      - With B = 511 the residual capture completes last, about 23 cycles
        after its last sample was on the port, and about five more samples

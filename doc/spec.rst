@@ -671,6 +671,21 @@ Partial load    1,862 to 6,422     30.24            36.0%       at most 55%
 Idle            1,682 to 4,644     4.95             5.9%        at most 15%
 ==============  =================  ===============  ==========  ===========
 
+The ECOs change the figures as given below, with the full-load run of
+release 1.1 (``workload_clipped``, the full load with one clipped RX sample
+of each branch in 500 cycles), from the run records *Runs 15 to 17:
+saturation counters by functional ECO* and *Runs 18 and 19: power recovery
+ECO*. Release 1.2 must draw at most 79.97 mW at full load, 5% below
+release 1.1.
+
+==============  ======================  ======================
+Run             Release 1.1 (mW)        Release 1.2 (mW)
+==============  ======================  ======================
+Full load       84.18 (100%)            75.13 (100%)
+Partial load    30.37 (36.1%)           30.20 (40.2%)
+Idle            5.02 (6.0%)             4.85 (6.5%)
+==============  ======================  ======================
+
 SRAM power in the full-load window is 12.88 mW. It comes from the macros'
 abstract Liberty models and is an estimate. The sign-off power check adds the
 IR-analysis allowance of 4 mW per 256x64 and 2.5 mW per 128x64 (32.5 mW) to
@@ -786,9 +801,9 @@ its stage) and their logic, planned at 300 to 600 cells and bounded at
 1,000. The cells added and their area are given in the ECO's run record.
 Release 1.2 changes the residual tap, the de-rotator's operands and the
 counters' clock by a second ECO on the routed block of release 1.1
-(section 11). It adds a few tens of cells, bounded at 200, and moves or
-removes no cell of release 1.1. Its figures are given in the run record *Run 18: power
-recovery ECO*.
+(section 11). It adds 90 cells, bounded at 200, and moves or removes no
+cell of release 1.1. Its figures are given in the run record *Runs 18 and
+19: power recovery ECO*.
 
 The outline was sized once, at RTL freeze, so that the floorplan-stage
 figure came to 62%, and is now fixed (section 10.3). Placement repair,
@@ -865,4 +880,4 @@ Clear strobes        leaf buffer of their own, beside the nearest free      the 
 ===================  =====================================================  ==================================
 
 The arrivals by register group of releases 1.0, 1.1 and 1.2 are given in
-the run record *Run 18: power recovery ECO*.
+the run record *Runs 18 and 19: power recovery ECO*.
