@@ -337,3 +337,38 @@ The chain file of release 1.1 is ``build/eco/pnr/scan_chains.txt``. A
 shift of 1,196 cycles loads every chain. The host clears a counter by
 writing any value to it, and reads the count of the cycle in which the
 register file samples it for that word.
+
+10. Release 1.2
+===============
+
+Release 1.2 lowers the full-load power by a second ECO on the routed block
+of release 1.1 (block specification, section 11). The registers and the
+function at the ports are those of release 1.1. What changes for the chip is
+listed below. The figures are those of the release run of release 1.2
+(run 19), with its views in ``build/recovery/views`` and committed under
+``views/recovery/``.
+
+=====================  ========================================================================
+Item                   Change from release 1.1
+=====================  ========================================================================
+Registers              None
+Pins and outline       None. The abstract LEF is equal, byte for byte, to release 1.1's and
+                       release 1.0's.
+Netlist                90 cells added (7.7 um2), none removed or moved, 161 changed to the
+                       SLVT flavour in place; 94,829 placed cells. The netlist must be
+                       taken anew.
+Liberty                Rebuilt from the ECO's block, one session a corner; same pins and arcs,
+                       new timing figures
+Clocks                 The counters, flag stage and clear strobes leave the tree by buffers
+                       of their own. Largest register skew 29.7 ps (72.9 ps in release 1.1),
+                       port skew 18.8 ps (39.4 ps)
+Scan                   No flop added; chains and their order as in release 1.1
+Power                  75.13 mW full load with clipped samples, 30.20 mW partial, 4.85 mW
+                       idle (standard cells at TT; 84.18, 30.37 and 5.02 mW before)
+IR drop                1.66% VDD, 1.54% VSS, as before
+=====================  ========================================================================
+
+The SPEF, the netlists and the SDC of release 1.2 come from ``make
+recovery-views``. A top that was closed with release 1.1's Liberty must be
+timed again with release 1.2's, because the models are rebuilt from the new
+layout, whose clock tree has three more branches.

@@ -6,10 +6,107 @@
 Gangjin-PIMC release notes
 =================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 is release 1.1 with a second ECO that lowers the full-load
+power. The residual tap opens in the solver's capture state for RX samples
+of the captured branch only, and the de-rotator's operands are held at zero
+between tapped samples, so ``u_derot`` runs for the 128 samples of a
+capture and its drain instead of for every RX sample of a solve (block
+specification, sections 6.2, 6.8 and 11). The counters, flag stage and
+clear strobes of release 1.1 get clock branches of their own, which brings
+the register and port skew back to release 1.0's. Function at the ports is
+unchanged. The release is commit f441bf3. ``make final`` and ``make eco``
+rebuild releases 1.0 and 1.1 bit for bit, and ``make recovery`` applies
+``eco/recovery/rtl.patch`` after release 1.1's patch and adds the change to
+release 1.1's routed database: 90 cells of 7.7 um2, none of release 1.1
+moved or removed, 161 resized to the SLVT flavour, 189 nets rerouted. The
+run record *Runs 18 and 19: power recovery ECO* describes the stage, the
+power by unit and clock arrivals by group, and what failed on the way.
+
+RELEASE_RUN
+
+1.2 Views
+---------
+
+The views of release 1.2 are built by ``make recovery-views`` into
+``build/recovery/views`` by the release's scripts. The abstract and the
+three Liberty models are committed under ``views/recovery/``, and the
+sign-off run of the ECO holds them equal to the rebuilt ones. The abstract
+is equal, byte for byte, to release 1.1's, so pins, pin order and outline
+are unchanged. The Liberty models are rebuilt, one session a corner. The
+view checks passed as for release 1.0 (section 3.2), with ``make
+pin-access`` routing a test top to all 70 RX pins without a violation.
+
+1.3 Targets and results
+-----------------------
+
+The targets of the requirements and of this release, and the results of
+the release run on the release 1.2 block, are given below.
+
+========================================  ==============  ========================================
+Target                                    Limit           Result
+========================================  ==============  ========================================
+Full-load standard-cell power             at most 79.97   75.13 mW (84.18 mW in release 1.1)
+Setup at SS 0.63 V 100 C, 5% OCV          slack >= 0      +12.0 ps (func), +829 ps (shift)
+Hold at SS and FF                         slack >= 0      +21.1 ps (SS), +7.0 ps (FF), both modes
+SLVT share of cells                       at most 25%     12.45%
+Idle standard-cell power / full load      at most 15%     6.46% (4.85 of 75.13 mW)
+Partial-load power / full load            at most 55%     40.19% (30.20 of 75.13 mW)
+Flops behind clock gates                  at least 90%    98.11%
+RX latency, input to output register      at most 4       3 cycles
+Static IR drop per rail                   at most 3%      1.66% (VDD), 1.54% (VSS)
+RX samples per cycle                      1.0             1.0
+Die area of the frozen outline            49,735 um2      49,734 um2
+ECO cells added                           at most 200     90 (7.7 um2)
+ECO nets rerouted                         at most 450     189
+Power check (sign-off, SRAM included)     at most 123.90  119.14 mW
+Largest register skew                     at most 34.9    29.7 ps
+Port skew                                 at most 20.5    18.8 ps
+Release cells moved or removed            none            none (frozen placement, ports, pins)
+========================================  ==============  ========================================
+
+The full-load power is that of ``workload_clipped``. The bounds on rerouted
+nets and on the sign-off power figure are derived in the run record, and
+the skew bounds are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
+
+1.4 Known limits
+----------------
+
+The limits of release 1.0 (section 3.4) hold, with 94,829 placed cells.
+The block's worst setup path in the flow's timing is the flag register's
+input (+5.2 ps). The partial-load power falls by less than the full load,
+so its share rises from 36.1% to 40.2%. The units whose clocks run without
+work in the partial and idle runs, listed in section 6 of the run record
+(``u_nco.u_delay_gate``, ``u_basis_live.u_gate_envelope``, the lanes'
+output gates, ``u_bulk.u_gate_input`` and the counters' event gate), are
+left for a later release.
+
+1.5 Open items
+--------------
+
+``tb/pending`` lists nothing. The mutant check of this configuration
+catches 26 of 30 mutants over all modules and 17 of 20 in control logic.
+Of its survivors, two only open a clock gate, which the four-state check
+of release 1.2 catches, and five were answered by reading the RTL, with no
+proof run (``eco/recovery/mutants.rst``). The catch of mutant 24 rests on
+the case ``solve_branches`` fixing the length of one solve in cycles,
+which the specification only bounds. The proof that mutant 106 of release
+1.1 leaves every output unchanged (``make eco-mutant-proofs``) was still
+undecided after 1,800 s, so the target fails on it, and the claim for that
+mutant rests on the reasoning of the release 1.1 run record (section 8).
+The project's equivalence proof takes the release's synthesis of the
+twice-patched RTL as its reference, because taken straight against the RTL
+the checker gave no answer.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO: four saturation
@@ -42,7 +139,7 @@ equivalence proofs, the power figures, the clock report, the cell
 statistics, the floorplan and scan check, the view checks and the
 pin-access check. Later commits change documents and pictures only.
 
-1.2 Views
+2.2 Views
 ---------
 
 The views of release 1.1 are built by ``make eco-views`` into
@@ -51,11 +148,11 @@ the three Liberty models are committed under ``views/eco/``, and the ECO's
 sign-off run holds them equal to the rebuilt ones. The abstract is equal,
 byte for byte, to release 1.0's: the pins, their order and the outline are
 unchanged. The Liberty models are rebuilt from the ECO's block. The view
-checks passed as for release 1.0 (section 2.2), with ``make pin-access``
+checks passed as for release 1.0 (section 3.2), with ``make pin-access``
 routing a test top to all 70 RX pins without a violation. The netlist
 holds the 73 new flops on the scan chains (integration notes, section 9).
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run on the
@@ -84,16 +181,16 @@ full-load case with one clipped RX sample of each branch in 500 cycles.
 The setup figure is that of a counter path, the hold figure that of a
 release path.
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
-The limits of release 1.0 (section 2.4) hold, with 94,739 placed cells.
+The limits of release 1.0 (section 3.4) hold, with 94,739 placed cells.
 The counters' clock branch arrives up to 25 ps after the latest register
 of release 1.0 at SS, so the largest register skew is 72.9 ps (29.9 ps in
 release 1.0) and the port skew 39.4 ps (18.5 ps). The counters' paths meet
 setup with 6.2 ps and the flag's with 8.0 ps by the flow's extraction.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The ECO's mutant check draws in the
@@ -107,10 +204,10 @@ specification, and the case ``commit_strobe`` places strobes zero, one and
 two cycles after a staged ENABLE and NCO_STEP write. The release RTL passes
 it, so no RTL change followed.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
@@ -128,7 +225,7 @@ cell statistics, the view checks and the pin-access check. The run record
 *Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
 commits change documents and pictures only.
 
-2.2 Views
+3.2 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views`` and are
@@ -153,7 +250,7 @@ View                     Checks passed
 ``pimc_*.saif``          Written by ``make power`` for the three workloads
 =======================  =====================================================
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run are
@@ -174,7 +271,7 @@ RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits below hold for this release and are stated in the README and
@@ -190,7 +287,7 @@ the integration notes:
 - The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The sign-off mutant check leaves

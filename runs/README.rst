@@ -17,8 +17,11 @@ The pictures in this folder are of the block of runs 13 and 14:
 ``pimc_final.png`` (``make picture``), ``pimc_place.png`` (``make place``),
 ``pimc_density.png`` and ``pimc_congestion.png`` (``make maps``).
 ``pimc_eco.png`` (``make eco-picture``) marks the cells that the ECO of
-release 1.1 added, on the block of run 17. Runs 15 to 17 are of the ECO's
-configuration; the cell count and area are the sign-off command's.
+release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
+(``make recovery-picture``) those that the ECO of release 1.2 added, on the
+block of runs 18 and 19. Runs 15 to 17 are of the first ECO's
+configuration and runs 18 and 19 of the second's; the cell count and area
+are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +242,27 @@ configuration; the cell count and area are the sign-off command's.
      - 94,739
      - 15,138
      - ``12_eco.rst``
+   * - 18
+     - cd4c3ab
+     - 3
+     - release 1.2 ECO whole sign-off, recorded, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,829
+     - 15,146
+     - ``13_recovery.rst``
+   * - 19
+     - f441bf3
+     - 3
+     - RUN19_STAGE
+     - +12.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 94,829
+     - 15,146
+     - ``13_recovery.rst``

@@ -13,60 +13,67 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: signed off, release 1.1.** Release 1.1 is release 1.0 with one
-functional ECO that adds four saturation counters (SAT_COUNT at 0x018 to
-0x01B). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 8a1d1e6 (run 17) built release 1.0 from the RTL, added the ECO to its
-routed database, and gave SIGNOFF PASS under the release bars on both
-configurations: release 1.0 with 30 checks passed, the ECO with 31 passed,
-its record check holding all 19 figures to run 16. The project's own
-scripts passed on both blocks in the same command, which took 62 minutes.
-`signoff/pending` is empty. The release
-notes, *Gangjin-PIMC release notes*, are in `doc/`.
+**Status: signed off, release 1.2.** Release 1.2 is release 1.1 with a
+second ECO that lowers the full-load power by 10.8%: the residual tap opens
+only while the solver captures, for samples of the captured branch, and the
+de-rotator's operands are held between tapped samples. Function at the
+ports is unchanged. `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit f441bf3 (run 19) built releases 1.0, 1.1 and 1.2 and
+gave SIGNOFF PASS under the release bars on all three configurations.
+RELEASE_SUMMARY `tb/pending` is empty. The release notes, *Gangjin-PIMC
+release notes*, are in `doc/`.
 
-Release 1.0 is commit 6e8eded. `make final` at this or any later commit
-still rebuilds its routed database bit for bit (final DEF MD5
-aa80dbbc1d37dcf27db8ebea57149f15), and `make signoff` at 6e8eded is its
-sign-off. The ECO's patches, logic and stage are in `eco/`; `make eco`
-builds release 1.1 in `build/eco` from the release's database.
+Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
+any later commit, `make final` rebuilds the routed database of release 1.0
+bit for bit (final DEF MD5 aa80dbbc1d37dcf27db8ebea57149f15), `make eco`
+adds release 1.1's ECO to it (5a222c35a41fc572cff96cf022a1ab6f), and
+`make recovery` adds release 1.2's ECO to that (RELEASE_MD5). The first
+ECO's patches, logic and stage are in `eco/`, the second's in
+`eco/recovery/`.
 
 ## Targets
 
 The targets of the requirements are listed below for the routed block of
-release 1.1, with the measured figure and the run that gave it. Runs are
+release 1.2, with the measured figure and the run that gave it. Runs are
 numbered as in the run table in `runs/`. The figures marked "own" come from
 the project's own scripts on that block in the same run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +6.1 ps func, +797 ps shift | run 17 |
-| Hold at SS and FF | slack >= 0 | +7.0 ps at FF, +23.0 ps at SS | run 17 |
-| SLVT share of cells | <= 25% | 12.24% of 94,739 cells | run 17, own `make eco-cell-stats` |
-| Idle power / full load | <= 15% | 5.97% (5.02 of 84.18 mW) | run 17, own `make eco-power` |
-| Partial-load power / full load | <= 55% | 36.07% (30.37 of 84.18 mW) | run 17, own `make eco-power` |
-| Flops behind clock gates | >= 90% | 98.11% (18,696 of 19,056) | run 17, own `make eco-cell-stats` |
-| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 17 |
-| Static IR drop per rail | <= 3% | 1.66% VDD, 1.54% VSS | run 17 |
-| RX samples per cycle, sustained | = 1.0 | 1.0 | run 17 |
-| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 17 |
-| Placed cells | about 85,000 | 94,739 at LANES = 3 | run 17 |
-| ECO: cells added | <= 1,000 | 529 (69.1 um2), none of release 1.0 moved or removed | run 17 |
-| ECO: nets rerouted | <= 2,000 | 746 | run 17 |
+| Full-load standard-cell power | <= 79.97 mW (5% below release 1.1) | 75.13 mW (84.18 mW in release 1.1) | run 19, own `make recovery-power` |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +12.0 ps func, +829 ps shift | run 19 |
+| Hold at SS and FF | slack >= 0 | +7.0 ps at FF, +21.1 ps at SS, both modes | run 19 |
+| SLVT share of cells | <= 25% | 12.45% | run 19, own `make recovery-cell-stats` |
+| Idle power / full load | <= 15% | 6.46% (4.85 of 75.13 mW) | run 19, own `make recovery-power` |
+| Partial-load power / full load | <= 55% | 40.19% (30.20 of 75.13 mW) | run 19, own `make recovery-power` |
+| Flops behind clock gates | >= 90% | 98.11% (18,696 of 19,056) | run 19, own `make recovery-cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 19 |
+| Static IR drop per rail | <= 3% | 1.66% VDD, 1.54% VSS | run 19 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 19 |
+| Die area, frozen outline | <= 49,735 um2 | 49,734 um2 | run 19 |
+| Placed cells | about 85,000 | 94,829 at LANES = 3 | run 19 |
+| Hand-off views | LEF with the notch open, Liberty per corner, netlist, SPEF, SDC | built and read back; LEF equal to release 1.0's; pin access 70 RX pins, 0 DRC | run 19, own `make recovery-views` |
+| ECO: cells added | <= 200 | 90 (7.7 um2), none of release 1.1 moved or removed | run 19 |
+| ECO: nets rerouted | <= 450 (derived) | 189 | run 19 |
+| ECO: sign-off power check | <= 123.90 mW (derived) | 119.14 mW | run 19 |
+| ECO: largest register skew | <= 34.9 ps | 29.7 ps (72.9 ps in release 1.1) | run 19 |
+| ECO: port skew | <= 20.5 ps | 18.8 ps (39.4 ps in release 1.1) | run 19 |
 
-Release 1.0 measured, in the same run: setup +11.7 ps, hold +7.0 ps at FF,
-SLVT 12.25%, idle 5.89% and partial 35.99% of 84.04 mW, 98.12% gated
-flops, the same IR drop and 94,210 placed cells.
+Releases 1.0 and 1.1 measured, in the same run: RELEASE_OTHERS
 
 The power figures are standard-cell power at TT from gate-level activity of
 the routed netlist over the three workloads of section 8.2 of the block
 specification, with parasitics extracted from the routed layout and SRAMs
-excluded. The full-load workload of release 1.1 is the release's with one
-clipped RX sample of each branch in 500 cycles (`workload_clipped`), so
-that the counters count. The run record *Run 8: power figures on the
-full-load window* reconciles them with the sign-off command's own power
-check, which includes the SRAMs. Clock arrivals per clock and corner, the
-pins, the power grid, the IR budget and what release 1.1 changes for the
-chip are in the *Gangjin-PIMC integration notes*.
+excluded. The full-load workload of releases 1.1 and 1.2 is release 1.0's
+with one clipped RX sample of each branch in 500 cycles
+(`workload_clipped`), so that the counters count. The run record *Run 8:
+power figures on the full-load window* reconciles them with the sign-off
+command's own power check, which includes the SRAMs. Power by unit and
+gate duty before and after the ECO, clock arrivals by register group for
+the three releases and the worst paths through the new logic are in the
+run record *Runs 18 and 19: power recovery ECO*. Clock arrivals per clock
+and corner, the pins, the power grid, the IR budget and what releases 1.1
+and 1.2 change for the chip are in the *Gangjin-PIMC integration notes*.
 
 The RTL of release 1.0 is frozen at commit ce09358 and locked. The frozen
 outline is an L core of 31,131 um2 at 62% starting utilization in a die
@@ -75,27 +82,38 @@ derives it.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending`. The weaknesses below are known and
-stay in the release:
+Nothing is open in `tb/pending`. The weaknesses below are known and stay
+in the release:
 
-- The placed cell count is 94,739, 11% over 85,000 at the lowest accepted
+- The placed cell count is 94,829, 12% over 85,000 at the lowest accepted
   `LANES`, because the solver and the two rotators came out larger than
   planned, and the block has 10 SRAM macros rather than the 15 of 8 lanes.
-- The counters' clock branch arrives up to 25 ps after the latest release
-  register at SS, which raises the largest register skew from 29.9 to
-  72.9 ps and the port skew from 18.5 to 39.4 ps. The counters' paths meet
-  setup by 6.2 ps (flow extraction).
 - The sign-off mutant checks leave survivors within their bars: four in
-  release 1.0 (27 of 30 and 19 of 20 caught) and four in the ECO's draw
-  (28 of 30 and 18 of 20). The project's four-state bench catches the
-  clock-gate enables among them; the others change no output (run records
-  *Runs 10 and 11* and *Runs 15 to 17*).
+  release 1.0 (27 of 30 and 19 of 20 caught), four in release 1.1's draw
+  (28 of 30 and 18 of 20) and seven in release 1.2's (26 of 30 and 17 of
+  20). The project's four-state bench catches the clock-gate enables among
+  them; the others were answered by reading the RTL, with no proof run,
+  except mutant 20 of release 1.1, which the equivalence checker proves.
+  The proof for mutant 106 of release 1.1 (`make eco-mutant-proofs`, not in
+  CI) was undecided after 1,800 s and fails; its claim rests on reasoning
+  (run record *Runs 15 to 17*, section 8). Release 1.2's draw reaches its
+  bar by the catch of mutant 24, which rests on the case `solve_branches`
+  fixing the length of one solve in cycles, which the specification only
+  bounds (`eco/recovery/mutants.rst`).
+- The equivalence proof of release 1.2's routed netlist takes the
+  release's synthesis of the twice-patched RTL as its reference, proved
+  against that RTL; taken straight against the RTL the checker gave no
+  answer.
+- Units whose clocks run without work in the partial and idle runs
+  (`u_nco.u_delay_gate`, `u_basis_live.u_gate_envelope`, the lanes' output
+  gates, `u_bulk.u_gate_input`, the counters' event gate) are named for a
+  later release, with their figures, in the run record of release 1.2.
 - The reference model of release 1.0 copied staged branch enables and NCO
   steps at a strobe in the cycle of the write, where the specification
   copies them two or more cycles later. The model is fixed, and the case
   `commit_strobe` now places strobes zero, one and two cycles after a
   staged write; the release RTL passes it.
-- The sign-off rtl check rests about 1,060 of 57,775 compare points on
+- The sign-off rtl check rests about 1,060 of 58,000 compare points on
   random cycles, and its DRC deck ran on 103 of the die's 512 windows.
 - The IR check takes the supply as ideal along every M9 strap; real bump
   positions will give a higher drop. The SRAM power figures rest on the
@@ -118,16 +136,16 @@ and mutant checks, the flow at full size from the RTL to the GDS, the gate on
 the final stage's reports, the early checks on the placed block, the
 floorplan and scan check, the equivalence proof of the routed netlist, and
 the tests of the own checks that read a built layout (`make test-built`).
-It then builds the ECO on the routed block and runs the ECO configuration's
-function checks, its flow gate, its floorplan and scan check and the
-equivalence proof of its routed netlist with the patched RTL. It takes
-about 20 minutes. Other targets:
+It then builds release 1.1's ECO on the routed block and release 1.2's ECO
+on that, and runs each ECO configuration's function checks, its flow gate,
+its floorplan and scan check and the equivalence proof of its routed
+netlist. It takes CI_TIME. Other targets:
 
 | Target | Result |
 |---|---|
 | `make final` | Routed block and GDS in `build/pnr` (about 4 minutes) |
 | `make views` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole sign-off runs of release 1.0 and of the ECO, and the project's own checks on both blocks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off runs of releases 1.0, 1.1 and 1.2, and the project's own checks on each block (`SIGNOFF_FLAGS=--release` for a release) |
 | `make power` | The three power figures from gate-level activity |
 | `make clock-report` | Skew and insertion delay per clock |
 | `make scan-sim` | Shift through every scan chain of the routed netlist |
@@ -141,6 +159,13 @@ about 20 minutes. Other targets:
 | `make eco-views`, `eco-power`, `eco-scan-sim`, ... | The targets above on the ECO's block, with the patched copies of the RTL and benches |
 | `make eco-paths` | Worst paths through the new logic and the RX path, release against ECO |
 | `make eco-picture` | The ECO's cells on the layout (`build/eco/pimc_eco.png`) |
+| `make eco-mutant-proofs` | Proofs that mutants 20 and 106 of release 1.1 change no output (not in CI; 106 is undecided) |
+| `make recovery` | Release 1.2: the second ECO on the routed block of release 1.1, in `build/recovery/pnr` (about 7 minutes) |
+| `make recovery-views`, `recovery-power`, `recovery-scan-sim`, ... | The release's targets on the release 1.2 block, with the twice-patched copies |
+| `make recovery-power-units` | Power by unit with every clock gate's duty and its flops' power (`make power-units` on release 1.0, `eco-power-units` on 1.1) |
+| `make recovery-clock-groups` | Clock arrivals by register group for releases 1.0, 1.1 and 1.2 |
+| `make recovery-paths` | Worst paths through the new logic and the counters, release 1.1 against 1.2 |
+| `make recovery-picture` | The second ECO's cells on the layout (`build/recovery/pimc_recovery.png`) |
 
 Every stage reruns only when the content of its inputs changes.
 
@@ -157,8 +182,8 @@ Every stage reruns only when the content of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | Layout stages and the floorplan script |
 | `scripts/` | The project's own checks |
-| `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic, its synthesis and layout stage |
-| `views/` | Committed abstract and Liberty of release 1.0, and of release 1.1 in `views/eco/` |
-| `signoff/` | Sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic and its layout stage, the mutant proofs; release 1.2 ECO in `eco/recovery/` |
+| `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/` and of release 1.2 in `views/recovery/` |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 1.2, and the locked limits |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands, synthesis script and tool versions |
