@@ -252,11 +252,18 @@ goal ``nets_rerouted`` at most 2,000. The runs rerouted 897 (run 15) and
 The counters' clock branch arrives later than the release's registers
 (``make eco-clock-report``: 299 ps late at SS against 274 ps for the
 latest release register), so the largest register skew that sign-off
-reports rises from 29.9 ps to 72.9 ps. The new gates load a trunk net of
-the tree, which delays the leaves below it by a few picoseconds, so the
-port skew rises from 18.5 ps to 39.4 ps. The clock check, which holds the
-registers at the ports near their mean arrival, passes, and no path
-fails. The mutant check of the ECO
+reports rises from 29.9 ps to 72.9 ps. The port skew rises from 18.5 ps
+to 39.4 ps because of the counters themselves, not of the release's
+registers. The sign-off clock check of release 1.1 in run 19 reads it in
+shift mode at SS, where the counter flops are among the 3,542 port
+registers, at ``g_count[2].value[2]``, whose clock arrives at 275.0 ps
+against a mean of 235.7 ps. This corrects an earlier version of this
+record, which put the rise down to the load of the new gates on a trunk
+net of the tree without a measurement. The release registers that moved
+are measured by group in the run record *Runs 18 and 19: power recovery
+ECO*, section 7 (up to 14 ps, on leaves 138 to 142 and under the register
+file's gates). The clock check, which holds the registers at the ports
+near their mean arrival, passes, and no path fails. The mutant check of the ECO
 draws in the modules that the ECO changes or adds, most of whose lines are
 the release's. Its four survivors change no output: two only open a clock
 gate, which the four-state check catches (``tests/test_eco_xcheck.py``

@@ -87,14 +87,19 @@ The stage takes about 7 minutes on 8 threads. Its log gives::
     recovery: 90 cells added, 7.7 um2
 
 The picture ``pimc_recovery.png`` (``make recovery-picture``) marks the
-ECO's cells on the layout.
+ECO's cells in green on the window of release 1.1's picture, x = 70 to
+200 um and y = 0 to 78 um: the operand gates and twins beside the
+difference register at the top left, and the tap buffers and clock
+branches further east. Cells outside that window are not shown.
 
 3. What failed on the way
 =========================
 
 The configuration ``signoff/pimc_recovery.toml`` passed ``signoff
 validate`` and a subset run (frozen, electrical, slack) on the third
-layout below, before the ECO was complete. The ECO stage then ran seven
+layout below, before the ECO was complete. Its early run (``--early`` on
+``eco_1_insert.def``: lock, placement, exceptions, constrained and sdc
+passed) was made only on run 7, after the ECO was complete. The ECO stage then ran seven
 times. Each fault below was found by a check of the project or of
 sign-off, and each fix went into the next run.
 
@@ -151,11 +156,15 @@ lines:
     PASS  power        4 of 4 items passed, 1043 s
     PASS  rtl          7 of 7 items passed, 1189 s
             note: not a full proof: 1055 of 57994 compare points rest on 20000 random cycles
+    PASS  gatesim      24 of 24 items passed, 1303 s
     PASS  mutants      17 of 17 items passed, 1432 s
     PASS  goals        7 of 7 items passed, 0 s
     SIGNOFF PASS pimc-recovery: 30 passed; not applicable: antenna, levels, faults, record
 
-The goals of the configuration were met as follows.
+The bench check ran every case on the twice-patched RTL, the locked cases
+of release 1.1 among them, and the gatesim check ran them on the
+synthesized and the final netlist. The goals of the configuration were met
+as follows.
 
 =================  ==========  ==========
 Goal               Bound       Run 18
@@ -293,7 +302,11 @@ the flag stage's input), the 164 registers on the eight leaves below
 now also carries the flag stage's delay buffer (+4.0 to +4.5 ps), and
 leaves 138 to 140 (+3.6 ps). Sign-off
 reads the largest register skew as 29.7 ps and the port skew as 18.8 ps
-(run 18), against 29.9 and 18.5 ps in release 1.0.
+(run 18), against 29.9 and 18.5 ps in release 1.0. In release 1.1 it read
+72.9 ps and 39.4 ps; its port skew lay in shift mode at SS at the counter
+flop ``g_count[2].value[2]`` (275.0 ps against a mean of 235.7 ps, run 19),
+since the counters are among that mode's port registers. The record of
+runs 15 to 17 is corrected with this figure.
 
 8. Worst paths through the new logic and the counters
 =====================================================
@@ -353,3 +366,25 @@ standard cells is scaled by that ratio to 78.53 mW, and the 45.37 mW of
 SRAM is added, which gives ``power_mw`` at most 123.90. Run 18 read 119.14
 mW, 73.76 mW of it standard cells, the same ratio to the own script's
 75.13 mW as in release 1.1.
+
+10. Release run
+===============
+
+RELEASE_SECTION
+
+11. Not run or not judged
+=========================
+
+The flow's timing of the flag's path was not traced to its cause (section
+8). The units named in section 6 run without work and are left as they
+are. Of the survivors of this configuration's mutant check, five were
+answered by reading the RTL and no proof was run; the catch of mutant 24
+rests on a case that fixes the length of one solve in cycles
+(``eco/recovery/mutants.rst``). The four-state check gave the same lines on the
+routed netlist as on the RTL (``make recovery-xcheck-netlist``: 20 tap and
+de-rotator gates shut outside 4 captures and their drains, the solver's
+capture and engine gates shut while solves compute and before captures
+were complete); the tests that show it failing ran on the RTL only. The sign-off
+rtl check rests 1,055 of 57,994 compare points on random cycles, and the
+DRC deck ran on 103 of the die's 512 windows, as in release 1.1. The scan
+check simulates shift only.
