@@ -28,7 +28,22 @@ moved or removed, 161 resized to the SLVT flavour, 189 nets rerouted. The
 run record *Runs 18 and 19: power recovery ECO* describes the stage, the
 power by unit and clock arrivals by group, and what failed on the way.
 
-RELEASE_RUN
+The release run (run 19) was ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=12`` from a clean checkout of f441bf3, with ``build/`` a new
+link to an empty folder. It built release 1.0, release 1.1 on it and
+release 1.2 on that, and ran the sign-off command on each configuration
+with the project's own scripts on each block. It took 88 minutes. All
+three gave SIGNOFF PASS under the release bars: release 1.0 with 30 checks
+passed, release 1.1 with 31 and release 1.2 with 31 (antenna, levels and
+faults had nothing to judge), its record check holding all 19 figures to
+run 18 and its frozen check finding no change of ports, pins, pin order,
+outline or placement. The final DEF MD5 sums were those of releases 1.0 and
+1.1 and b4ecf747168606b29769c14b1d7a1d19 for release 1.2. Every own script
+passed on the release 1.2 block: the four-state checks on RTL and routed
+netlist, the scan shift check, both equivalence proofs, the power figures
+and power by unit, the clock report and clock groups, the cell statistics,
+the floorplan and scan check, the view checks and the pin-access check.
+Later commits change documents and the way the CI script installs pytest.
 
 1.2 Views
 ---------

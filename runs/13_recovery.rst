@@ -370,7 +370,45 @@ mW, 73.76 mW of it standard cells, the same ratio to the own script's
 10. Release run
 ===============
 
-RELEASE_SECTION
+Run 19 was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` from
+a clean checkout of f441bf3, with ``build/`` a new link to an empty folder.
+It built release 1.0 from the RTL, release 1.1 on it and release 1.2 on
+that, and ran each configuration's sign-off and the own scripts on each
+block. It took 88 minutes. The final DEF MD5 sums were
+aa80dbbc1d37dcf27db8ebea57149f15, 5a222c35a41fc572cff96cf022a1ab6f and
+b4ecf747168606b29769c14b1d7a1d19, the last equal to the layout of run 18.
+The last lines of the three sign-off runs were:
+
+::
+
+    SIGNOFF PASS pimc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS pimc-eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pimc-recovery: 31 passed; not applicable: antenna, levels, faults
+
+Its figures for release 1.2 equal run 18's (section 5). The sign-off
+clock check of release 1.1 in this run gave the port skew of 39.4 ps in
+shift mode at ``g_count[2].value[2]`` (section 7). The own scripts on the
+release 1.2 block gave:
+
+::
+
+    checked 128439 core and 21395 fabric cycles after reset       (make recovery-xcheck, and -xcheck-netlist)
+    scan shift: pass, 16 chains, 19048 flops, 1452 shifts
+    eqcheck: build/recovery/synth/pimc.v, exit 0 after 17 s       (synthesis against the RTL)
+    eqcheck: build/recovery/scaneq/layout/pimc.v, exit 0 after 23 s   (routed netlist against the synthesis)
+    power workload_clipped cells   75.132 mW  macros  12.880 mW  unannotated pins  0.00%
+    power partial   cells   30.197 mW  macros   3.351 mW  unannotated pins  0.00%
+    power idle      cells    4.851 mW  macros   1.289 mW  unannotated pins  0.00%
+    gated flops         18696    98.11 %   target >= 90 %
+    SLVT cells          11806    12.45 %   target <= 25 %
+    PASS scan_chains: 16 chains of 1185 to 1196 flops, 19048 of 19056 flops chained, 8 listed off the chains
+    pin-access PASS  build/recovery/views/pimc.lef: 90 nets (35 RX in, 35 RX out), 0 unrouted, ...
+
+``make ci`` from a fresh clone of c4ce5d5, with an empty home folder and
+``THREADS=4``, passed in 33 minutes alongside run 19 and rebuilt the same
+three final DEF files.
 
 11. Not run or not judged
 =========================

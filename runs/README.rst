@@ -257,7 +257,7 @@ are the sign-off command's.
    * - 19
      - f441bf3
      - 3
-     - RUN19_STAGE
+     - release 1.2 from a clean checkout: releases 1.0, 1.1 and 1.2
      - +12.0
      - 0
      - +7.0

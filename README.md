@@ -20,14 +20,17 @@ de-rotator's operands are held between tapped samples. Function at the
 ports is unchanged. `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of commit f441bf3 (run 19) built releases 1.0, 1.1 and 1.2 and
 gave SIGNOFF PASS under the release bars on all three configurations.
-RELEASE_SUMMARY `tb/pending` is empty. The release notes, *Gangjin-PIMC
+Release 1.0 passed 30 checks, release 1.1 31 and release 1.2 31, the
+last with its record check holding all 19 figures to run 18. The project's
+own scripts passed on all three blocks in the same command, which took 88
+minutes with 12 sign-off cores. `tb/pending` is empty. The release notes, *Gangjin-PIMC
 release notes*, are in `doc/`.
 
 Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
 any later commit, `make final` rebuilds the routed database of release 1.0
 bit for bit (final DEF MD5 aa80dbbc1d37dcf27db8ebea57149f15), `make eco`
 adds release 1.1's ECO to it (5a222c35a41fc572cff96cf022a1ab6f), and
-`make recovery` adds release 1.2's ECO to that (RELEASE_MD5). The first
+`make recovery` adds release 1.2's ECO to that (b4ecf747168606b29769c14b1d7a1d19). The first
 ECO's patches, logic and stage are in `eco/`, the second's in
 `eco/recovery/`.
 
@@ -59,7 +62,10 @@ the project's own scripts on that block in the same run.
 | ECO: largest register skew | <= 34.9 ps | 29.7 ps (72.9 ps in release 1.1) | run 19 |
 | ECO: port skew | <= 20.5 ps | 18.8 ps (39.4 ps in release 1.1) | run 19 |
 
-Releases 1.0 and 1.1 measured, in the same run: RELEASE_OTHERS
+Releases 1.0 and 1.1 measured, in the same run: setup +11.7 and +6.1 ps,
+hold +7.0 ps at FF for both, register skew 29.9 and 72.9 ps, port skew
+18.5 and 39.4 ps, power check 127.89 and 128.03 mW, and 94,210 and 94,739
+placed cells.
 
 The power figures are standard-cell power at TT from gate-level activity of
 the routed netlist over the three workloads of section 8.2 of the block
@@ -139,7 +145,7 @@ the tests of the own checks that read a built layout (`make test-built`).
 It then builds release 1.1's ECO on the routed block and release 1.2's ECO
 on that, and runs each ECO configuration's function checks, its flow gate,
 its floorplan and scan check and the equivalence proof of its routed
-netlist. It takes CI_TIME. Other targets:
+netlist. It took 33 minutes at `THREADS=4` from a fresh clone. Other targets:
 
 | Target | Result |
 |---|---|
