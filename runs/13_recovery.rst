@@ -396,8 +396,6 @@ release 1.2 block gave:
 
     checked 128439 core and 21395 fabric cycles after reset       (make recovery-xcheck, and -xcheck-netlist)
     scan shift: pass, 16 chains, 19048 flops, 1452 shifts
-    eqcheck: build/recovery/synth/pimc.v, exit 0 after 17 s       (synthesis against the RTL)
-    eqcheck: build/recovery/scaneq/layout/pimc.v, exit 0 after 23 s   (routed netlist against the synthesis)
     power workload_clipped cells   75.132 mW  macros  12.880 mW  unannotated pins  0.00%
     power partial   cells   30.197 mW  macros   3.351 mW  unannotated pins  0.00%
     power idle      cells    4.851 mW  macros   1.289 mW  unannotated pins  0.00%
@@ -405,6 +403,11 @@ release 1.2 block gave:
     SLVT cells          11806    12.45 %   target <= 25 %
     PASS scan_chains: 16 chains of 1185 to 1196 flops, 19048 of 19056 flops chained, 8 listed off the chains
     pin-access PASS  build/recovery/views/pimc.lef: 90 nets (35 RX in, 35 RX out), 0 unrouted, ...
+
+``make recovery-equivalence`` proved the release's synthesis equal to the
+twice-patched RTL in 17 s, and the routed netlist equal to that synthesis
+in 23 s. The checker's own lines of both proofs are on the tools page in
+``tools/``.
 
 ``make ci`` from a fresh clone of c4ce5d5, with an empty home folder and
 ``THREADS=4``, passed in 33 minutes alongside run 19 and rebuilt the same
