@@ -32,7 +32,9 @@ The release run (run 19) was ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_CORES=12`` from a clean checkout of f441bf3, with ``build/`` a new
 link to an empty folder. It built release 1.0, release 1.1 on it and
 release 1.2 on that, and ran the sign-off command on each configuration
-with the project's own scripts on each block. It took 88 minutes. All
+with the project's own scripts on each block. It took 88 minutes with 12
+sign-off cores on a machine of 15 cores; the time varies from machine to
+machine. All
 three gave SIGNOFF PASS under the release bars: release 1.0 with 30 checks
 passed, release 1.1 with 31 and release 1.2 with 31 (antenna, levels and
 faults had nothing to judge), its record check holding all 19 figures to

@@ -23,7 +23,9 @@ gave SIGNOFF PASS under the release bars on all three configurations.
 Release 1.0 passed 30 checks, release 1.1 31 and release 1.2 31, the
 last with its record check holding all 19 figures to run 18. The project's
 own scripts passed on all three blocks in the same command, which took 88
-minutes with 12 sign-off cores. `tb/pending` is empty. The release notes, *Gangjin-PIMC
+minutes with 12 sign-off cores on a machine of 15 cores and 47 GB; the time
+of the command varies from machine to machine with the cores and their
+speed. `tb/pending` is empty. The release notes, *Gangjin-PIMC
 release notes*, are in `doc/`.
 
 Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
