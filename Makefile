@@ -109,11 +109,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 FLOW_SDC     := constraints/pimc_flow.sdc
 FLOW_SDCS    := $(FLOW_SDC) $(SYNTH_SDCS)
 FLOW_COMMON  := tools/layout.tcl flow/settings.tcl flow/scan.tcl flow/clock.tcl flow/regions.tcl flow/reports.tcl flow/pdn.tcl \
-                flow/plan.py
+                flow/plan.py flow/spares.tcl
 LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) \
-                $(MACRO_LIBS) $(RC_RULES)
+                $(MACRO_LIBS) $(RC_RULES) $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH))
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR
+# Pitch in um of the spare cell islands that placement adds; none when
+# empty, as in release 1.0. The re-spin's targets set it.
+SPARE_PITCH  ?=
+SPARE_PREFIX ?=
+
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH
 export PNR_REPORTS := $(PNR_DIR)/reports
 
 # stage_rule,NAME,SCRIPT,INPUT: stamp and run one layout stage on INPUT
@@ -259,7 +264,7 @@ xcheck-netlist: $(PNR_DIR)/6_final.odb $(XCHECK_NETLIST_DIR)/physical.v
 cell-stats: $(CELL_STATS_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/cell_stats.py --netlist $(CELL_STATS_NETLIST) --liberty $(LIB_SLOW) $(MACRO_LIBS) \
-	  --json $(CHECKS_DIR)/cell_stats.json --require
+	  --json $(CHECKS_DIR)/cell_stats.json --require $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX))
 
 # ------------------------------------------------------------------
 # Scan shift simulation and equivalence
@@ -559,3 +564,9 @@ $(eval $(call map_rule,congestion,4_groute))
 
 include eco/eco.mk
 include eco/recovery/recovery.mk
+
+# ------------------------------------------------------------------
+# Release 2.0 re-spin
+# ------------------------------------------------------------------
+
+include respin/respin.mk

@@ -72,7 +72,16 @@ detailed_placement
 # Setup only; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Spare cells, where the build asks for them (SPARE_PITCH in um), placed
+# after repair so that it neither sizes nor moves them
+set spare_pitch [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 0}]
+if {$spare_pitch > 0} {
+    source flow/spares.tcl
+    insert_spares $spare_pitch $reports/2_place_spares.rpt
+}
 detailed_placement
+if {$spare_pitch > 0} { report_spare_reach $reports/2_place_spares.rpt }
 check_placement
 check_vt_share
 global_connect
