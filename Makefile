@@ -452,21 +452,45 @@ ci-function:
 
 # The test command: unit tests, function checks, the flow at full size with
 # its gates, the early checks on the placed block, the floorplan check and
-# the equivalence of the routed netlist with the RTL; then the same for the
-# release 1.1 ECO, built on the release's routed block, and for the release
-# 1.2 ECO, built on release 1.1's
-ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built \
-    eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence \
-    recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence
+# the equivalence of the routed netlist with the RTL. Then, side by side
+# from the twice-patched copies and their synthesis: the release 1.1 ECO,
+# built on the release's routed block, and the release 1.2 ECO, built on
+# release 1.1's, with the comparison of the three released layouts; and the
+# release 2.0 re-spin from the RTL through detailed routing. Each ECO
+# configuration and the re-spin get their function checks, flow gate,
+# floorplan and scan check and the equivalence proof of the routed netlist.
+ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built
+	$(MAKE) --no-print-directory recovery-synth
+	$(MAKE) --no-print-directory -j2 ci-eco-chain ci-respin-chain
 
-# The whole sign-off runs of releases 1.0, 1.1 and 1.2, and the project's
-# own checks on each block, from a clean build
+.PHONY: ci-eco-chain ci-respin-chain released-md5
+
+# Each chain runs its steps in order, in a make of its own.
+ci-eco-chain:
+	$(MAKE) --no-print-directory -j1 eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence \
+	  recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence released-md5
+
+ci-respin-chain:
+	$(MAKE) --no-print-directory -j1 respin-ci-function respin-flow-gate respin-check-floorplan respin-equivalence
+
+# The final DEF of each release, 1.0, 1.1 and 1.2, against the MD5 sums of
+# its release; RELEASED_ROOT names another build folder to compare.
+RELEASED_MD5  ?= runs/released.md5
+RELEASED_ROOT ?= $(BUILD)
+
+released-md5:
+	cd $(RELEASED_ROOT) && md5sum --check --strict $(abspath $(RELEASED_MD5))
+
+# The whole sign-off runs of releases 1.0, 1.1, 1.2 and 2.0, and the
+# project's own checks on each block, from a clean build
 signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 	$(MAKE) xcheck xcheck-netlist scan-sim equivalence power clock-report
 	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
 	$(MAKE) eco-signoff
 	$(MAKE) recovery-signoff
+	$(MAKE) released-md5
+	$(MAKE) respin-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views
