@@ -25,6 +25,7 @@ MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 TRACK_PITCH_Y = 0.048
 NOTCH_INSET = 0.5
 CLOCK_ENTRY_REACH = 10.0
+CLOCK_PORT = "clk_core"
 
 # Flops on no chain, each with its reason. The kit has no scan flop with an
 # asynchronous reset, so the two stages of each reset synchronizer stay plain.
@@ -35,6 +36,12 @@ UNCHAINED = [
     (r"u_cfg\.u_fabric_reset_core\.stage_[12]\b", 2, "fabric reset indication into the core domain, asynchronous reset"),
 ]
 FLOP_MASTERS = ("SDF", "DFF", "ASYNC_DFF")
+
+# Buffers and inverters that the chain and clock traces pass. Repair can
+# size an inverter on a chain into a clock inverter (CKINVDC).
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
+CLOCK_GATES = ("ICG",)
+TIE_CELLS = ("TIE",)
 
 # Edge of each port, first matching pattern wins
 PIN_EDGES = [
@@ -54,8 +61,8 @@ class CannotRun(Exception):
 
 
 def read_lef(paths):
-    """Sizes and classes of macros, site height, and the kind of every layer."""
-    sizes, classes, layers = {}, {}, {}
+    """Sizes, classes and pin directions of macros, and the kind of every layer."""
+    sizes, classes, layers, directions = {}, {}, {}, {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^\s*LAYER (\S+)\s*\n(.*?)^\s*END \1", text, re.S | re.M):
@@ -70,9 +77,13 @@ def read_lef(paths):
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
             if kind:
                 classes[match.group(1)] = " ".join(word for word in kind.groups() if word)
+            pins = directions.setdefault(match.group(1), {})
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else None
     if not sizes:
         raise CannotRun("no macro sizes in the LEF files")
-    return sizes, classes, layers
+    return sizes, classes, layers, directions
 
 
 def sections(text, name):
@@ -103,10 +114,12 @@ def read_def(path):
         where = (int(place.group(2)) * scale, int(place.group(3)) * scale, place.group(4)) if place else None
         components[name] = (master, where)
 
-    pins = {}
+    pins, port_directions = {}, {}
     for block in re.split(r"\n\s*- ", sections(text, "PINS"))[1:]:
         name = block.split()[0]
         use = re.search(r"\+ USE (\w+)", block)
+        direction = re.search(r"\+ DIRECTION (\w+)", block)
+        port_directions[name] = direction.group(1) if direction else None
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", block)
         if not (layer and place):
@@ -142,7 +155,7 @@ def read_def(path):
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", block):
             wired_layers[layer] += 1
-    return {"die": die, "rows": rows, "components": components, "pins": pins,
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "port_directions": port_directions,
             "blockages": blockages, "nets": nets, "wired_layers": wired_layers}
 
 
@@ -236,28 +249,47 @@ def check_pin_coordinates(report, layout):
                 else f"{len(wrong)} pins off the frozen plan or missing: {wrong[:4]}")
 
 
-def check_utilization(report, layout, shape, sizes, classes):
+def check_utilization(report, layout, shape, sizes, classes, placed=None, spare_prefix=None):
+    """Cell area of the floorplan stage over the L core. Spares are placed
+    after that stage, so with a prefix those of the placed DEF are added."""
     if shape is None or not layout["rows"]:
         report.item("utilization", False, "no L outline or no rows")
         return
     margin_x = min(x for x, _, _, _ in layout["rows"]) - shape["x0"]
     margin_y = min(y for _, y, _, _ in layout["rows"]) - shape["y0"]
     core = l_area(shape, margin_x, margin_y)
-    used, missing = 0.0, set()
-    for master, _ in layout["components"].values():
-        if master not in sizes:
-            missing.add(master)
-            continue
-        if classes.get(master, "").startswith(("CORE SPACER", "CORE ANTENNACELL")) or "FILLER" in master or "DECAP" in master:
-            continue
-        width, height = sizes[master]
-        used += width * height
+    missing = set()
+
+    def area(masters):
+        total = 0.0
+        for master in masters:
+            if master not in sizes:
+                missing.add(master)
+                continue
+            if classes.get(master, "").startswith(("CORE SPACER", "CORE ANTENNACELL")) or "FILLER" in master or "DECAP" in master:
+                continue
+            width, height = sizes[master]
+            total += width * height
+        return total
+
+    used = area(master for master, _ in layout["components"].values())
+    added = {}
+    if spare_prefix:
+        added = {name: master for name, (master, _) in placed["components"].items()
+                 if name.startswith(spare_prefix) and name not in layout["components"]}
+    spare_area = area(added.values())
+    used += spare_area
     if missing:
         report.item("utilization", False, f"masters missing from the LEF files: {sorted(missing)[:5]}")
         return
     percent = 100 * used / core
+    detail = f"{percent:.1f}% of the L core ({used:.0f} of {core:.0f} um2)"
+    if spare_prefix:
+        present = sum(1 for name in layout["components"] if name.startswith(spare_prefix))
+        detail = (f"{percent:.1f}% of the L core ({used:.0f} of {core:.0f} um2, spares included: "
+                  f"{len(added)} of {spare_area:.1f} um2 added from the placed DEF, {present} already in the floorplan DEF)")
     report.item("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                f"{percent:.1f}% of the L core ({used:.0f} of {core:.0f} um2), target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g}")
+                f"{detail}, target {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE:g}")
 
 
 def check_keepouts(report, layout, shape, layers):
@@ -368,7 +400,7 @@ def trace_chains(layout, count):
                     return ("flop", inst)
                 if pin == "D" and master.startswith("DLL"):
                     return ("latch", inst)
-                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                if pin == "A" and master.startswith(PASS_THROUGH):
                     out = driven.get((inst, "Y"))
                     if out:
                         stack.append(out)
@@ -390,7 +422,7 @@ def trace_chains(layout, count):
     return chains
 
 
-def check_chains(report, layout, count):
+def check_chains(report, layout, count, spare_prefix=None):
     chains = trace_chains(layout, count)
     faults = [] if count == SCAN_CHAINS else [f"the flow stitches {count} chains, not {SCAN_CHAINS}"]
     lengths = []
@@ -406,6 +438,8 @@ def check_chains(report, layout, count):
             if kind == "flop" and following != "flop" and ".stage_1" in inst.replace("\\", ""):
                 faults.append(f"chain {index} hands over from synchronizer first stage {inst}")
     flops = {name.replace("\\", "") for name, (master, _) in layout["components"].items() if master.startswith(FLOP_MASTERS)}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    flops -= spares
     loose = flops - {name.replace("\\", "") for name in stitched}
     for pattern, expected, _ in UNCHAINED:
         listed = {name for name in loose if re.match(pattern, name)}
@@ -422,7 +456,127 @@ def check_chains(report, layout, count):
         faults.append(f"lengths {min(lengths)} to {max(lengths)}")
     detail = (f"{count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
               f"{sum(lengths)} of {len(flops)} flops chained, {sum(c for _, c, _ in UNCHAINED)} listed off the chains")
+    if spare_prefix:
+        detail += f", {len(spares)} spare flops left to the spares item"
     report.item("scan_chains", not faults, detail if not faults else f"{detail}; {faults[:4]}")
+
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+
+def trace_source(layout, directions, connected, net, through_gates):
+    """The port or cell that drives a net, followed back through buffers and
+    inverters, and from GCLK to CLK of clock gates when through_gates is set."""
+    components, nets = layout["components"], layout["nets"]
+    seen = set()
+    while True:
+        if net is None:
+            return ("open", None)
+        if net in seen:
+            return ("loop", net)
+        seen.add(net)
+        drivers = [(inst, pin) for inst, pin in nets.get(net, [])
+                   if (inst == "PIN" and layout["port_directions"].get(pin) == "INPUT")
+                   or (inst != "PIN" and directions.get(components.get(inst, ("",))[0], {}).get(pin) == "OUTPUT")]
+        if len(drivers) != 1:
+            return ("contention" if drivers else "undriven", net)
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return ("port", pin)
+        master = components[inst][0]
+        inputs = [term for term, direction in directions[master].items() if direction == "INPUT"]
+        if master.startswith(PASS_THROUGH) and len(inputs) == 1:
+            net = connected.get((inst, inputs[0]))
+        elif through_gates and master.startswith(CLOCK_GATES) and pin == "GCLK":
+            net = connected.get((inst, "CLK"))
+        else:
+            return ("cell", inst, master)
+
+
+def describe(source):
+    if source[0] == "port":
+        return f"port {source[1]}"
+    if source[0] == "cell":
+        return f"{source[1]} ({source[2]})"
+    if source[0] == "open":
+        return "no net"
+    return f"{source[0]} net {source[1]}"
+
+
+def check_spares(report, layout, directions, count, prefix):
+    """Every spare clocked from the core clock port where it has a clock pin,
+    off the scan chains, and with its outputs open."""
+    components, nets = layout["components"], layout["nets"]
+    spares = {name: master for name, (master, _) in components.items() if name.startswith(prefix)}
+    if not spares:
+        report.item("spares", False, f"no instance named {prefix}*")
+        return
+    connected = {(inst, pin): net for net, members in nets.items() for inst, pin in members if inst != "PIN"}
+    chained = {inst: index for index, chain in enumerate(trace_chains(layout, count)) for _, inst in chain["cells"]}
+
+    def spare_input(inst, pin):
+        master = components.get(inst, ("",))[0]
+        return inst.startswith(prefix) and directions.get(master, {}).get(pin) == "INPUT"
+
+    faults, clocked = [], 0
+    for name, master in sorted(spares.items()):
+        terms = directions.get(master)
+        if not terms or None in terms.values():
+            faults.append(f"{name}: pin directions of {master} missing from the LEF files")
+            continue
+
+        # Clock
+        if "CLK" in terms:
+            source = trace_source(layout, directions, connected, connected.get((name, "CLK")), True)
+            if source == ("port", CLOCK_PORT):
+                clocked += 1
+            else:
+                faults.append(f"{name} CLK from {describe(source)}")
+
+        # Scan
+        if name in chained:
+            faults.append(f"{name} on chain {chained[name]}")
+        if "SI" in terms:
+            source = trace_source(layout, directions, connected, connected.get((name, "SI")), False)
+            if source[0] != "cell" or not source[2].startswith(TIE_CELLS):
+                faults.append(f"{name} SI from {describe(source)}")
+
+        # Outputs. A tie cell's net feeds its island's inputs, so only its
+        # other loads count.
+        for term, direction in terms.items():
+            net = connected.get((name, term))
+            if direction != "OUTPUT" or net is None:
+                continue
+            loads = [(inst, pin) for inst, pin in nets[net] if (inst, pin) != (name, term)]
+            if master.startswith(TIE_CELLS):
+                loads = [(inst, pin) for inst, pin in loads if not spare_input(inst, pin)]
+            if loads:
+                shown = ", ".join(f"port {pin}" if inst == "PIN" else f"{inst} {pin}" for inst, pin in loads[:2])
+                faults.append(f"{name} {term} loaded on {net} by {len(loads)} pin{'s' * (len(loads) > 1)} ({shown})")
+
+    # Listing by island, then any spare named otherwise
+    islands, others = collections.defaultdict(list), []
+    for name in spares:
+        match = re.fullmatch(rf"{re.escape(prefix)}i(\d+)_(\w+)", name)
+        if match:
+            islands[match.group(1)].append(match.group(2))
+        else:
+            others.append(name)
+    listing = [f"  {prefix}i{island}: {' '.join(sorted(islands[island]))}" for island in sorted(islands, key=int)]
+    if others:
+        listing.append(f"  other: {' '.join(sorted(others))}")
+
+    masters = collections.Counter(spares.values())
+    detail = (f"{len(spares)} spares in {len(islands)} islands ("
+              + ", ".join(f"{number} {master}" for master, number in sorted(masters.items()))
+              + f"), {clocked} clock pins from {CLOCK_PORT}")
+    if not faults:
+        detail += ", none on a chain or driven by one, outputs open"
+    report.item("spares", not faults,
+                detail if not faults else f"{detail}; {len(faults)} fault{'s' * (len(faults) > 1)}: {faults[:4]}")
+    print("\n".join(listing))
 
 
 def check_layers(report, layout, settings, layers):
@@ -447,11 +601,12 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage, for utilization")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, which are then checked apart")
     args = parser.parse_args()
 
     report = Report()
     try:
-        sizes, classes, layers = read_lef(args.lef)
+        sizes, classes, layers, directions = read_lef(args.lef)
         settings = read_settings(args.settings)
         floorplan = read_def(args.floorplan_def)
         placed = read_def(args.placed)
@@ -461,12 +616,14 @@ def main():
         return 1
 
     shape = check_outline(report, placed)
-    check_utilization(report, floorplan, outline(floorplan["die"]), sizes, classes)
+    check_utilization(report, floorplan, outline(floorplan["die"]), sizes, classes, placed, args.spare_prefix)
     check_keepouts(report, placed, shape, layers)
     check_pins(report, placed, shape)
     check_pin_coordinates(report, placed)
     check_macros(report, placed, sizes, classes, shape)
-    check_chains(report, placed, settings["scan_chains"])
+    check_chains(report, placed, settings["scan_chains"], args.spare_prefix)
+    if args.spare_prefix:
+        check_spares(report, placed, directions, settings["scan_chains"], args.spare_prefix)
     check_layers(report, placed, settings, layers)
 
     failed = sum(1 for _, passed, _ in report.results if not passed)

@@ -2,6 +2,7 @@
 # test_check_floorplan.py    Floorplan check on a small generated block
 # ------------------------------------------------------------------
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -23,6 +24,14 @@ LOGIC_CELLS = 13200
 SYNCHRONIZERS = ["u_rst_core", "u_rst_fabric", "u_cfg.u_core_reset_fabric", "u_cfg.u_fabric_reset_core"]
 LAYERS = ["M1", "M2", "M3", "M8"]
 CUTS = ["V1", "V2"]
+OUTPUT_PORTS = re.compile(r"rx_out_|scan_out|cfg_out_t(data|valid|last)|cfg_in_tready")
+
+# Spare islands of a tie pair, an inverter, a NAND, a flop and a clock gate
+SPARES = ["--spare-prefix", "spare_"]
+SPARE_MIX = [("tie0", "TIELOx1"), ("tie1", "TIELOx1"), ("inv0", "INVx2"), ("nand0", "NAND2x1"),
+             ("flop", "SDFHx1"), ("gate", "ICGx1")]
+SPARE_TIES = {"tie0": [("inv0", "A"), ("nand0", "B"), ("flop", "SI"), ("gate", "ENA")],
+              "tie1": [("nand0", "A"), ("flop", "D"), ("flop", "SE"), ("gate", "SE")]}
 
 # ------------------------------------------------------------------
 # Views
@@ -36,10 +45,19 @@ def lef_text():
         parts += [f"LAYER {layer}", "  TYPE ROUTING ;", f"  DIRECTION {direction} ;", f"END {layer}"]
         if index < len(CUTS):
             parts += [f"LAYER {CUTS[index]}", "  TYPE CUT ;", f"END {CUTS[index]}"]
-    cells = [("SDFHx1", "CORE", 1.35, 0.27), ("DFFASRHQNx1", "CORE", 1.35, 0.27), ("LOGICx20", "CORE", 5.4, 0.27),
-             ("TAPCELL", "CORE WELLTAP", 0.216, 0.27), ("SRAM", "BLOCK", 4.0, 4.8)]
-    for name, kind, width, height in cells:
-        parts += [f"MACRO {name}", f"  CLASS {kind} ;", f"  SIZE {width} BY {height} ;", f"END {name}"]
+    inverter = {"A": "INPUT", "Y": "OUTPUT"}
+    cells = [("SDFHx1", "CORE", 1.35, 0.27, {"CLK": "INPUT", "D": "INPUT", "SE": "INPUT", "SI": "INPUT", "QN": "OUTPUT"}),
+             ("DFFASRHQNx1", "CORE", 1.35, 0.27, {}), ("LOGICx20", "CORE", 5.4, 0.27, {}),
+             ("TAPCELL", "CORE WELLTAP", 0.216, 0.27, {}), ("SRAM", "BLOCK", 4.0, 4.8, {}),
+             ("TIELOx1", "CORE", 0.162, 0.27, {"L": "OUTPUT"}), ("INVx2", "CORE", 0.216, 0.27, inverter),
+             ("BUFx4", "CORE", 0.378, 0.27, inverter), ("CKINVDCx20", "CORE", 2.052, 0.27, inverter),
+             ("NAND2x1", "CORE", 0.324, 0.27, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+             ("ICGx1", "CORE", 0.972, 0.27, {"CLK": "INPUT", "ENA": "INPUT", "SE": "INPUT", "GCLK": "OUTPUT"})]
+    for name, kind, width, height, pins in cells:
+        parts += [f"MACRO {name}", f"  CLASS {kind} ;", f"  SIZE {width} BY {height} ;"]
+        for pin, direction in pins.items():
+            parts += [f"  PIN {pin}", f"    DIRECTION {direction} ;", f"  END {pin}"]
+        parts.append(f"END {name}")
     return "\n".join(parts) + "\nEND LIBRARY\n"
 
 
@@ -60,6 +78,9 @@ class Block:
         self.blocked = ["PLACEMENT"] + LAYERS + CUTS
         self.broken_chain = None
         self.setback = SETBACK
+        self.islands = 0
+        self.cells = []
+        self.moves = []
 
     def pin_box(self, edge, along):
         depth, half_width, notch_x, notch_y = 0.4, 0.012, THIRD - self.setback, HALF - self.setback
@@ -83,6 +104,12 @@ class Block:
         components += [(f"_{index}_", "LOGICx20", 6.0, 6.0, "N") for index in range(self.logic)]
         components += [("TAP_0", "TAPCELL", 2.0, 2.0, "N")]
         components += [(name, master, x, y, orient) for name, (master, x, y, orient) in self.macros.items()]
+        components += [(name, master, 20.0, 4.0, "N") for name, master in self.cells]
+        if self.islands:
+            components += [("u_clock_buffer", "BUFx4", 20.0, 3.0, "N"), ("u_core.u_gate", "ICGx1", 22.0, 3.0, "N")]
+        for island in range(self.islands):
+            components += [(f"spare_i{island:02d}_{kind}", master, 20.0 + 25 * island, 20.0, "N")
+                           for kind, master in SPARE_MIX]
         lines.append(f"COMPONENTS {len(components)} ;")
         for name, master, x, y, orient in components:
             lines.append(f"    - {name} {master} + PLACED ( {um(x)} {um(y)} ) {orient} ;")
@@ -92,7 +119,8 @@ class Block:
         for name, (layer, edge, along) in self.pins.items():
             x0, y0, x1, y1 = self.pin_box(edge, along)
             cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
-            lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL")
+            direction = "OUTPUT" if OUTPUT_PORTS.match(name) else "INPUT"
+            lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
             lines.append(f"      + PORT + LAYER {layer} ( {um(x0 - cx)} {um(y0 - cy)} ) ( {um(x1 - cx)} {um(y1 - cy)} )")
             lines.append(f"        + FIXED ( {um(cx)} {um(cy)} ) N ;")
         lines.append("END PINS")
@@ -103,20 +131,42 @@ class Block:
             lines.append(f"    {head} RECT ( {um(THIRD + 0.1)} {um(HALF + 0.1)} ) ( {um(WIDTH)} {um(HEIGHT)} ) ;")
         lines.append("END BLOCKAGES")
 
-        nets = []
+        nets = {}
         for chain in range(CHAINS):
             members = flops[chain * FLOPS:(chain + 1) * FLOPS]
             source = ("PIN", f"scan_in[{chain}]")
             for index, flop in enumerate(members):
                 net = f"scan_{chain}_{index}"
                 if self.broken_chain == (chain, index):
-                    nets.append((net, [source]))
+                    nets[net] = [source]
                 else:
-                    nets.append((net, [source, (flop, "SI")]))
+                    nets[net] = [source, (flop, "SI")]
                 source = (flop, "QN")
-            nets.append((f"scan_{chain}_out", [source, ("PIN", f"scan_out[{chain}]")]))
+            nets[f"scan_{chain}_out"] = [source, ("PIN", f"scan_out[{chain}]")]
+
+        # Even islands clock from the port, odd ones behind a buffer and a gate
+        if self.islands:
+            nets["clk_core"] = [("PIN", "clk_core"), ("u_clock_buffer", "A")]
+            nets["clk_core_buffered"] = [("u_clock_buffer", "Y"), ("u_core.u_gate", "CLK")]
+            nets["clk_core_gated"] = [("u_core.u_gate", "GCLK")]
+        for island in range(self.islands):
+            spare = f"spare_i{island:02d}_"
+            for tie, loads in SPARE_TIES.items():
+                nets[f"{spare}low{tie[-1]}"] = [(spare + tie, "L")] + [(spare + kind, pin) for kind, pin in loads]
+            nets[f"{spare}flop_qn"] = [(spare + "flop", "QN")]
+            flop_clock, gate_clock = ("clk_core", "clk_core") if island % 2 == 0 else ("clk_core_gated", "clk_core_buffered")
+            nets[flop_clock].append((spare + "flop", "CLK"))
+            nets[gate_clock].append((spare + "gate", "CLK"))
+
+        for inst, pin, net in self.moves:
+            for members in nets.values():
+                if (inst, pin) in members:
+                    members.remove((inst, pin))
+            if net is not None:
+                nets.setdefault(net, []).append((inst, pin))
+        nets = {name: pins for name, pins in nets.items() if pins}
         lines.append(f"NETS {len(nets)} ;")
-        for name, pins in nets:
+        for name, pins in nets.items():
             lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;")
         lines.append("END NETS")
         lines.append("END DESIGN")
@@ -127,7 +177,7 @@ class Block:
 # ------------------------------------------------------------------
 
 
-def run_check(tmp_path, block, floorplan=None):
+def run_check(tmp_path, block, floorplan=None, options=()):
     lef = tmp_path / "kit.lef"
     lef.write_text(lef_text())
     settings = tmp_path / "settings.tcl"
@@ -137,7 +187,7 @@ def run_check(tmp_path, block, floorplan=None):
     start = tmp_path / "floorplan.def"
     start.write_text((floorplan or block).text())
     result = subprocess.run([sys.executable, str(CHECK), "--def", str(placed), "--floorplan-def", str(start),
-                             "--lef", str(lef), "--settings", str(settings)], capture_output=True, text=True)
+                             "--lef", str(lef), "--settings", str(settings), *options], capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -232,3 +282,109 @@ def test_missing_def_cannot_run(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "cannot run" in result.stdout
+
+
+def test_chain_through_clock_inverter_passes(tmp_path):
+    block = Block()
+    block.cells.append(("u_scan_inverter", "CKINVDCx20"))
+    block.moves += [("u_scan_inverter", "A", "scan_5_out"), ("u_scan_inverter", "Y", "scan_5_inverted"),
+                    ("PIN", "scan_out[5]", "scan_5_inverted")]
+    code, out = run_check(tmp_path, block)
+    assert code == 0, out
+    assert "PASS scan_chains:" in out
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+
+def spare_block():
+    block = Block()
+    block.islands = 2
+    return block
+
+
+def test_spares_pass(tmp_path):
+    code, out = run_check(tmp_path, spare_block(), options=SPARES)
+    assert code == 0, out
+    assert "9 passed, 0 failed" in out
+    assert "PASS spares: 12 spares in 2 islands (2 ICGx1, 2 INVx2, 2 NAND2x1, 2 SDFHx1, 4 TIELOx1), " \
+           "4 clock pins from clk_core" in out
+    assert "\n  spare_i00: flop gate inv0 nand0 tie0 tie1\n  spare_i01: flop gate inv0 nand0 tie0 tie1\n" in out
+    assert "64 of 72 flops chained, 8 listed off the chains, 2 spare flops left to the spares item" in out
+
+
+def test_spare_flops_are_loose_without_the_prefix(tmp_path):
+    code, out = run_check(tmp_path, spare_block())
+    assert code == 1, out
+    assert "FAIL scan_chains:" in out
+    assert "2 flops in no chain and not listed" in out
+    assert "spares" not in out
+
+
+def test_no_spare_fails_with_the_prefix(tmp_path):
+    code, out = run_check(tmp_path, Block(), options=SPARES)
+    assert code == 1, out
+    assert "FAIL spares: no instance named spare_*" in out
+
+
+def test_spares_count_in_utilization(tmp_path):
+    code, out = run_check(tmp_path, spare_block(), floorplan=Block(), options=SPARES)
+    assert code == 0, out
+    area = 2 * 0.27 * (2 * 0.162 + 0.216 + 0.324 + 1.35 + 0.972)
+    assert f"spares included: 12 of {area:.1f} um2 added from the placed DEF, 0 already in the floorplan DEF" in out
+
+    code, out = run_check(tmp_path, spare_block(), options=SPARES)
+    assert "spares included: 0 of 0.0 um2 added from the placed DEF, 12 already in the floorplan DEF" in out
+
+
+def clock_open(block):
+    block.moves.append(("spare_i00_flop", "CLK", None))
+
+
+def clock_tied(block):
+    block.moves.append(("spare_i01_gate", "CLK", "spare_i01_low0"))
+
+
+def clock_undriven(block):
+    block.moves.append(("spare_i01_flop", "CLK", "spare_clock"))
+
+
+def stitched_flop(block):
+    block.moves += [("spare_i00_flop", "SI", "scan_0_2"), ("u_core.r0_2", "SI", "scan_0_spare"),
+                    ("spare_i00_flop", "QN", "scan_0_spare")]
+
+
+def scan_input_on_chain(block):
+    block.moves.append(("spare_i01_flop", "SI", "scan_3_1"))
+
+
+def loaded_output(block):
+    block.moves += [("spare_i00_inv0", "Y", "spare_fix"), ("_0_", "A", "spare_fix")]
+
+
+def output_on_port(block):
+    block.moves += [("spare_i01_nand0", "Y", "rx_out_valid"), ("PIN", "rx_out_valid", "rx_out_valid")]
+
+
+def tie_into_logic(block):
+    block.moves.append(("_1_", "A", "spare_i00_low1"))
+
+
+@pytest.mark.parametrize("corrupt, fault", [
+    (clock_open, "spare_i00_flop CLK from no net"),
+    (clock_tied, "spare_i01_gate CLK from spare_i01_tie0 (TIELOx1)"),
+    (clock_undriven, "spare_i01_flop CLK from undriven net spare_clock"),
+    (stitched_flop, "spare_i00_flop on chain 0"),
+    (scan_input_on_chain, "spare_i01_flop SI from u_core.r3_0 (SDFHx1)"),
+    (loaded_output, "spare_i00_inv0 Y loaded on spare_fix by 1 pin (_0_ A)"),
+    (output_on_port, "spare_i01_nand0 Y loaded on rx_out_valid by 1 pin (port rx_out_valid)"),
+    (tie_into_logic, "spare_i00_tie1 L loaded on spare_i00_low1 by 1 pin (_1_ A)"),
+])
+def test_corrupted_spares_fail(tmp_path, corrupt, fault):
+    block = spare_block()
+    corrupt(block)
+    code, out = run_check(tmp_path, block, options=SPARES)
+    assert code == 1, out
+    assert "FAIL spares:" in out
+    assert fault in out, out
