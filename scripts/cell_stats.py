@@ -27,6 +27,7 @@ class StatsError(Exception):
 LIBERTY_TOKEN = re.compile(
     r'\b(direction|function|clocked_on|clock_gating_integrated_cell|clock_gate_out_pin|clock)\s*:\s*"?([^";\n]*)"?\s*;'
     r'|\b(cell|pin|ff|latch|memory|bus|bundle)\s*\(\s*"?([^")]*)"?\s*\)'
+    r'|\barea\s*:\s*([\d.eE+-]+)'
     r'|"[^"]*"'
     r'|[{}]'
 )
@@ -39,6 +40,7 @@ class LibertyCell:
         self.latch = False
         self.macro = False
         self.icg = False
+        self.area = None
         self.clocked_on = ""
         self.pins = {}
 
@@ -89,6 +91,11 @@ def read_liberty(paths):
                 continue
 
             cell = next((entry[1] for entry in reversed(stack) if entry and entry[0] == "cell"), None)
+            if match.group(5):
+                # Some of the kit's files give the area without a semicolon.
+                if cell is not None and stack and stack[-1] and stack[-1][0] == "cell":
+                    cell.area = float(match.group(5))
+                continue
             if match.group(3):
                 kind, name = match.group(3), match.group(4).strip()
                 pending = (kind, name)
@@ -297,7 +304,7 @@ def hierarchy_prefix(instance):
     return parts[0] if len(parts) > 1 else "(top)"
 
 
-def count(netlist, library, physical_only):
+def count(netlist, library, physical_only, spare_prefix=None):
     module = netlist.module(netlist.top)
     resolver = Resolver(module.aliases)
     inputs = {resolver.find(name) for name in module.inputs}
@@ -355,6 +362,7 @@ def count(netlist, library, physical_only):
         "cells": 0, "physical_only": 0, "macros": 0, "flops": 0, "gated_flops": 0,
         "clock_gates": 0, "flavours": collections.Counter(),
     }
+    spares = {"cells": 0, "area_um2": 0.0, "flops": 0, "clock_gates": 0, "masters": collections.Counter()}
     ungated = collections.Counter()
     examples = {}
     for cell_type, instance, connections in module.instances:
@@ -362,6 +370,16 @@ def count(netlist, library, physical_only):
             stats["physical_only"] += 1
             continue
         cell = library[cell_type]
+
+        # Spares stay out of every figure below
+        if spare_prefix and instance.startswith(spare_prefix):
+            spares["cells"] += 1
+            spares["masters"][cell_type] += 1
+            spares["flops"] += cell.flop
+            spares["clock_gates"] += cell.icg
+            if spares["area_um2"] is not None:
+                spares["area_um2"] = None if cell.area is None else spares["area_um2"] + cell.area
+            continue
         if cell.macro:
             stats["macros"] += 1
             continue
@@ -389,6 +407,10 @@ def count(netlist, library, physical_only):
         {"unit": unit, "source": kind, "net": net, "flops": flops, "example": examples[(unit, kind, net)]}
         for (unit, kind, net), flops in ungated.most_common()
     ]
+    if spare_prefix:
+        if not spares["cells"]:
+            raise StatsError(f"no instance is named {spare_prefix}*; give --spare-prefix only for a netlist with spares")
+        stats["spares"] = spares
     return stats
 
 
@@ -420,6 +442,15 @@ def report(stats, min_gated, max_slvt, netlist_path):
             target = f"   target <= {max_slvt:g} %" if flavour == "SLVT" else ""
             print(f"{flavour + ' cells':16s} {number:8d}   {share(number, cells):6.2f} %{target}")
 
+    spares = stats.get("spares")
+    if spares:
+        area = "area not in the Liberty files" if spares["area_um2"] is None else f"{spares['area_um2']:.2f} um2"
+        print(f"spares           {spares['cells']:8d}   {area}, apart from every figure above")
+        print(f"spare flops      {spares['flops']:8d}")
+        print(f"spare ICGs       {spares['clock_gates']:8d}")
+        for master, number in sorted(spares["masters"].items()):
+            print(f"  {master:24s} {number:6d}")
+
     if stats["ungated"]:
         print("\nUngated flops by unit and clock source")
         print(f"{'unit':24s} {'source':10s} {'net':16s} {'flops':>7s}  example")
@@ -442,6 +473,7 @@ def main():
     parser.add_argument("--max-slvt-pct", type=float, default=25.0)
     parser.add_argument("--physical-only", nargs="*", default=PHYSICAL_ONLY,
                         help="cell name patterns of fill, decap and tap cells")
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells, which are counted apart")
     parser.add_argument("--json", help="write the figures to this file")
     parser.add_argument("--require", action="store_true", help="exit 1 when a target is missed")
     arguments = parser.parse_args()
@@ -449,7 +481,7 @@ def main():
     try:
         library = read_liberty(arguments.liberty)
         netlist = read_netlist(arguments.netlist)
-        stats = count(netlist, library, arguments.physical_only)
+        stats = count(netlist, library, arguments.physical_only, arguments.spare_prefix)
     except StatsError as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 2
@@ -461,9 +493,14 @@ def main():
     gated_pct, slvt_pct, missed = report(stats, arguments.min_gated_pct, arguments.max_slvt_pct, arguments.netlist)
 
     if arguments.json:
-        figures = {key: value for key, value in stats.items() if key != "flavours"}
+        figures = {key: value for key, value in stats.items() if key not in ("flavours", "spares")}
         figures.update(flavours=dict(stats["flavours"]), gated_pct=round(gated_pct, 2), slvt_pct=round(slvt_pct, 2),
                        missed=missed)
+        if "spares" in stats:
+            spares = dict(stats["spares"], masters=dict(stats["spares"]["masters"]))
+            if spares["area_um2"] is not None:
+                spares["area_um2"] = round(spares["area_um2"], 5)
+            figures["spares"] = spares
         with open(arguments.json, "w") as handle:
             json.dump(figures, handle, indent=1)
 

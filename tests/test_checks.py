@@ -2,6 +2,7 @@
 # test_checks.py    Reset and cell checks on good and broken inputs
 # ------------------------------------------------------------------
 
+import json
 import os
 import re
 import shutil
@@ -171,3 +172,57 @@ def test_cell_stats_fails_on_unknown_cell():
 def test_cell_stats_fails_on_missing_netlist():
     result = cell_stats(WORK / "no_such_netlist.v")
     assert result.returncode == 2
+
+
+# Spare cells of one island, tied low and clocked from the port ahead of the gate
+SPARE_CELLS = """
+  wire spare_i00_low0;
+  wire spare_i00_low1;
+  TIELOx1_ASAP7_75t_L spare_i00_tie0 (.L(spare_i00_low0));
+  TIELOx1_ASAP7_75t_L spare_i00_tie1 (.L(spare_i00_low1));
+  INVx2_ASAP7_75t_R spare_i00_inv0 (.A(spare_i00_low0));
+  SDFHx1_ASAP7_75t_L spare_i00_flop (.CLK(clk), .D(spare_i00_low1), .SI(spare_i00_low0), .SE(spare_i00_low1));
+  ICGx1_ASAP7_75t_R spare_i00_gate (.CLK(clk), .ENA(spare_i00_low0), .SE(spare_i00_low1));
+"""
+SPARE_AREA = 2 * 0.04374 + 0.05832 + 0.3645 + 0.26244
+
+
+def spare_netlist(tmp_path):
+    text = (CASES / "gated_majority.v").read_text()
+    netlist = tmp_path / "gated_spares.v"
+    netlist.write_text(text.replace("\n  TAPCELL_ASAP7_75t_L", SPARE_CELLS + "\n  TAPCELL_ASAP7_75t_L", 1))
+    return netlist
+
+
+def test_cell_stats_counts_spares_apart(tmp_path):
+    figures = tmp_path / "cell_stats.json"
+    result = cell_stats(spare_netlist(tmp_path), "--spare-prefix", "spare_", "--json", str(figures), "--require")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert figure(result.stdout, "cells") == (13, 0.0)
+    assert figure(result.stdout, "flops") == (4, 0.0)
+    assert figure(result.stdout, "clock gates") == (1, 0.0)
+    assert figure(result.stdout, "gated flops") == (4, 100.0)
+    assert figure(result.stdout, "SLVT cells") == (1, 7.69)
+    assert figure(result.stdout, "spares") == (5, 0.0)
+    assert f"spares                  5   {SPARE_AREA:.2f} um2" in result.stdout
+    assert re.search(r"^  TIELOx1_ASAP7_75t_L\s+2$", result.stdout, re.M)
+
+    spares = json.loads(figures.read_text())["spares"]
+    assert spares["cells"] == 5 and spares["flops"] == 1 and spares["clock_gates"] == 1
+    assert spares["area_um2"] == pytest.approx(SPARE_AREA)
+    assert spares["masters"]["TIELOx1_ASAP7_75t_L"] == 2
+
+
+def test_cell_stats_without_prefix_counts_spare_flop_as_ungated(tmp_path):
+    result = cell_stats(spare_netlist(tmp_path), "--require")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert figure(result.stdout, "cells") == (18, 0.0)
+    assert figure(result.stdout, "gated flops") == (4, 80.0)
+    assert "MISSED gated flops 80.00 % below 90 %" in result.stdout
+    assert not re.search(r"^spare", result.stdout, re.M)
+
+
+def test_cell_stats_refuses_prefix_without_spares():
+    result = cell_stats(CASES / "gated_majority.v", "--spare-prefix", "spare_")
+    assert result.returncode == 2
+    assert "no instance is named spare_*" in result.stderr
