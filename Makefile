@@ -111,14 +111,15 @@ FLOW_SDCS    := $(FLOW_SDC) $(SYNTH_SDCS)
 FLOW_COMMON  := tools/layout.tcl flow/settings.tcl flow/scan.tcl flow/clock.tcl flow/regions.tcl flow/reports.tcl flow/pdn.tcl \
                 flow/plan.py flow/spares.tcl
 LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) \
-                $(MACRO_LIBS) $(RC_RULES) $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH))
+                $(MACRO_LIBS) $(RC_RULES) $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH) SPARE_PREFIX=$(SPARE_PREFIX))
 
-# Pitch in um of the spare cell islands that placement adds; none when
-# empty, as in release 1.0. The re-spin's targets set it.
+# Pitch in um of the spare cell islands that placement adds, and their
+# name prefix; none when empty, as in release 1.0. The re-spin's targets
+# set them.
 SPARE_PITCH  ?=
 SPARE_PREFIX ?=
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX
 export PNR_REPORTS := $(PNR_DIR)/reports
 
 # stage_rule,NAME,SCRIPT,INPUT: stamp and run one layout stage on INPUT

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl    The ECO's cells on the routed layout
+# picture.tcl    Added or spare cells marked on the routed layout
 # ------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -22,5 +22,7 @@ foreach line [split [read $list] \n] {
 close $list
 puts "picture: $added cells marked"
 # Cells and macros only, the grid would hide them. The window runs from
-# the RX difference register to the register file.
-save_image -area {70 0 200 78} -width 1200 -display_option {{Layers/*} false} $::env(PICTURE_PNG)
+# the RX difference register to the register file, unless PICTURE_AREA
+# gives another, in um.
+set area [expr {[info exists ::env(PICTURE_AREA)] ? $::env(PICTURE_AREA) : {70 0 200 78}}]
+save_image -area $area -width 1200 -display_option {{Layers/*} false} $::env(PICTURE_PNG)

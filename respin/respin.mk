@@ -25,7 +25,7 @@ RESPIN_SPARE_PREFIX := spare_
 # The layout build: release 1.0's stages with the re-spin's sources,
 # folders and spares
 RESPIN_BUILD_VARS = PNR_DIR=$(RESPIN_PNR) SYNTH_DIR=$(RESPIN_SYNTH) RTL_FILELIST=$(RECOVERY_LIST) \
-                    SPARE_PITCH=$(RESPIN_SPARE_PITCH)
+                    SPARE_PITCH=$(RESPIN_SPARE_PITCH) SPARE_PREFIX=$(RESPIN_SPARE_PREFIX)
 
 # The checks: release 1.0's targets on the re-spin's block, with the
 # twice-patched benches and release 1.2's full-load case, building nothing
@@ -33,8 +33,7 @@ RESPIN_VARS = LAYOUT_FROZEN=1 $(RESPIN_BUILD_VARS) \
               CHECKS_DIR=$(RESPIN_DIR)/checks SCANEQ_DIR=$(RESPIN_DIR)/scaneq POWER_DIR=$(RESPIN_DIR)/power \
               VIEWS_DIR=$(RESPIN_DIR)/views MAPS_DIR=$(RESPIN_DIR)/maps \
               XCHECK_SOURCES="$(foreach macro,$(MACROS),sim/$(macro).sv) $(RECOVERY_DIR)/tb/pimc_xcheck_tb.sv" \
-              BENCH_SOURCES="$(BENCH_MODELS) $(RECOVERY_DIR)/tb/pimc_tb.sv" POWER_FULL=workload_clipped \
-              SPARE_PREFIX=$(RESPIN_SPARE_PREFIX)
+              BENCH_SOURCES="$(BENCH_MODELS) $(RECOVERY_DIR)/tb/pimc_tb.sv" POWER_FULL=workload_clipped
 
 ifeq ($(LAYOUT_FROZEN),)
 
@@ -93,8 +92,9 @@ respin-maps: respin
 
 # The routed block with the spare islands marked
 $(RESPIN_DIR)/$(DESIGN_TOP)_respin.png: $(RESPIN_PNR)/6_final.odb eco/picture.tcl
-	grep -o '^- $(RESPIN_SPARE_PREFIX)[^ ]*' $(RESPIN_PNR)/6_final.def | cut -c3- > $(RESPIN_DIR)/spares.txt
-	PICTURE_DEF=$(RESPIN_PNR)/6_final.def PICTURE_CELLS=$(RESPIN_DIR)/spares.txt PICTURE_PNG=$(abspath $@) \
+	sed -n 's/^ *- \($(RESPIN_SPARE_PREFIX)[^ ]*\) [A-Za-z0-9_]* + .*/\1/p' $(RESPIN_PNR)/6_final.def > $(RESPIN_DIR)/spares.txt
+	@test -s $(RESPIN_DIR)/spares.txt || { echo "no spare cells in $(RESPIN_PNR)/6_final.def"; exit 1; }
+	PICTURE_DEF=$(RESPIN_PNR)/6_final.def PICTURE_CELLS=$(RESPIN_DIR)/spares.txt PICTURE_PNG=$(abspath $@) PICTURE_AREA="0 0 315.414 157.68" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/picture.tcl > $(RESPIN_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(RESPIN_DIR)/picture.log; exit 1; }
 
