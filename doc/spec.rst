@@ -881,3 +881,285 @@ Clear strobes        leaf buffer of their own, beside the nearest free      the 
 
 The arrivals by register group of releases 1.0, 1.1 and 1.2 are given in
 the run record *Runs 18 and 19: power recovery ECO*.
+
+12. Release 2.0
+===============
+
+Release 2.0 is the block for the next revision of the chip. It carries the
+function of release 1.2, built afresh from the RTL through the whole flow in
+the outline of release 1.0 and with its pins, so that its abstract takes the
+place of release 1.0's unchanged. Spare cells are placed in it for later
+metal-only changes. Releases 1.0, 1.1 and 1.2 stay as they are. Every value
+that the re-spin changes in a script that they share comes from a variable
+whose default is release 1.0's value, so their final DEF files rebuild bit
+for bit.
+
+12.1 Sources
+------------
+
+The RTL of release 2.0 is the frozen RTL of release 1.0 with the patches of
+releases 1.1 and 1.2 applied to a copy, the copy that the sign-off of
+release 1.2 names. Its function is therefore exactly that of release 1.2:
+the ports, the register map with ``SAT_COUNT``, the residual tap of section
+6.2 and the operand hold of ``u_derot``. No other RTL change is made. The
+testbench is that of release 1.2, with every case and the four-state checks
+of the tap, de-rotator, capture and engine gates.
+
+Synthesis runs the release's script with its options on that copy. So far
+the re-spin takes no synthesis option of its own, and one would need a
+reason from a report. Registers keep their names, and the routed netlist is
+proved equal to the twice-patched RTL as that of release 1.0 is to its own.
+
+12.2 Outline and floorplan
+--------------------------
+
+The outline, the notch, the core margin, the pins, their layers and the
+power grid are those of release 1.0 (sections 9 and 9.1), and the abstract
+must equal release 1.0's. The regions and the macro places are also those
+of release 1.0, unless a report of the re-spin gives a reason to move one.
+
+The logic of the two ECOs, which sat in free sites of the routed block in
+releases 1.1 and 1.2, is now placed with its units by the regions of release
+1.0. The saturation counters, their flag stage and the clear strobes belong
+to ``u_cfg`` and stand in its region beside the register file. The clip flag
+of the difference register, the tap register and the branch compare stand
+with ``u_rx`` at the inside corner, and the capture-state decode with the
+solver. The operand hold has no unit of its own and takes the region of most
+of its neighbours, that of the RX path or of the de-rotator. The clock of
+the counters is built by the tree builder with every other register, and no
+clock branch is added by hand, so the register skew and the port skew return
+to those of release 1.0 within the goals of section 12.6.
+
+Starting utilization is counted as in section 10.2 with the spares added,
+and it must lie within 62 +- 2%. The estimate below takes the logic of the
+ECOs at the area that their ECO stages placed (69.1 and 7.7 um2) and the
+spares at their largest count (section 12.3).
+
+==============================================  ==============
+Part                                            Area (um2)
+==============================================  ==============
+Release 1.0 at the floorplan stage              19,415
+Logic of the two ECOs                           about 77
+Spares, at most 48 islands of 2.03 um2          at most 97
+Sum                                             about 19,589
+Over the L core of 31,131 um2                   about 62.9%
+==============================================  ==============
+
+12.3 Spare cells
+----------------
+
+Spare cells stand in islands on a square grid of 25 um pitch over the L
+core, which has 48 grid points. A grid point over a macro or its halo moves
+to the nearest free point within one pitch, or has no island, and a moved
+point within half a pitch of another island is dropped. The islands are
+placed after placement repair and before the clock tree, each with the mix
+of section 12.5, and their cells are named ``spare_iNN_KIND`` after the
+island.
+
+The logic inputs of every spare (D, SI, SE, ENA and the gate inputs) are
+tied low through the island's tie cells, and its outputs are left open. The
+spare flop and clock gate hang on ``clk_core`` before the tree is built, so
+that every register clock pin is clocked and the tree builder balances them
+with the other registers. They carry no ``dont_touch``, because the tree
+builder refuses a register that has one. The other spares and the tie
+cells are ``dont_touch``, so that repair neither sizes nor removes them. No
+spare is on a scan chain. The floorplan and scan check lists the spares by
+name and fails on a spare that is unclocked where it has a clock pin, on a
+chain or loaded.
+
+Spares are counted apart from the functional cells in every cell count, in
+the share of gated flops and in the SLVT share, and never toward the planned
+size of section 10.2, since they carry no function. They count in
+utilization, because they take sites.
+
+The table below gives the spares by design and as placed in the re-spin.
+
+=========================================  ===================  ============
+Figure                                     Design               Placed
+=========================================  ===================  ============
+Islands                                    at most 48           46
+Spare cells                                19 an island         874
+Spare area                                 2.03 um2 an island   93.2 um2
+Largest distance, register to island       17.7 um off macros   23.9 um
+Mean distance, register to island          -                    9.4 um
+Starting utilization with the spares       about 62.9%          62.8%
+=========================================  ===================  ============
+
+The placed figures are those of the layout of runs 20 to 22, from the
+placement stage's spare report and the floorplan and scan check. Registers
+along a macro edge lie farther from an island than 17.7 um, because the
+grid points over the macros move or drop: the farthest, 23.9 um, are TX
+input registers of ``u_bulk`` between the bulk SRAMs at the west edge, and
+147 registers (0.8%) lie farther than 18 um.
+
+12.4 First metal-only change
+----------------------------
+
+The spares are first used by release 2.1, a metal-only change that is
+planned and reviewed when release 2.0 lands. Its candidate is
+``u_bulk.u_gate_input``. The run record *Runs 18 and 19: power recovery
+ECO*, section 6, shows this gate at a duty of 1.0 in the partial run, in the
+slots of the two disabled branches too, although section 8.1 enables a
+stage only in slots whose branch is on.
+
+The enable of the gate is given below. It is high in every cycle while any
+branch is on.
+
+::
+
+    (|active_enable) | (|enable_1) | (|enable_2) | reset
+
+The gate clocks the TX
+input register (``data_1``, ``branch_1`` and ``set_1``, 35 flops), which is
+read only under ``valid_1``. It also clocks the copies ``enable_1``,
+``enable_2``, ``select_1`` and ``select_2`` of the branch enables and set
+selects (16 flops), which must follow ``active_enable`` and ``active_sel``
+across every strobe.
+
+The slot term is already in the netlist: the net on the D pin of
+``u_bulk.valid_1`` carries ``tx_valid & active_enable[tx_branch]``, the
+branch enable of the slot now passing, with the reset folded in by
+synthesis. ANDed alone into the enable, it would leave the four copies
+unclocked after a strobe until the next enabled slot. A branch disabled and
+enabled again with no enabled slot in between would then keep its history
+count, and its estimates would
+use samples taken before the shutdown (*Gangjin-PIMC design review*,
+section 2, S5). The strobe covers those cycles. ``active_enable`` and
+``active_sel`` change only at the edge that ends a strobe cycle,
+``strobe_seen`` is high in the next cycle, and the copies load in that
+cycle and the one after it. The new enable is
+
+::
+
+    enable & ((tx_valid & active_enable[tx_branch]) | strobe_seen
+              | strobe_seen_delayed | reset)
+
+where ``strobe_seen_delayed`` is ``strobe_seen`` one cycle later. The four
+copies then hold exactly their release 1.2 values in every cycle, and the
+input register loads only for samples that ``u_bulk`` accepts.
+
+The change takes five spare cells: the flop that delays ``strobe_seen``,
+three OR2 and one AND2, with an inverter where a polarity of the netlist
+needs one. ``strobe_seen`` stands in the region of ``u_cfg``, about 120 um
+from the gate in the routed block of release 1.0, so the change uses two
+islands. Beside ``strobe_seen`` the flop and one OR2 form the strobe term,
+and the OR2 drives the long wire to the gate. Beside the gate, an OR2 adds
+the reset to the strobe term, a second OR2 adds the slot term, and the AND2
+takes the present enable and drives the gate's ENA. The strobe term is
+registered and has most of a cycle for its wire. The slot term starts at
+the TX pins, 270 ps into the cycle, so the new enable path must be timed at
+SS in the change's own run. Once in use, the flop joins the scan chain
+nearest to it.
+
+In the partial run half of the slots belong to disabled branches, so the
+change saves up to about half of the gate's 0.25 mW there. This is an
+estimate. Full load and idle are unchanged, since every slot is enabled at
+full load and the gate is shut while idle.
+
+The other gates of that section that open in the slots of disabled branches
+are listed below. An island holds one flop and one clock gate, so none of
+them can be mended by spares, and each is an RTL change with its own review.
+
+=====================================  ====================================================
+Gate                                   Why a metal-only change cannot stop it
+=====================================  ====================================================
+``u_nco.u_delay_gate``                 The phase delay line has 19 stages of 16 bits and
+                                       carries all four slots in turn, so stopping it in a
+                                       disabled slot delays the phase of the enabled
+                                       branches. Each stage needs its own gate and an
+                                       enable flop carried down the line, about 19 of each.
+``u_basis_live.u_gate_envelope``       One gate clocks the four envelope stages and opens
+                                       while any of them holds a sample, so with samples
+                                       in alternate cycles it never shuts. Each stage
+                                       needs its own gate.
+``g_lane[*].u_lane.u_gate_output``     The gate opens for a product and again to load zero
+                                       after it (design review, R4), which with products in
+                                       alternate cycles is every cycle. Dropping the zero
+                                       load changes what the adder tree is given.
+=====================================  ====================================================
+
+12.5 Island mix and pitch
+-------------------------
+
+An island holds the cells for one change like that of section 12.4 with a
+second change's worth of small gates beside it. Every island has the same
+mix, so either half of such a change can use the island nearest to it. The
+mix is given below. The logic cells and the clock gate are RVT, and the
+flop and the tie cells LVT.
+
+==========  =====  =============================================================
+Cell        Count  Use
+==========  =====  =============================================================
+TIELOx1         2  hold the island's 34 tied inputs low, 17 each
+INVx2           3  polarity, since the flops of the netlist give QN only
+BUFx2           2  a buffer beside a tapped release register, so that the wire
+                   to the island loads no release path, or a long wire
+NAND2x1         2  terms of an enable in the other polarity
+NOR2x1          2  terms of an enable in the other polarity
+AND2x2          2  the new enable, one for each change
+OR2x2           2  the terms of a qualifier (two beside the gate in 12.4)
+AOI22x1         1  an enable of two product terms in one cell
+OAI22x1         1  an enable of two sum terms in one cell
+SDFHx1          1  a qualifier delayed by one cycle
+ICGx1           1  a few registers beside the island moved onto an enable of
+                   their own
+Total          19  2.03 um2
+==========  =====  =============================================================
+
+The pitch follows from the wire between a gate and its island. On a square
+grid of pitch p every point lies within p divided by the square root of 2
+of a grid point, 17.7 um at 25 um. The flow loads the ASAP7 platform's
+average signal wire RC for placement, 0.0323 kohm and 0.173 fF per um, so 18
+um of wire is 0.58 kohm and 3.1 fF. Behind an x1 gate (4.4 to 6.5 ps/fF at
+SS in the Liberty tables) it adds about 14 to 20 ps, behind an x2 gate
+(about 3 ps/fF) about 10 ps, and its own RC adds about 1.5 ps. The slot term
+of section 12.4 crosses such a wire twice, to the island and back, so a 25
+um pitch costs it about 20 to 40 ps. These figures are estimates, which the
+change's own timing replaces. A 35 um pitch would have 24 grid points and
+reach 24.7 um, and a 20 um pitch would need 84 (170 um2) to save about 4 ps
+a wire. At 25 um the spares come to about 1% of the placed cells and 0.3%
+of the L core.
+
+12.6 Sign-off and targets
+-------------------------
+
+Release 2.0 has its own sign-off configuration, ``pimc-respin``. It includes
+the locked limits of the block, has the modes ``func`` and ``shift``, names
+the twice-patched copies and takes its layout from the re-spin's own build
+folder. Its goals are given below.
+
+=================  ==========  ===============================================
+Goal               Bound       Basis
+=================  ==========  ===============================================
+``power_mw``       120.61      full-load target, derived below
+``clock_skew_ns``  0.0349      release 1.0's 29.9 ps plus 5 ps
+``port_skew_ns``   0.0205      release 1.0's 18.5 ps plus 2 ps
+=================  ==========  ===============================================
+
+Full-load standard-cell power on ``workload_clipped`` must be at most 76.63
+mW, release 1.2's 75.13 mW plus 2%. The power goal follows the
+reconciliation of the run record *Run 8: power figures on the full-load
+window*. The sign-off power check read release 1.2 at 119.14 mW, of which
+45.38 mW SRAM and 73.76 mW standard cells, against 75.13 mW from the
+project's own script. Their ratio, 0.9818, is the same as in release 1.1.
+The target is scaled by that ratio, and the SRAM of release 1.2 is added,
+as given below.
+
+===============================================  ==========
+Quantity                                         Value
+===============================================  ==========
+Full-load cell power, release 1.2, own script    75.13 mW
+Target, plus 2%                                  76.63 mW
+Cell power, release 1.2, sign-off power check    73.76 mW
+Ratio of the two readings                        0.9818
+Target scaled by the ratio                       75.23 mW
+SRAM, release 1.2, sign-off power check          45.38 mW
+``power_mw`` at most                             120.61 mW
+===============================================  ==========
+
+Every other target of the requirements must hold on release 2.0 from its
+own runs: setup at SS and hold at SS and FF in both modes, the SLVT share, the
+share of gated flops, the three power figures and their ratios, the RX
+latency of 3 cycles, throughput 1.0, static IR drop, the outline, and the
+hand-off views (LEF with the notch open, Liberty for each corner, netlist,
+SPEF, SDC and pin access).
