@@ -284,7 +284,8 @@ SYNTH_STAGES := $(SYNTH_REPORTS)/stages
 
 scan-sim: $(PNR_DIR)/6_final.odb
 	python3 scripts/scan_sim.py --pnr-dir $(PNR_DIR) --write-netlist "$(SCAN_WRITE_NETLIST)" \
-	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --simulate "$(SCAN_SIMULATE)" --out $(SCANEQ_DIR)/scan
+	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --simulate "$(SCAN_SIMULATE)" --out $(SCANEQ_DIR)/scan \
+	  $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX))
 
 equivalence: equivalence-synth equivalence-layout
 

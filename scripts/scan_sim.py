@@ -502,6 +502,15 @@ def run(args):
         faults += compare_chain(chain, listed[chain], traced[chain][0])
     on_chains = {name for path, _ in traced.values() for name in path}
     loose = sorted(name for name, pin in elements.items() if pin == "SI" and name not in on_chains)
+    # Spare flops stand off the chains by design; one on a chain is a fault.
+    prefix = args.spare_prefix
+    spares = [name for name in loose if prefix and name.startswith(prefix)]
+    loose = [name for name in loose if name not in spares]
+    chained_spares = sorted(name for name in on_chains if prefix and name.startswith(prefix))
+    if spares:
+        print(f"scan shift: {len(spares)} spare scan flops on no chain, as designed, first {spares[0]}")
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
     if loose:
         faults.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     missing = [name for chain in listed.values() for name, _, _ in chain if name not in netlist.instances]
@@ -566,6 +575,7 @@ def main():
     parser.add_argument("--simulate", help="simulator command, followed by the file list")
     parser.add_argument("--out", required=True)
     parser.add_argument("--count", type=int, default=16, help="number of chains")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stand off the chains")
     parser.add_argument("--clock", nargs="+", default=["clk_core", "clk_fabric"])
     parser.add_argument("--hold", nargs="*", default=["test_mode=1", "scan_en=1", "rst_core_n=1", "rst_fabric_n=1"])
     parser.add_argument("--scan-in", default="scan_in")

@@ -27,10 +27,10 @@ def make_variable(name):
 SIMULATE = make_variable("SCAN_SIMULATE")
 
 
-def run_check(netlist, chains, out, top="pimc", count=16, macros=MACROS, simulate=SIMULATE):
+def run_check(netlist, chains, out, top="pimc", count=16, macros=MACROS, simulate=SIMULATE, extra=()):
     command = [sys.executable, str(CHECK), "--netlist", str(netlist), "--chains", str(chains),
                "--top", top, "--count", str(count), "--models", str(MODELS), "--simulate", simulate,
-               "--out", str(out), "--macros", *map(str, macros)]
+               "--out", str(out), *extra, "--macros", *map(str, macros)]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
     return result.returncode, result.stdout + result.stderr
 
@@ -180,6 +180,39 @@ def test_small_block_cut_connection_fails(tmp_path):
     assert code == 1, output
     assert "chain 1: broken" in output
     assert "chain 1 after" in (tmp_path / "cut" / "sim.log").read_text()
+
+
+SPARE = "SDFHx1_ASAP7_75t_L spare_i00_flop (.CLK(clk_core), .D(low), .SE(low), .SI(low), .QN());"
+
+
+def with_spare(text):
+    return text.replace(" TAPCELL_ASAP7_75t_R tap ();", " TAPCELL_ASAP7_75t_R tap ();\n " + SPARE)
+
+
+def test_spare_flop_off_the_chains_passes_with_the_prefix(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    spare = tmp_path / "spare.v"
+    spare.write_text(with_spare(netlist.read_text()))
+    code, output = run_small(spare, chains, tmp_path / "plain")
+    assert code == 1, output
+    assert "1 scan flops on no chain, first spare_i00_flop" in output
+    code, output = run_small(spare, chains, tmp_path / "prefix", extra=("--spare-prefix", "spare_"))
+    assert code == 0, output
+    assert "1 spare scan flops on no chain, as designed" in output
+
+
+def test_spare_flop_on_a_chain_fails(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    text = with_spare(netlist.read_text())
+    # The spare takes the place of the scan input of chain 1's first flop.
+    text = text.replace(".SI(low), .QN());", ".SI(head_1), .QN(spare_q));").replace(" wire low;", " wire low;\n wire spare_q;")
+    first = "u_core.data_1[0]$_DFF_P_"
+    text = set_pin(text, first, "SI", "spare_q")
+    spare = tmp_path / "chained.v"
+    spare.write_text(text)
+    code, output = run_small(spare, chains, tmp_path / "chained", extra=("--spare-prefix", "spare_"))
+    assert code == 1, output
+    assert "spare flops on a chain, first spare_i00_flop" in output
 
 
 def test_missing_simulator_fails(tmp_path):
