@@ -38,15 +38,26 @@ if {$signal_nets == 0 || $routed_nets < $signal_nets} {
     exit 1
 }
 
-proc unannotated_drivers {} {
+# Drivers without parasitics; with loaded_only, only those that drive a
+# load, since a driver with no load (an open spare output) has no wire to
+# annotate
+proc unannotated_drivers {{loaded_only 0}} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
         puts "Error: no driver count in the parasitics report"
         exit 1
     }
-    return $count
+    if {!$loaded_only} { return $count }
+    set loaded 0
+    foreach {match name} [regexp -all -inline -line {^\s+(\S+/\S+)$} $text] {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr loaded
+        }
+    }
+    return $loaded
 }
 
 # Before extraction every driven net counts as unannotated.
@@ -54,7 +65,7 @@ set driven_nets [unannotated_drivers]
 source $::env(LAYER_RC_TCL)
 use_extraction_rules $::env(RC_RULES)
 extract_routed
-set extracted_nets [expr {$driven_nets - [unannotated_drivers]}]
+set extracted_nets [expr {$driven_nets - [unannotated_drivers 1]}]
 puts "parasitics: extracted on $extracted_nets of $driven_nets driven nets, $routed_nets of $signal_nets signal nets routed"
 
 # ------------------------------------------------------------------

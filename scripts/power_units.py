@@ -66,8 +66,13 @@ def clock_pin(master):
     return MACRO_CLOCK if is_macro(master) else "CLK"
 
 
+# Spare cells of the re-spin stand at the top of the hierarchy and are
+# summed as a unit of their own.
+SPARE_PREFIX = "spare_"
+
+
 def unit_of(name):
-    return name.split(".")[0]
+    return "spares" if name.startswith(SPARE_PREFIX) else name.split(".")[0]
 
 
 # ------------------------------------------------------------------
@@ -157,7 +162,7 @@ def assign_units(cells, drivers, clock_nets):
                     units[name] = known[0]
                     changed = True
                     break
-    return {name: units.get(name, "top") for name, _, _ in cells}
+    return {name: "spares" if name.startswith(SPARE_PREFIX) else units.get(name, "top") for name, _, _ in cells}
 
 
 # ------------------------------------------------------------------
@@ -292,7 +297,8 @@ def unit_tables(netlist, cell_power_file, activity, power_dir, run, scope):
     for name, record in gates.items():
         pins = by_name[name]
         clock = nets.get(pins["CLK"][0], {}).get("TC", 0)
-        gated = nets.get(pins["GCLK"][0], {}).get("TC", 0)
+        # A spare gate's output is open: it passes no edge to anything.
+        gated = nets.get(pins["GCLK"][0], {}).get("TC", 0) if "GCLK" in pins else 0
         enable = nets.get(pins["ENA"][0], {}).get("T1", 0) if "ENA" in pins else 0
         record.update({
             "unit": unit_of(name),
@@ -323,7 +329,7 @@ def unit_tables(netlist, cell_power_file, activity, power_dir, run, scope):
 
 
 def unit_order(name):
-    last = (CLOCK_TREE, "top", PHYSICAL)
+    last = (CLOCK_TREE, "top", "spares", PHYSICAL)
     return (last.index(name) if name in last else -1, name)
 
 
