@@ -19,9 +19,11 @@ The pictures in this folder are of the block of runs 13 and 14:
 ``pimc_eco.png`` (``make eco-picture``) marks the cells that the ECO of
 release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
 (``make recovery-picture``) those that the ECO of release 1.2 added, on the
-block of runs 18 and 19. Runs 15 to 17 are of the first ECO's
-configuration and runs 18 and 19 of the second's; the cell count and area
-are the sign-off command's.
+block of runs 18 and 19. ``pimc_respin.png`` (``make respin-picture``)
+marks the spare cells of release 2.0 on the block of runs 20 to 22. Runs
+15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
+second's and runs 20 to 22 of the re-spin's; the cell count and area are
+the sign-off command's, spares included.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +268,39 @@ are the sign-off command's.
      - 94,829
      - 15,146
      - ``13_recovery.rst``
+   * - 20
+     - a5098cd
+     - 3
+     - release 2.0 re-spin, early run on the placed block, SIGNOFF PARTIAL
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - ``14_respin.rst``
+   * - 21
+     - a5098cd
+     - 3
+     - release 2.0 routed, sign-off timing, logic and clocks only; register skew 38.1 ps
+     - +14.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 94,316
+     - 15,074
+     - ``14_respin.rst``
+   * - 22
+     - b62ac15
+     - 3
+     - release 2.0 whole sign-off, recorded, SIGNOFF OPEN (goal clock_skew_ns)
+     - +14.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 94,316
+     - 15,074
+     - ``14_respin.rst``
