@@ -343,3 +343,87 @@ RTL, testbench and model.
        tap's and de-rotator's gates stay shut outside a capture and its
        drain; ``tests/test_recovery_xcheck.py`` shows it failing on release
        1.1's RTL
+
+6. Release 2.0 review
+=====================
+
+The plan of release 2.0 (release 1.2's function rebuilt from the RTL, with
+spare cells) was reviewed in the same way against the requirements, the
+floorplan and size sections of the block specification, the floorplan and
+check scripts, the run record of release 1.2 and the SRAM abstracts. The
+plan was first written as a derivative in an outline 10% smaller. The table
+below lists the faults shown, with the fix and the test or run of the
+re-spin that covers each. Its numbers S1 to S4 belong to this review and
+are apart from those of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A 10% smaller outline (299.2 x 149.6 um, an L core of 27,920 um2)
+       puts release 1.0's cells and macros with the ECOs' logic and the
+       spares at 70%, where the outline is fixed at 62% and the floorplan
+       check fails above 64%.
+     - serious
+     - The re-spin keeps the outline, pins and grid of release 1.0, at
+       about 62.9% starting utilization with the spares, and plans no area
+       recovery (block specification 12.2).
+     - The floorplan and scan check's utilization item on the re-spin's
+       placed block (``make respin-check-floorplan``); the abstract
+       compared with release 1.0's (``make respin-abstract``)
+     - 62.8% with the spares on the layout of run 22, pass. The
+       abstract's size and pins equal release 1.0's, but 72.0 um2 of its
+       edge obstructions are blocked where release 1.0's are open: open
+       item in ``tb/pending``
+   * - S2
+     - About 45 spare flops with tied clock pins are unclocked registers,
+       which the flow gate rejects and which keep the setup check that
+       sign-off timing needs from being clean.
+     - serious
+     - Spare flops and clock gates hang on ``clk_core`` before the clock
+       tree, with D, SI, SE and ENA tied low, off the chains and counted
+       apart (block specification 12.3).
+     - The flow gate and the floorplan and scan check pass on the re-spin
+       (``make respin-flow-gate``, ``make respin-check-floorplan``); the
+       check's spares item is seen to fail once on a spare left unclocked
+       (``tests/test_check_floorplan.py``) and once on a spare stitched
+       into a chain
+     - Flow gate and floorplan and scan check (9 of 9 items) pass on the
+       layout of run 22; the spares item failed on the unclocked, chained
+       and loaded spares of the tests
+   * - S3
+     - A re-spin value written into a shared script (the floorplan plan or
+       the synthesis script) changes release 1.0's final DEF, so ``make
+       eco`` and ``make recovery`` rebuild on a different block and none of
+       the three released MD5 sums holds.
+     - serious
+     - Every re-spin value comes from a variable that the re-spin's own
+       targets set, with release 1.0's value as its default, and CI
+       compares the three final DEF MD5 sums on every landing.
+     - CI's comparison of the three final DEF MD5 sums (``make
+       released-md5``), seen to fail once on a changed DEF
+       (``tests/test_released.py``)
+     - The three sums held after the re-spin's changes; the comparison
+       failed on a copy with one line of release 1.2's DEF changed (run
+       record of release 2.0, section 1)
+   * - S4
+     - ``u_nco.u_delay_gate``, the first use that the plan named, clocks 19
+       stages of 16 bits that carry all four slots in turn, so gating it in
+       disabled slots needs about 19 gates and 19 enable flops, where an
+       island holds one of each.
+     - serious
+     - The first metal-only change takes ``u_bulk.u_gate_input``,
+       qualified by the slot enable on the D pin of ``u_bulk.valid_1`` and
+       by the strobe, and the island's mix and pitch are derived from it.
+       A gate that needs one gate per stage is an RTL change (block
+       specification 12.4 and 12.5).
+     - The plan of release 2.1, with its own review, when release 2.0
+       lands; the derivation of the mix in block specification 12.5
+     - pending release 2.1

@@ -927,8 +927,12 @@ with ``u_rx`` at the inside corner, and the capture-state decode with the
 solver. The operand hold has no unit of its own and takes the region of most
 of its neighbours, that of the RX path or of the de-rotator. The clock of
 the counters is built by the tree builder with every other register, and no
-clock branch is added by hand, so the register skew and the port skew return
-to those of release 1.0 within the goals of section 12.6.
+clock branch is added by hand, so that the register skew and the port skew
+return to those of release 1.0 within the goals of section 12.6. The port
+skew did (18.5 ps in run 22); the register skew did not (38.1 ps against
+34.9), because the spares' clock pins change how the tree builder balances
+the tree (run record *Runs 20 to 22*, section 5), and it stands as an open
+item.
 
 Starting utilization is counted as in section 10.2 with the spares added,
 and it must lie within 62 +- 2%. The estimate below takes the logic of the
