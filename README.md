@@ -13,20 +13,27 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: signed off, release 1.2.** Release 1.2 is release 1.1 with a
-second ECO that lowers the full-load power by 10.8%: the residual tap opens
-only while the solver captures, for samples of the captured branch, and the
-de-rotator's operands are held between tapped samples. Function at the
-ports is unchanged. `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of commit f441bf3 (run 19) built releases 1.0, 1.1 and 1.2 and
-gave SIGNOFF PASS under the release bars on all three configurations.
-Release 1.0 passed 30 checks, release 1.1 31 and release 1.2 31, the
-last with its record check holding all 19 figures to run 18. The project's
-own scripts passed on all three blocks in the same command, which took 88
-minutes with 12 sign-off cores on a machine of 15 cores and 47 GB; the time
-of the command varies from machine to machine with the cores and their
-speed. `tb/pending` is empty. The release notes, *Gangjin-PIMC
-release notes*, are in `doc/`.
+**Status: release 1.2 signed off; release 2.0 open.** Release 1.2 is
+release 1.1 with a second ECO that lowers the full-load power by 10.8%: the
+residual tap opens only while the solver captures, for samples of the
+captured branch, and the de-rotator's operands are held between tapped
+samples. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit f441bf3 (run 19) built releases 1.0, 1.1 and 1.2 and gave SIGNOFF
+PASS under the release bars on all three configurations (30, 31 and 31
+checks). The project's own scripts passed on all three blocks in the same
+command, which took 88 minutes with 12 sign-off cores on a machine of 15
+cores and 47 GB; the time of the command varies from machine to machine
+with the cores and their speed.
+
+Release 2.0 is the block for the next revision of the chip: release 1.2's
+function built afresh from the RTL through the whole flow, in release 1.0's
+outline with its pins, with 874 spare cells in 46 islands for later
+metal-only changes (`make respin`, in `build/respin`). Its whole sign-off
+run (run 22) gave SIGNOFF OPEN: 28 checks passed, and the goal on register
+skew failed at 38.1 ps against 34.9. Its abstract equals release 1.0's in
+size and pins, but 72.0 um2 of its edge obstructions are blocked where
+release 1.0's are open. Both stand in `tb/pending`; release 2.0 is not
+signed off. The release notes, *Gangjin-PIMC release notes*, are in `doc/`.
 
 Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
 any later commit, `make final` rebuilds the routed database of release 1.0
@@ -34,7 +41,9 @@ bit for bit (final DEF MD5 aa80dbbc1d37dcf27db8ebea57149f15), `make eco`
 adds release 1.1's ECO to it (5a222c35a41fc572cff96cf022a1ab6f), and
 `make recovery` adds release 1.2's ECO to that (b4ecf747168606b29769c14b1d7a1d19). The first
 ECO's patches, logic and stage are in `eco/`, the second's in
-`eco/recovery/`.
+`eco/recovery/`. `make released-md5` compares the three final DEF files
+with these sums, and CI runs it. The re-spin's targets and configuration
+are in `respin/` and `signoff/pimc_respin.toml`.
 
 ## Targets
 
@@ -64,6 +73,26 @@ the project's own scripts on that block in the same run.
 | ECO: largest register skew | <= 34.9 ps | 29.7 ps (72.9 ps in release 1.1) | run 19 |
 | ECO: port skew | <= 20.5 ps | 18.8 ps (39.4 ps in release 1.1) | run 19 |
 
+The same targets on the routed block of release 2.0, from run 22 and the
+own scripts on its layout (run record *Runs 20 to 22*):
+
+| Target | Limit | Measured |
+|---|---|---|
+| Full-load standard-cell power | <= 76.63 mW (release 1.2 plus 2%) | 74.26 mW (own `make respin-power`) |
+| Setup at SS, both modes | slack >= 0 | +14.8 ps func, +1042 ps shift |
+| Hold at SS and FF, both modes | slack >= 0 | +1.8 ps at FF, +22.5 ps at SS |
+| SLVT share, spares apart | <= 25% | 13.38% (13.25% with spares) |
+| Idle and partial power / full load | <= 15%, <= 55% | 7.06%, 40.17% |
+| Flops behind clock gates, spares apart | >= 90% | 98.11% (97.87% with spares) |
+| RX latency and throughput | <= 4 cycles, 1.0 | 3 cycles (bench assertion), 1.0 |
+| Static IR drop per rail | <= 3% | 1.68% VDD, 1.55% VSS |
+| Outline and starting utilization | release 1.0's, 62 +- 2% | equal; 62.8% with the spares |
+| Placed cells | about 85,000 | 93,442 functional, and 874 spares (93.2 um2) |
+| Hand-off views | as above, abstract equal to release 1.0's | built and read back, pin access clean; size and pins equal, edge obstructions differ (open) |
+| Sign-off power check | <= 120.61 mW (derived) | 118.38 mW |
+| Largest register skew | <= 34.9 ps | **38.1 ps (open)**; 29.9 in release 1.0 |
+| Port skew | <= 20.5 ps | 18.5 ps |
+
 Releases 1.0 and 1.1 measured, in the same run: setup +11.7 and +6.1 ps,
 hold +7.0 ps at FF for both, register skew 29.9 and 72.9 ps, port skew
 18.5 and 39.4 ps, power check 127.89 and 128.03 mW, and 94,210 and 94,739
@@ -90,8 +119,32 @@ derives it.
 
 ## Open items and weaknesses
 
-Nothing is open in `tb/pending`. The weaknesses below are known and stay
-in the release:
+Two items of release 2.0 are open in `tb/pending`, each after the trials
+that the run record *Runs 20 to 22* gives:
+
+- Register skew 38.1 ps against the goal of 34.9 ps. The 92 clock pins of
+  the spare flops and clock gates, hung on `clk_core` before the tree as
+  planned, change how the tree builder balances the tree: without spares
+  the same netlist estimated 28.0 ps after the tree stage, with them 40.0.
+  Five trials in the clock-tree stage (delay buffers, moving the spares,
+  leaf sizing two ways, the flop behind the island's gate) made it worse.
+- The abstract's edge obstructions: 72.0 um2 on M2 to M7 within 2 um of
+  the edge is blocked where release 1.0's abstract is open, so a top must
+  take release 2.0's abstract. Size, pins and every other line are equal.
+
+Release 2.0 also has these known weaknesses:
+
+- Hold at FF is +1.8 ps at `tx_data[7]` into `u_bulk.data_1[7]`, against
+  +7.0 ps in release 1.0.
+- Registers along the SRAMs' edges lie up to 23.9 um from a spare island,
+  against about 18 um planned; 147 registers (0.8%) lie farther than 18 um.
+- The spares take 0.112 mW in every run, which raises idle power from 4.85
+  to 5.25 mW.
+- The release run of the four configurations was not made for release 2.0;
+  the three released layouts were rebuilt bit for bit, and release 2.0's
+  whole run is run 22.
+
+The weaknesses below are known from releases 1.0 to 1.2 and stay:
 
 - The placed cell count is 94,829, 12% over 85,000 at the lowest accepted
   `LANES`, because the solver and the two rotators came out larger than
@@ -144,16 +197,21 @@ and mutant checks, the flow at full size from the RTL to the GDS, the gate on
 the final stage's reports, the early checks on the placed block, the
 floorplan and scan check, the equivalence proof of the routed netlist, and
 the tests of the own checks that read a built layout (`make test-built`).
-It then builds release 1.1's ECO on the routed block and release 1.2's ECO
-on that, and runs each ECO configuration's function checks, its flow gate,
-its floorplan and scan check and the equivalence proof of its routed
-netlist. It took 33 minutes at `THREADS=4` from a fresh clone. Other targets:
+It then builds, side by side, release 1.1's ECO on the routed block and
+release 1.2's ECO on that, with the comparison of the three released final
+DEF files against their MD5 sums, and the release 2.0 re-spin from the RTL
+through detailed routing, and runs each ECO configuration's and the
+re-spin's function checks, flow gate, floorplan and scan check and the
+equivalence proof of the routed netlist. It took 38 minutes at `THREADS=4`
+from a fresh clone of 6782d4c, beside a sign-off run on the same machine,
+and rebuilt the re-spin's final DEF bit for bit (MD5
+9b345f756c67a3260030efff1908c0d4). Other targets:
 
 | Target | Result |
 |---|---|
 | `make final` | Routed block and GDS in `build/pnr` (about 4 minutes) |
 | `make views` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole sign-off runs of releases 1.0, 1.1 and 1.2, and the project's own checks on each block (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off runs of releases 1.0, 1.1, 1.2 and 2.0, and the project's own checks on each block (`SIGNOFF_FLAGS=--release` for a release) |
 | `make power` | The three power figures from gate-level activity |
 | `make clock-report` | Skew and insertion delay per clock |
 | `make scan-sim` | Shift through every scan chain of the routed netlist |
@@ -174,6 +232,11 @@ netlist. It took 33 minutes at `THREADS=4` from a fresh clone. Other targets:
 | `make recovery-clock-groups` | Clock arrivals by register group for releases 1.0, 1.1 and 1.2 |
 | `make recovery-paths` | Worst paths through the new logic and the counters, release 1.1 against 1.2 |
 | `make recovery-picture` | The second ECO's cells on the layout (`build/recovery/pimc_recovery.png`) |
+| `make respin` | Release 2.0: the re-spin from the twice-patched RTL with spare cells, in `build/respin/pnr` (about 4 minutes after synthesis) |
+| `make respin-views`, `respin-power`, `respin-scan-sim`, `respin-check-floorplan`, ... | The release's targets on the release 2.0 block |
+| `make respin-abstract` | The re-spin's abstract against release 1.0's |
+| `make respin-clock-groups`, `respin-picture` | Clock arrivals by group for releases 1.0, 1.2 and 2.0; the spare islands on the layout |
+| `make released-md5` | The three released final DEF files against their MD5 sums |
 
 Every stage reruns only when the content of its inputs changes.
 
@@ -191,7 +254,8 @@ Every stage reruns only when the content of its inputs changes.
 | `flow/` | Layout stages and the floorplan script |
 | `scripts/` | The project's own checks |
 | `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic and its layout stage, the mutant proofs; release 1.2 ECO in `eco/recovery/` |
-| `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/` and of release 1.2 in `views/recovery/` |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 1.2, and the locked limits |
+| `respin/` | Release 2.0 re-spin: make targets of the rebuild from the twice-patched RTL with spare cells |
+| `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/`, of release 1.2 in `views/recovery/` and of release 2.0 in `views/respin/` |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1, 1.2 and 2.0, and the locked limits |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands, synthesis script and tool versions |
