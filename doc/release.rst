@@ -6,10 +6,81 @@
 Gangjin-PIMC release notes
 =================================
 
-1. Release 1.2
+1. Release 2.0
 ==============
 
 1.1 Release
+-----------
+
+Release 2.0 is the block for the next revision of the chip: release 1.2's
+function, built afresh from the RTL through the whole flow, in release
+1.0's outline with its pins and grid, with spare cells for later
+metal-only changes (block specification, section 12). Its RTL is the
+twice-patched copy that release 1.2's sign-off names, and no other RTL
+change is made; its netlist is release 1.2's reference synthesis of that
+copy. ``make respin`` builds it in ``build/respin``, with 874 spare cells
+in 46 islands on a 25 um grid (93.2 um2). ``make final``, ``make eco`` and
+``make recovery`` still rebuild releases 1.0, 1.1 and 1.2 bit for bit, and
+``make released-md5`` checks the three final DEF files.
+
+**Release 2.0 is not signed off.** Its whole sign-off run (run 22) gave
+SIGNOFF OPEN: 28 checks passed, and the goal on register skew failed. Two
+items stand open in ``tb/pending``:
+
+- Register skew 38.1 ps against 34.9 ps (release 1.0 29.9 ps). The spares'
+  clock pins, hung on the core clock before the tree, change how the tree
+  builder balances the tree; five trials in the clock-tree stage did not
+  bring the skew down (run record *Runs 20 to 22*, section 5).
+- The abstract equals release 1.0's in size, class, site and all 214 pins,
+  but its obstructions within 2 um of the edge follow the re-spin's own
+  wires: 72.0 um2 on M2 to M7 is blocked where release 1.0's abstract is
+  open. A top must take release 2.0's abstract.
+
+1.2 Figures
+-----------
+
+From run 22 and the project's own scripts on the same layout:
+
+========================================  ==============  ========================================
+Figure                                    Limit           Release 2.0
+========================================  ==============  ========================================
+Full-load standard-cell power             <= 76.63 mW     74.26 mW (release 1.2: 75.13 mW)
+Partial and idle of full load             <= 55%, 15%     40.17%, 7.06%
+Setup slack at SS, func and shift         >= 0            +14.8 ps, +1042 ps
+Hold slack at FF and SS                   >= 0            +1.8 ps, +22.5 ps
+SLVT share and gated flops, spares apart  <= 25%, >= 90%  13.38%, 98.11%
+Static IR drop, VDD and VSS               <= 3%           1.68%, 1.55%
+Starting utilization with the spares      62 +- 2%        62.8%
+Placed cells                              about 85,000    93,442 functional and 874 spares
+Sign-off power check                      <= 120.61 mW    118.38 mW
+Register skew                             <= 34.9 ps      38.1 ps (open)
+Port skew                                 <= 20.5 ps      18.5 ps
+========================================  ==============  ========================================
+
+1.3 For the chip
+----------------
+
+- Ports, pins, pin layers, outline, notch and power grid are release
+  1.0's. The abstract (``views/respin/pimc.lef``) has release 1.0's size
+  and pins; take it, not release 1.0's, for routing, since its edge
+  obstructions differ.
+- The timing views (``views/respin/pimc_*.lib``) come from the re-spin's
+  own layout. The hold margin into ``u_bulk.data_1`` from ``tx_data`` is
+  +1.8 ps at FF, 5.2 ps less than release 1.0's, so the top's hold budget on
+  the TX ports is tighter.
+- Function, register map and power figures are release 1.2's within the
+  figures above; the spares take 0.112 mW in every run.
+
+1.4 Not run
+-----------
+
+The release run of all four configurations was not made for release 2.0
+(run record *Runs 20 to 22*, section 9).
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 is release 1.1 with a second ECO that lowers the full-load
@@ -47,7 +118,7 @@ and power by unit, the clock report and clock groups, the cell statistics,
 the floorplan and scan check, the view checks and the pin-access check.
 Later commits change documents and the way the CI script installs pytest.
 
-1.2 Views
+2.2 Views
 ---------
 
 The views of release 1.2 are built by ``make recovery-views`` into
@@ -56,10 +127,10 @@ three Liberty models are committed under ``views/recovery/``, and the
 sign-off run of the ECO holds them equal to the rebuilt ones. The abstract
 is equal, byte for byte, to release 1.1's, so pins, pin order and outline
 are unchanged. The Liberty models are rebuilt, one session a corner. The
-view checks passed as for release 1.0 (section 3.2), with ``make
+view checks passed as for release 1.0 (section 4.2), with ``make
 pin-access`` routing a test top to all 70 RX pins without a violation.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The targets of the requirements and of this release, and the results of
@@ -91,10 +162,10 @@ The full-load power is that of ``workload_clipped``. The bounds on rerouted
 nets and on the sign-off power figure are derived in the run record, and
 the skew bounds are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
-The limits of release 1.0 (section 3.4) hold, with 94,829 placed cells.
+The limits of release 1.0 (section 4.4) hold, with 94,829 placed cells.
 The block's worst setup path in the flow's timing is the flag register's
 input (+5.2 ps). The partial-load power falls by less than the full load,
 so its share rises from 36.1% to 40.2%. The units whose clocks run without
@@ -103,7 +174,7 @@ work in the partial and idle runs, listed in section 6 of the run record
 output gates, ``u_bulk.u_gate_input`` and the counters' event gate), are
 left for a later release.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 ``tb/pending`` lists nothing. The mutant check of this configuration
@@ -120,10 +191,10 @@ The project's equivalence proof takes the release's synthesis of the
 twice-patched RTL as its reference, because taken straight against the RTL
 the checker gave no answer.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO: four saturation
@@ -156,7 +227,7 @@ equivalence proofs, the power figures, the clock report, the cell
 statistics, the floorplan and scan check, the view checks and the
 pin-access check. Later commits change documents and pictures only.
 
-2.2 Views
+3.2 Views
 ---------
 
 The views of release 1.1 are built by ``make eco-views`` into
@@ -165,11 +236,11 @@ the three Liberty models are committed under ``views/eco/``, and the ECO's
 sign-off run holds them equal to the rebuilt ones. The abstract is equal,
 byte for byte, to release 1.0's: the pins, their order and the outline are
 unchanged. The Liberty models are rebuilt from the ECO's block. The view
-checks passed as for release 1.0 (section 3.2), with ``make pin-access``
+checks passed as for release 1.0 (section 4.2), with ``make pin-access``
 routing a test top to all 70 RX pins without a violation. The netlist
 holds the 73 new flops on the scan chains (integration notes, section 9).
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run on the
@@ -198,16 +269,16 @@ full-load case with one clipped RX sample of each branch in 500 cycles.
 The setup figure is that of a counter path, the hold figure that of a
 release path.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
-The limits of release 1.0 (section 3.4) hold, with 94,739 placed cells.
+The limits of release 1.0 (section 4.4) hold, with 94,739 placed cells.
 The counters' clock branch arrives up to 25 ps after the latest register
 of release 1.0 at SS, so the largest register skew is 72.9 ps (29.9 ps in
 release 1.0) and the port skew 39.4 ps (18.5 ps). The counters' paths meet
 setup with 6.2 ps and the flag's with 8.0 ps by the flow's extraction.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The ECO's mutant check draws in the
@@ -221,10 +292,10 @@ specification, and the case ``commit_strobe`` places strobes zero, one and
 two cycles after a staged ENABLE and NCO_STEP write. The release RTL passes
 it, so no RTL change followed.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
@@ -242,7 +313,7 @@ cell statistics, the view checks and the pin-access check. The run record
 *Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
 commits change documents and pictures only.
 
-3.2 Views
+4.2 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views`` and are
@@ -267,7 +338,7 @@ View                     Checks passed
 ``pimc_*.saif``          Written by ``make power`` for the three workloads
 =======================  =====================================================
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run are
@@ -288,7 +359,7 @@ RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits below hold for this release and are stated in the README and
@@ -304,7 +375,7 @@ the integration notes:
 - The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The sign-off mutant check leaves
