@@ -34,12 +34,17 @@ foreach inst [$block getInsts] {
 # Both trees start at their pins on the south edge. Gated branches are
 # balanced against the free ones, so the unit gates hang high in the core
 # tree and the stage gates below them.
+set spares [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+if {$spares ne ""} { set spare_pins [detach_spare_clocks $spares] }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Port budgets count from the built tree from here on.
 set clock_tree_built 1
 read_constraints
 balance_clock_root clk_fabric clk_core $clock_delay_buffer slow
+if {$spares ne ""} {
+    build_spare_tree $spare_pins $spares $clock_buffers $clock_root_buffer $clock_delay_buffer slow
+}
 detailed_placement
 
 # ------------------------------------------------------------------
