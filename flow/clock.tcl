@@ -101,7 +101,8 @@ proc working_mean_arrival {clock prefix} {
 }
 
 # The spares' own tree from the core clock port, with buffers at its root
-# until its mean arrival meets the main tree's
+# until its mean arrival meets the main tree's. Its cells and nets are named
+# clock_spares*, apart from the spares' own prefix.
 proc build_spare_tree {pins prefix buffers root_buffer delay_buffer corner {most 24}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -111,15 +112,15 @@ proc build_spare_tree {pins prefix buffers root_buffer delay_buffer corner {most
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$box yMax] + round(3 * $dbu)}]
-    set head [odb::dbInst_create $block [$db findMaster $delay_buffer] spare_clock_head]
+    set head [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_spares_head]
     $head setLocation $x $y
     $head setPlacementStatus PLACED
-    set net [odb::dbNet_create $block spare_clock]
+    set net [odb::dbNet_create $block clock_spares]
     $net setSigType CLOCK
     [$head findITerm A] connect $port
     [$head findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    clock_tree_synthesis -clk_nets spare_clock -buf_list $buffers -root_buf $root_buffer
+    clock_tree_synthesis -clk_nets clock_spares -buf_list $buffers -root_buf $root_buffer
     set clock_tree_built 1
     read_constraints
 
@@ -130,10 +131,10 @@ proc build_spare_tree {pins prefix buffers root_buffer delay_buffer corner {most
         estimate_parasitics -placement
         set gap [expr {[working_mean_arrival clk_core $prefix] - [pins_mean_arrival $pins $corner]}]
         if {$gap < 5} break
-        set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] spare_clock_delay_$added]
+        set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] clock_spares_delay_$added]
         $buffer setLocation $x [expr {$y + round(($added + 1) * 0.3 * $dbu)}]
         $buffer setPlacementStatus PLACED
-        set tail [odb::dbNet_create $block spare_clock_delayed_$added]
+        set tail [odb::dbNet_create $block clock_spares_delayed_$added]
         $tail setSigType CLOCK
         [$head findITerm A] disconnect
         [$head findITerm A] connect $tail
