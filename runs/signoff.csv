@@ -54,16 +54,16 @@ pimc-respin,bench_cycles,62362
 pimc-respin,bench_rx_samples_per_cycle,1
 pimc-respin,bench_window_end_ns,30210.3
 pimc-respin,bench_window_start_ns,1703.14
-pimc-respin,cell_area_um2,15074.4
+pimc-respin,cell_area_um2,15155.6
 pimc-respin,core_area_um2,47709.4
 pimc-respin,die_area_um2,49734.5
 pimc-respin,excepted_endpoints,264
 pimc-respin,exceptions,14
-pimc-respin,hold_slack_ns,0.001837
+pimc-respin,hold_slack_ns,0.006371
 pimc-respin,max_delays_ns,0.678
 pimc-respin,period_ns,0.678168
-pimc-respin,power_mw,118.384
-pimc-respin,setup_slack_ns,0.014765
+pimc-respin,power_mw,119.352
+pimc-respin,setup_slack_ns,0.013055
 pimc-respin,synth_cells,83190
 pimc-respin,timed_endpoints,77918
-pimc-respin,wire_length_um,698184
+pimc-respin,wire_length_um,701159
