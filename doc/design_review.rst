@@ -378,8 +378,8 @@ are apart from those of section 2.
      - The floorplan and scan check's utilization item on the re-spin's
        placed block (``make respin-check-floorplan``); the abstract
        compared with release 1.0's (``make respin-abstract``)
-     - 62.8% with the spares on the layout of run 22, pass. The
-       abstract's size and pins equal release 1.0's, but 72.0 um2 of its
+     - 62.8% with the spares on the layout of run 24, pass. The
+       abstract's size and pins equal release 1.0's, but 70.7 um2 of its
        edge obstructions are blocked where release 1.0's are open: open
        item in ``tb/pending``
    * - S2
@@ -396,8 +396,9 @@ are apart from those of section 2.
        (``tests/test_check_floorplan.py``) and once on a spare stitched
        into a chain
      - Flow gate and floorplan and scan check (9 of 9 items) pass on the
-       layout of run 22; the spares item failed on the unclocked, chained
-       and loaded spares of the tests
+       layout of run 24, whose spares are clocked by a tree of their own
+       built after the core tree; the spares item failed on the
+       unclocked, chained and loaded spares of the tests
    * - S3
      - A re-spin value written into a shared script (the floorplan plan or
        the synthesis script) changes release 1.0's final DEF, so ``make

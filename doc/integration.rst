@@ -378,9 +378,10 @@ layout, whose clock tree has three more branches.
 
 Release 2.0 is release 1.2's function rebuilt from the RTL through the whole
 flow, with spare cells, in release 1.0's outline (block specification,
-section 12). It is not signed off: run 22 gave SIGNOFF OPEN, with the
-register skew over its goal (run record *Runs 20 to 22*). What changes for
-the chip against release 1.2 is listed below.
+section 12). Its whole sign-off run (run 24) passed every check that judges
+it; one item of the project's own, the abstract's edge obstructions, stays
+open (run record *Runs 20 to 24*). What changes for the chip against
+release 1.2 is listed below.
 
 =====================  ========================================================================
 Item                   Change
@@ -389,21 +390,20 @@ Function and ports     None: release 1.2's ports, register map and behaviour
 Pins and outline       Outline, notch, pins, pin layers and grid are release 1.0's; the
                        abstract's size and pins are equal to release 1.0's
 Obstructions           Within 2 um of the edge the abstract follows the re-spin's own wires:
-                       72.0 um2 on M2 to M7 is blocked where release 1.0's abstract is
+                       70.7 um2 on M2 to M7 is blocked where release 1.0's abstract is
                        open. Route the top against ``views/respin/pimc.lef``
-Netlist                A new netlist: 93,442 functional cells and 874 spares, every
+Netlist                A new netlist: 94,075 functional cells and 874 spares, every
                        register under its RTL name
 Spares                 46 islands of 19 cells (``spare_iNN_*``) on a 25 um grid, inputs
                        tied low, outputs open; the flop and clock gate of each island are
-                       clocked by ``clk_core`` and on no scan chain
+                       clocked by ``clk_core`` through a tree of their own
+                       (``clock_spares``) and are on no scan chain
 Liberty                Rebuilt from the re-spin's layout, one session a corner
-Clocks                 Largest register skew 38.1 ps (29.7 ps in release 1.2), port skew
-                       18.5 ps; clock arrivals in the run record, section 5
-Hold on the TX ports   +1.8 ps at FF into ``u_bulk.data_1`` from ``tx_data`` (+7.0 ps
-                       before), so the top's hold budget there is tighter
-Power                  74.26 mW full load with clipped samples, 29.83 mW partial, 5.25 mW
+Clocks                 Largest register skew 27.5 ps (29.7 ps in release 1.2), port skew
+                       13.3 ps (18.8 ps)
+Power                  75.33 mW full load with clipped samples, 30.44 mW partial, 5.53 mW
                        idle (standard cells at TT); the spares take 0.112 mW in each
-IR drop                1.68% VDD, 1.55% VSS
+IR drop                1.74% VDD, 1.55% VSS
 =====================  ========================================================================
 
 The SPEF, netlists and SDC of release 2.0 come from ``make respin-views``.

@@ -19,42 +19,39 @@ metal-only changes (block specification, section 12). Its RTL is the
 twice-patched copy that release 1.2's sign-off names, and no other RTL
 change is made; its netlist is release 1.2's reference synthesis of that
 copy. ``make respin`` builds it in ``build/respin``, with 874 spare cells
-in 46 islands on a 25 um grid (93.2 um2). ``make final``, ``make eco`` and
-``make recovery`` still rebuild releases 1.0, 1.1 and 1.2 bit for bit, and
-``make released-md5`` checks the three final DEF files.
+in 46 islands on a 25 um grid (93.2 um2), whose flops and clock gates are
+clocked by a tree of their own from the clock port. ``make final``,
+``make eco`` and ``make recovery`` still rebuild releases 1.0, 1.1 and 1.2
+bit for bit, and ``make released-md5`` checks the three final DEF files.
 
-**Release 2.0 is not signed off.** Its whole sign-off run (run 22) gave
-SIGNOFF OPEN: 28 checks passed, and the goal on register skew failed. Two
-items stand open in ``tb/pending``:
-
-- Register skew 38.1 ps against 34.9 ps (release 1.0 29.9 ps). The spares'
-  clock pins, hung on the core clock before the tree, change how the tree
-  builder balances the tree; five trials in the clock-tree stage did not
-  bring the skew down (run record *Runs 20 to 22*, section 5).
-- The abstract equals release 1.0's in size, class, site and all 214 pins,
-  but its obstructions within 2 um of the edge follow the re-spin's own
-  wires: 72.0 um2 on M2 to M7 is blocked where release 1.0's abstract is
-  open. A top must take release 2.0's abstract.
+Its whole sign-off run (run 24, without the release bars) gave SIGNOFF
+PASS with 29 checks passed, the goals included. One item of the project's own
+stands open in ``tb/pending``: the abstract equals release 1.0's in size,
+class, site and all 214 pins, but its obstructions within 2 um of the edge
+follow the re-spin's own wires, and 70.7 um2 on M2 to M7 is blocked where
+release 1.0's abstract is open. A top must take release 2.0's abstract.
+The release run of the four configurations was not made (run record *Runs
+20 to 24*, section 9).
 
 1.2 Figures
 -----------
 
-From run 22 and the project's own scripts on the same layout:
+From run 24 and the project's own scripts on the same layout:
 
 ========================================  ==============  ========================================
 Figure                                    Limit           Release 2.0
 ========================================  ==============  ========================================
-Full-load standard-cell power             <= 76.63 mW     74.26 mW (release 1.2: 75.13 mW)
-Partial and idle of full load             <= 55%, 15%     40.17%, 7.06%
-Setup slack at SS, func and shift         >= 0            +14.8 ps, +1042 ps
-Hold slack at FF and SS                   >= 0            +1.8 ps, +22.5 ps
-SLVT share and gated flops, spares apart  <= 25%, >= 90%  13.38%, 98.11%
-Static IR drop, VDD and VSS               <= 3%           1.68%, 1.55%
+Full-load standard-cell power             <= 76.63 mW     75.33 mW (release 1.2: 75.13 mW)
+Partial and idle of full load             <= 55%, 15%     40.41%, 7.35%
+Setup slack at SS, func and shift         >= 0            +13.1 ps, +1006 ps
+Hold slack at FF and SS                   >= 0            +6.4 ps, +21.9 ps
+SLVT share and gated flops, spares apart  <= 25%, >= 90%  12.53%, 98.11%
+Static IR drop, VDD and VSS               <= 3%           1.74%, 1.55%
 Starting utilization with the spares      62 +- 2%        62.8%
-Placed cells                              about 85,000    93,442 functional and 874 spares
-Sign-off power check                      <= 120.61 mW    118.38 mW
-Register skew                             <= 34.9 ps      38.1 ps (open)
-Port skew                                 <= 20.5 ps      18.5 ps
+Placed cells                              about 85,000    94,075 functional and 874 spares
+Sign-off power check                      <= 120.61 mW    119.35 mW
+Register skew                             <= 34.9 ps      27.5 ps
+Port skew                                 <= 20.5 ps      13.3 ps
 ========================================  ==============  ========================================
 
 1.3 For the chip
@@ -65,17 +62,16 @@ Port skew                                 <= 20.5 ps      18.5 ps
   and pins; take it, not release 1.0's, for routing, since its edge
   obstructions differ.
 - The timing views (``views/respin/pimc_*.lib``) come from the re-spin's
-  own layout. The hold margin into ``u_bulk.data_1`` from ``tx_data`` is
-  +1.8 ps at FF, 5.2 ps less than release 1.0's, so the top's hold budget on
-  the TX ports is tighter.
+  own layout, one session a corner.
 - Function, register map and power figures are release 1.2's within the
   figures above; the spares take 0.112 mW in every run.
 
 1.4 Not run
 -----------
 
-The release run of all four configurations was not made for release 2.0
-(run record *Runs 20 to 22*, section 9).
+The release run of all four configurations was not made for release 2.0,
+and the first metal-only change that the spares serve is planned only (run
+record *Runs 20 to 24*, section 9).
 
 2. Release 1.2
 ==============

@@ -928,11 +928,12 @@ solver. The operand hold has no unit of its own and takes the region of most
 of its neighbours, that of the RX path or of the de-rotator. The clock of
 the counters is built by the tree builder with every other register, and no
 clock branch is added by hand, so that the register skew and the port skew
-return to those of release 1.0 within the goals of section 12.6. The port
-skew did (18.5 ps in run 22); the register skew did not (38.1 ps against
-34.9), because the spares' clock pins change how the tree builder balances
-the tree (run record *Runs 20 to 22*, section 5), and it stands as an open
-item.
+return to those of release 1.0 within the goals of section 12.6. With the
+spares as sinks of the core tree they did not (38.1 ps of register skew,
+run 22), so the spares leave the core tree for its build and get a tree of
+their own from the clock port (section 12.3); the register skew is then
+27.5 ps and the port skew 13.3 ps (run 24; run record *Runs 20 to 24*,
+section 5).
 
 Starting utilization is counted as in section 10.2 with the spares added,
 and it must lie within 62 +- 2%. The estimate below takes the logic of the
@@ -962,10 +963,14 @@ island.
 
 The logic inputs of every spare (D, SI, SE, ENA and the gate inputs) are
 tied low through the island's tie cells, and its outputs are left open. The
-spare flop and clock gate hang on ``clk_core`` before the tree is built, so
-that every register clock pin is clocked and the tree builder balances them
-with the other registers. They carry no ``dont_touch``, because the tree
-builder refuses a register that has one. The other spares and the tie
+spare flop and clock gate hang on ``clk_core`` from placement on, so that
+every register clock pin is clocked there. As sinks of the core tree they
+stand where it has few other sinks, and the tree builder then balances its
+gated branches worse, so they leave it for the core tree's build and get a
+tree of their own (``clock_spares``) from the clock port after it, built by
+the tree builder and delayed at its head until their mean arrival meets the
+working registers'. They carry no ``dont_touch``, because the tree builder
+refuses a register that has one. The other spares and the tie
 cells are ``dont_touch``, so that repair neither sizes nor removes them. No
 spare is on a scan chain. The floorplan and scan check lists the spares by
 name and fails on a spare that is unclocked where it has a clock pin, on a
@@ -989,7 +994,7 @@ Mean distance, register to island          -                    9.4 um
 Starting utilization with the spares       about 62.9%          62.8%
 =========================================  ===================  ============
 
-The placed figures are those of the layout of runs 20 to 22, from the
+The placed figures are those of the placement of runs 20 to 24, from the
 placement stage's spare report and the floorplan and scan check. Registers
 along a macro edge lie farther from an island than 17.7 um, because the
 grid points over the macros move or drop: the farthest, 23.9 um, are TX

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================
-Runs 20 to 22: release 2.0 re-spin with spare cells
+Runs 20 to 24: release 2.0 re-spin with spare cells
 ===================================================
 
 1. Change
@@ -33,12 +33,11 @@ holds the same case).
 2. Runs
 =======
 
-Run 22 is of the routed layout with final DEF MD5
-9b345f756c67a3260030efff1908c0d4, which ``make respin`` rebuilt bit for
-bit after the experiments of sections 5 and 6 were taken back. Run 21's
-layout was built by the same scripts before those experiments and gave the
-same flow figures and clock arrivals; its MD5 was not noted. Run 20 is of
-the placed block.
+Runs 20 to 22 are of the first layout, whose spare clock pins were sinks
+of the core clock tree; runs 23 and 24 of the layout in which the spares
+have a tree of their own (section 5), with final DEF MD5
+ca3a2c55f9e89edd2727b9562d53afa4, which CI's fresh build and ``make
+respin`` both gave.
 
 ===  =======  ===============================================================
 Run  Commit   What
@@ -47,53 +46,59 @@ Run  Commit   What
               block. ``SIGNOFF PARTIAL``, 5 checks passed (lock, placement,
               exceptions, constrained, sdc), 77,918 endpoints timed.
 21   a5098cd  ``signoff run --only equiv,structure,crossings,slack,clocks,
-              electrical`` on the routed block: all six passed; register skew
-              38.1 ps, port skew 18.5 ps.
-22   b62ac15  The whole run, recorded: ``SIGNOFF OPEN pimc-respin: 28
-              passed; open: goals``. The goal ``clock_skew_ns`` failed at
-              0.038062 against 0.0349 and stands in ``tb/pending``.
+              electrical`` on the first routed block: all six passed;
+              register skew 38.1 ps, port skew 18.5 ps.
+22   b62ac15  The whole run on the first layout, recorded: ``SIGNOFF OPEN
+              pimc-respin: 28 passed; open: goals``, the goal
+              ``clock_skew_ns`` at 0.038062 against 0.0349.
+23   bf7765e  The whole run on the layout with the spares' own tree: 28
+              checks passed and the goals with them (register skew 27.5
+              ps); ``SIGNOFF FAIL`` only because the pending row of the
+              register skew had nothing left to hold open.
+24   0d70014  The same with the row removed, recorded.
 ===  =======  ===============================================================
 
 The goals were derived and written into the configuration (commit a5098cd)
-before run 22: ``power_mw`` at most 120.61 (block specification, section
-12.6), ``clock_skew_ns`` at most 0.0349 and ``port_skew_ns`` at most 0.0205.
+before the first whole run: ``power_mw`` at most 120.61 (block
+specification, section 12.6), ``clock_skew_ns`` at most 0.0349 and
+``port_skew_ns`` at most 0.0205.
 
 3. Figures
 ==========
 
-Release 1.2's figures are those of run 19. Release 2.0's come from run 22
+Release 1.2's figures are those of run 19. Release 2.0's come from run 24
 and the own scripts on the same layout.
 
 ==============================  ===============  ===================
 Figure                          Release 1.2      Release 2.0
 ==============================  ===============  ===================
-Setup slack at SS               +12.0 ps         +14.8 ps
-Hold slack at FF                +7.0 ps          +1.8 ps
-Hold slack at SS                +21.1 ps         +22.5 ps
-Placed cells (sign-off)         94,829           94,316
-Functional cells, spares apart  94,829           93,442
+Setup slack at SS               +12.0 ps         +13.1 ps
+Hold slack at FF                +7.0 ps          +6.4 ps
+Hold slack at SS                +21.1 ps         +21.9 ps
+Placed cells (sign-off)         94,829           94,949
+Functional cells, spares apart  94,829           94,075
 Spare cells                     -                874 (93.2 um2)
-Cell area (sign-off count)      15,146 um2       15,074 um2
+Cell area (sign-off count)      15,146 um2       15,156 um2
 Starting utilization            62.4%            62.8% with spares
-Wire length                     712,554 um       698,184 um
-Largest register skew           29.7 ps          38.1 ps (goal 34.9)
-Port skew                       18.8 ps          18.5 ps
-Static IR drop, VDD and VSS     1.66%, 1.54%     1.68%, 1.55%
-Power check (full-load window)  119.14 mW        118.38 mW
-Cell power, full load (own)     75.13 mW         74.26 mW (<= 76.63)
-Cell power, partial (own)       30.20 mW         29.83 mW
-Cell power, idle (own)          4.85 mW          5.25 mW
-Partial and idle of full (own)  40.19%, 6.46%    40.17%, 7.06%
-SLVT share, gated flops (own)   12.45%, 98.11%   13.38%, 98.11%
+Wire length                     712,554 um       701,159 um
+Largest register skew           29.7 ps          27.5 ps (goal 34.9)
+Port skew                       18.8 ps          13.3 ps (goal 20.5)
+Static IR drop, VDD and VSS     1.66%, 1.54%     1.74%, 1.55%
+Power check (full-load window)  119.14 mW        119.35 mW (<= 120.61)
+Cell power, full load (own)     75.13 mW         75.33 mW (<= 76.63)
+Cell power, partial (own)       30.20 mW         30.44 mW
+Cell power, idle (own)          4.85 mW          5.53 mW
+Partial and idle of full (own)  40.19%, 6.46%    40.41%, 7.35%
+SLVT share, gated flops (own)   12.45%, 98.11%   12.53%, 98.11%
 Mutants caught (sign-off)       26/30, 17/20     27/30, 19/20
 ==============================  ===============  ===================
 
 Release 1.0's register skew and port skew are 29.9 and 18.5 ps (run 19).
 The own shares count the spares apart (``make respin-cell-stats``); with
 them counted in, as the sign-off command counts every register, they are
-13.25% and 97.87%. The mutant draw is over every module, as in release
-1.0's run; the survivors are 9 and 15 and 27 (all) and 92 (control),
-listed in the run's mutants check.
+12.41% and 97.87%. The mutant draw is over every module, as in release
+1.0's run; the survivors are 9, 15 and 27 (all) and 92 (control), listed
+in the run's mutants check.
 
 The own scripts on the release 2.0 block gave::
 
@@ -104,18 +109,17 @@ The own scripts on the release 2.0 block gave::
     checked 128439 core and 21395 fabric cycles after reset        (make respin-xcheck, and -xcheck-netlist)
     scan shift: 46 spare scan flops on no chain, as designed, first spare_i00_flop
     scan shift: pass, 16 chains, 19048 flops, 1447 shifts         (make respin-scan-sim)
-    power workload_clipped cells   74.260 mW  macros  12.888 mW  unannotated pins  0.00%
-    power partial   cells   29.831 mW  macros   3.351 mW  unannotated pins  0.00%
-    power idle      cells    5.245 mW  macros   1.289 mW  unannotated pins  0.00%
-    power targets met                                              (make respin-power)
+    workload_clipped    2454-44500    1703.1-30210.3      75.325     12.892  100.00%    100.00%
+    partial        1862-6422     1301.8-4393.4      30.442      3.351   40.41%    100.00%
+    idle           1682-4644     1179.7-3188.0       5.533      1.289    7.35%    100.00%   (make respin-power)
     CELL STATS PASS                                                (make respin-cell-stats)
     PASS abstract: every line outside the obstructions equals views/pimc.lef
-    note obstructions: 72.022 um2 blocked where the released abstract is open   (make respin-abstract)
+    note obstructions: 70.707 um2 blocked where the released abstract is open   (make respin-abstract)
     pin-access PASS  build/respin/views/pimc.lef: 90 nets (35 RX in, 35 RX out), 0 unrouted, ...
 
 ``make respin-equivalence`` proved the synthesis equal to the
 twice-patched RTL, and the routed netlist equal to the same RTL with the
-synthesis's hints, as for release 1.0; both passed in 31 s.
+synthesis's hints, as for release 1.0; both passed, in 28 and 29 s.
 
 4. Power by unit
 ================
@@ -126,44 +130,45 @@ load (``workload_clipped``), in mW:
 ==============  ============  ============
 Unit            Release 1.2   Release 2.0
 ==============  ============  ============
-u_solver        15.676        16.021
-clock tree      13.826        13.221
-u_rot           11.139        10.910
-g_lane[0..2]    16.314        16.184
-u_basis_live    5.802         5.730
-u_basis_cap     3.363         3.296
-u_bulk          2.839         2.851
-u_nco           1.919         1.881
-u_sum           1.919         1.845
-u_rx            1.890         1.669
-u_cfg           0.272         0.267
+u_solver        15.676        16.094
+clock tree      13.826        14.013
+u_rot           11.139        11.012
+g_lane[0..2]    16.314        16.206
+u_basis_live    5.802         5.710
+u_basis_cap     3.363         3.307
+u_bulk          2.839         2.916
+u_nco           1.919         1.879
+u_sum           1.919         1.843
+u_rx            1.890         1.694
+u_cfg           0.272         0.265
 u_derot         0.167         0.269
 spares          -             0.112
-Total           75.132        74.260
+Total           75.132        75.325
 ==============  ============  ============
 
-The clock tree, built whole, takes 0.6 mW less than release 1.2's tree with
-its ECO branches. The spares take 0.112 mW in every run, idle included:
-the clock pins of their 46 flops and 46 gates toggle every cycle. That and
-their leaves of the tree raise idle from 4.85 to 5.25 mW. ``u_derot`` rises
-by 0.10 mW; its cause was not traced. The units that run without work,
-named in the run record of release 1.2, are unchanged.
+The spares take 0.112 mW in every run, idle included: the clock pins of
+their 46 flops and 46 gates toggle every cycle. That and their own tree
+(the clock tree row, 14.013 mW against 13.826) raise idle from 4.85 to 5.53
+mW and full load by 0.19 mW, within the target of 76.63 mW. ``u_derot``
+rises by 0.10 mW and ``u_solver`` by 0.42 mW; their causes were not traced.
+The units that run without work, named in the run record of release 1.2,
+are unchanged.
 
-5. Register skew: what failed
-=============================
+5. Register skew: what failed and the fix
+=========================================
 
 Run 21 gave a register skew of 38.1 ps against release 1.0's 29.9. The
 clock arrivals by group (``make respin-clock-groups``, flow extraction at
 SS, ps) show where:
 
-============  =========================  =========================
-Group         Release 1.0                Release 2.0
-============  =========================  =========================
-Counters      -                          250.2 252.8 273.9 (23.8)
-Ports         240.9 253.1 268.0 (27.1)   245.7 256.6 273.0 (27.3)
-Rest          243.2 253.6 273.6 (30.4)   238.4 252.2 276.0 (37.5)
-All           240.9 253.6 273.6 (32.8)   238.4 252.3 276.0 (37.5)
-============  =========================  =========================
+============  =========================  =========================  =========================
+Group         Release 1.0                2.0, first layout          2.0, runs 23 and 24
+============  =========================  =========================  =========================
+Counters      -                          250.2 252.8 273.9 (23.8)   249.4 250.6 257.2 (7.9)
+Ports         240.9 253.1 268.0 (27.1)   245.7 256.6 273.0 (27.3)   242.4 251.7 262.4 (20.0)
+Rest          243.2 253.6 273.6 (30.4)   238.4 252.2 276.0 (37.5)   240.1 251.0 268.8 (28.7)
+All           240.9 253.6 273.6 (32.8)   238.4 252.3 276.0 (37.5)   240.1 251.0 268.8 (28.7)
+============  =========================  =========================  =========================
 
 The latest registers are spare flops (``spare_i31`` to ``spare_i33`` at
 275.5 to 276.0 ps, on leaves of one or two sinks that the tree builder
@@ -173,11 +178,12 @@ made for the islands over the solver's SRAMs), then ``u_bulk.valid_1`` at
 of ``u_sum`` and the broadcast gate of ``u_basis_live``. The counters'
 clock, built by the tree builder with the rest, spreads over 23.8 ps
 against 2.9 ps in release 1.2's own branch, and the port skew is back at
-release 1.0's 18.5 ps.
+release 1.0's 18.5 ps. The last column is the layout of the fix below.
 
-The changes below were tried in the clock-tree stage, behind a setting
-that only the trial builds set, on layouts in folders of their own; each
-was judged by the flow's extraction of the routed block, and none is kept:
+The changes below were tried first in the clock-tree stage, behind a
+setting that only the trial builds set, on layouts in folders of their
+own; each was judged by the flow's extraction of the routed block, and
+none is kept:
 
 1. A delay buffer between the driver and the registers of each leaf that
    came out early by the placement estimate. With a BUFx4 and the spares
@@ -208,10 +214,28 @@ an estimated spread of 28.0 ps after the tree stage, with spares 40.0 ps
 (same stage, same estimate). The 92 spare clock pins hung on ``clk_core``
 before the tree, as the plan asks (review S2), are sinks of the ungated
 tree at places where it has few other sinks, and the tree builder then
-balances its gated branches differently. A fix needs the tree builder to
-see the spares apart, for example a tree for the spares alone from the
-root after the main tree is built; it stays open with the best figure,
-38.1 ps, in ``tb/pending``.
+balances its gated branches differently.
+
+The fix (commits 061589c and bf7765e, ``flow/clock.tcl``): the spare clock
+pins stay on ``clk_core`` through placement, so that every register clock
+pin is clocked there, and leave the core tree only for its build. After it,
+they get a tree of their own (``clock_spares``) from the clock port, built
+by the tree builder on that net alone, and a delay buffer at its head
+until their mean arrival meets the working registers' by the estimate (one
+buffer, 3.1 ps short). The flow's extraction of the routed block then gave:
+
+============  =========================  =========================
+Group         Spares in the main tree    Spares on their own tree
+============  =========================  =========================
+Working       238.4 to 273.0 (34.6)      240.1 to 268.8 (28.7)
+Spares        249.9 to 276.0             241.9 to 248.8
+All           238.4 to 276.0 (37.5)      240.1 to 268.8 (28.7)
+============  =========================  =========================
+
+Sign-off measured 27.5 ps of register skew and 13.3 ps of port skew on
+that layout (runs 23 and 24), against 38.1 and 18.5 ps before, and the
+hold margin at FF rose from +1.8 to +6.4 ps. The spares' own tree takes
+0.19 mW more at full load than the spares in the main tree (section 4).
 
 6. Abstract
 ===========
@@ -220,29 +244,37 @@ root after the main tree is built; it stays open with the best figure,
 1.0's committed one. Every line outside the obstructions (size, class,
 site, the 214 pins with their layers and shapes) is equal. The
 obstructions differ in the 2 um band along the edges, where the abstract
-writer follows the block's own wires: the re-spin blocks 72.0 um2 on M2 to
-M7 that release 1.0's abstract leaves open (M6 29.7, M4 24.2, M3 8.9, M5
-5.9, M2 3.3, M7 0.1 um2) and frees 18.7 um2. A top routed against release
-1.0's abstract may have wires in those 72 um2, so the top must take release
-2.0's abstract. Routing keep-outs over release 1.0's open area, tried on a
-separate layout, left 120 overflowed gcells at the port pins, where the
-pin's own gcell then had no capacity; the item stays in ``tb/pending``.
+writer follows the block's own wires: the layout of run 24 blocks 70.7 um2
+on M2 to M7 that release 1.0's abstract leaves open (M6 45.0, M4 10.1, M3
+9.7, M5 3.2, M2 2.6, M7 0.1 um2) and frees 25.4 um2; the first layout
+blocked 72.0 um2. A top routed against release 1.0's abstract may have
+wires in those 70.7 um2, so the top must take release 2.0's abstract.
+Routing keep-outs over release 1.0's open area, tried on the first layout
+from global routing to the end of detailed routing, left 120 overflowed
+gcells at the port pins, where the pin's own gcell then had no capacity.
+The item stays in ``tb/pending``.
 
 7. Worst paths
 ==============
 
-Run 22, from the sign-off timing of mode ``func``:
+Run 24, from the sign-off timing of mode ``func``:
 
-- Setup at SS, +14.8 ps: ``g_lane[1].u_lane.basis_part_I_2[2][1]`` to
-  ``g_lane[1].u_lane.rounded_I_3[13]``, a lane's product rounding.
-- Hold at FF, +1.8 ps: ``tx_data[7]`` to ``u_bulk.data_1[7]``, the TX input
-  register, against the port budget. Release 1.0 held +7.0 ps there.
-- Hold at SS, +22.5 ps.
+- Setup at SS, +13.1 ps: ``u_rot.g_direction[8].direction_q`` to
+  ``u_rot.g_rotate[7].stage_x[19]``, a stage of the rotator's CORDIC; the
+  next, +14.8 ps, is in the same pipeline.
+- Hold at FF, +6.4 ps: ``u_solver.write_data[51]`` to the write data pin
+  of ``u_solver.g_col[1].u_mem.u_macro``, an SRAM input.
+- Hold at SS, +21.9 ps: a scan hop into ``u_basis_live``.
+
+On the first layout (run 22) the worst were +14.8 ps of setup in a lane's
+product rounding (``g_lane[1].u_lane.rounded_I_3[13]``) and +1.8 ps of hold
+at FF from ``tx_data[7]`` into ``u_bulk.data_1[7]``.
 
 8. Picture
 ==========
 
-``runs/pimc_respin.png`` (``make respin-picture``) is the routed block
+``runs/pimc_respin.png`` (``make respin-picture``) is the routed block of
+runs 23 and 24
 with the 874 spare cells marked: 46 islands on the 25 um grid, nine of them
 moved off the SRAMs (four into the pin channel between the bulk SRAM
 columns, four beside them and one beside the solver's SRAMs), none over a
@@ -253,9 +285,12 @@ macro.
 
 - The release run of all four configurations (``make signoff
   SIGNOFF_FLAGS=--release`` from a clean checkout) was not made for release
-  2.0. Releases 1.0 to 1.2 were rebuilt bit for bit (section 1), and their
-  sign-off runs of run 19 stand for those files; release 2.0's whole run is
-  run 22. With the two open items, the release bars could not pass.
+  2.0. One was started on the first layout and stopped when the fix of
+  section 5 changed the layout. Releases 1.0 to 1.2 were rebuilt bit for
+  bit after every change of the shared scripts (section 1, and again after
+  the fix), and their sign-off runs of run 19 stand for those files;
+  release 2.0's whole run is run 24, made without the release bars, under
+  which the open abstract item could not pass.
 - The first metal-only change that the spares serve (block specification,
   section 12.4) is planned only; no spare is connected.
 - Registers along the macros' edges lie up to 23.9 um from an island,

@@ -20,9 +20,9 @@ The pictures in this folder are of the block of runs 13 and 14:
 release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
 (``make recovery-picture``) those that the ECO of release 1.2 added, on the
 block of runs 18 and 19. ``pimc_respin.png`` (``make respin-picture``)
-marks the spare cells of release 2.0 on the block of runs 20 to 22. Runs
+marks the spare cells of release 2.0 on the block of runs 23 and 24. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's and runs 20 to 22 of the re-spin's; the cell count and area are
+second's and runs 20 to 24 of the re-spin's; the cell count and area are
 the sign-off command's, spares included.
 
 .. list-table::
@@ -295,7 +295,7 @@ the sign-off command's, spares included.
    * - 22
      - b62ac15
      - 3
-     - release 2.0 whole sign-off, recorded, SIGNOFF OPEN (goal clock_skew_ns)
+     - release 2.0 first layout, whole sign-off, recorded, SIGNOFF OPEN (goal clock_skew_ns)
      - +14.8
      - 0
      - +1.8
@@ -303,4 +303,28 @@ the sign-off command's, spares included.
      - 0
      - 94,316
      - 15,074
+     - ``14_respin.rst``
+   * - 23
+     - bf7765e
+     - 3
+     - release 2.0 with the spares' own clock tree, whole sign-off; every check passed but a stale pending row
+     - +13.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 94,949
+     - 15,156
+     - ``14_respin.rst``
+   * - 24
+     - 0d70014
+     - 3
+     - release 2.0, whole sign-off, recorded
+     - +13.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 94,949
+     - 15,156
      - ``14_respin.rst``

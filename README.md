@@ -13,7 +13,7 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: release 1.2 signed off; release 2.0 open.** Release 1.2 is
+**Status: release 1.2 signed off; release 2.0 passed its whole sign-off run, with one open item.** Release 1.2 is
 release 1.1 with a second ECO that lowers the full-load power by 10.8%: the
 residual tap opens only while the solver captures, for samples of the
 captured branch, and the de-rotator's operands are held between tapped
@@ -29,11 +29,14 @@ Release 2.0 is the block for the next revision of the chip: release 1.2's
 function built afresh from the RTL through the whole flow, in release 1.0's
 outline with its pins, with 874 spare cells in 46 islands for later
 metal-only changes (`make respin`, in `build/respin`). Its whole sign-off
-run (run 22) gave SIGNOFF OPEN: 28 checks passed, and the goal on register
-skew failed at 38.1 ps against 34.9. Its abstract equals release 1.0's in
-size and pins, but 72.0 um2 of its edge obstructions are blocked where
-release 1.0's are open. Both stand in `tb/pending`; release 2.0 is not
-signed off. The release notes, *Gangjin-PIMC release notes*, are in `doc/`.
+run (run 24, without the release bars) gave SIGNOFF PASS with 29 checks
+passed, the goals among them: register skew 27.5 ps, port skew 13.3 ps,
+power check 119.35 mW. One item of the project's own stays open in `tb/pending`:
+the abstract equals release 1.0's in size and pins, but 70.7 um2 of its
+edge obstructions are blocked where release 1.0's are open, so a top must
+take release 2.0's abstract. The release run of the four configurations
+was not made. The release notes, *Gangjin-PIMC release notes*, are in
+`doc/`.
 
 Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
 any later commit, `make final` rebuilds the routed database of release 1.0
@@ -73,25 +76,25 @@ the project's own scripts on that block in the same run.
 | ECO: largest register skew | <= 34.9 ps | 29.7 ps (72.9 ps in release 1.1) | run 19 |
 | ECO: port skew | <= 20.5 ps | 18.8 ps (39.4 ps in release 1.1) | run 19 |
 
-The same targets on the routed block of release 2.0, from run 22 and the
-own scripts on its layout (run record *Runs 20 to 22*):
+The same targets on the routed block of release 2.0, from run 24 and the
+own scripts on its layout (run record *Runs 20 to 24*):
 
 | Target | Limit | Measured |
 |---|---|---|
-| Full-load standard-cell power | <= 76.63 mW (release 1.2 plus 2%) | 74.26 mW (own `make respin-power`) |
-| Setup at SS, both modes | slack >= 0 | +14.8 ps func, +1042 ps shift |
-| Hold at SS and FF, both modes | slack >= 0 | +1.8 ps at FF, +22.5 ps at SS |
-| SLVT share, spares apart | <= 25% | 13.38% (13.25% with spares) |
-| Idle and partial power / full load | <= 15%, <= 55% | 7.06%, 40.17% |
+| Full-load standard-cell power | <= 76.63 mW (release 1.2 plus 2%) | 75.33 mW (own `make respin-power`) |
+| Setup at SS, both modes | slack >= 0 | +13.1 ps func, +1006 ps shift |
+| Hold at SS and FF, both modes | slack >= 0 | +6.4 ps at FF, +21.9 ps at SS |
+| SLVT share, spares apart | <= 25% | 12.53% (12.41% with spares) |
+| Idle and partial power / full load | <= 15%, <= 55% | 7.35%, 40.41% |
 | Flops behind clock gates, spares apart | >= 90% | 98.11% (97.87% with spares) |
 | RX latency and throughput | <= 4 cycles, 1.0 | 3 cycles (bench assertion), 1.0 |
-| Static IR drop per rail | <= 3% | 1.68% VDD, 1.55% VSS |
+| Static IR drop per rail | <= 3% | 1.74% VDD, 1.55% VSS |
 | Outline and starting utilization | release 1.0's, 62 +- 2% | equal; 62.8% with the spares |
-| Placed cells | about 85,000 | 93,442 functional, and 874 spares (93.2 um2) |
-| Hand-off views | as above, abstract equal to release 1.0's | built and read back, pin access clean; size and pins equal, edge obstructions differ (open) |
-| Sign-off power check | <= 120.61 mW (derived) | 118.38 mW |
-| Largest register skew | <= 34.9 ps | **38.1 ps (open)**; 29.9 in release 1.0 |
-| Port skew | <= 20.5 ps | 18.5 ps |
+| Placed cells | about 85,000 | 94,075 functional, and 874 spares (93.2 um2) |
+| Hand-off views | as above, abstract equal to release 1.0's | built and read back, pin access clean; size and pins equal, edge obstructions differ (**open**) |
+| Sign-off power check | <= 120.61 mW (derived) | 119.35 mW |
+| Largest register skew | <= 34.9 ps | 27.5 ps (29.9 in release 1.0) |
+| Port skew | <= 20.5 ps | 13.3 ps (18.5 in release 1.0) |
 
 Releases 1.0 and 1.1 measured, in the same run: setup +11.7 and +6.1 ps,
 hold +7.0 ps at FF for both, register skew 29.9 and 72.9 ps, port skew
@@ -119,30 +122,28 @@ derives it.
 
 ## Open items and weaknesses
 
-Two items of release 2.0 are open in `tb/pending`, each after the trials
-that the run record *Runs 20 to 22* gives:
+One item of release 2.0 is open in `tb/pending`, after the trial that the
+run record *Runs 20 to 24* gives:
 
-- Register skew 38.1 ps against the goal of 34.9 ps. The 92 clock pins of
-  the spare flops and clock gates, hung on `clk_core` before the tree as
-  planned, change how the tree builder balances the tree: without spares
-  the same netlist estimated 28.0 ps after the tree stage, with them 40.0.
-  Five trials in the clock-tree stage (delay buffers, moving the spares,
-  leaf sizing two ways, the flop behind the island's gate) made it worse.
-- The abstract's edge obstructions: 72.0 um2 on M2 to M7 within 2 um of
+- The abstract's edge obstructions: 70.7 um2 on M2 to M7 within 2 um of
   the edge is blocked where release 1.0's abstract is open, so a top must
   take release 2.0's abstract. Size, pins and every other line are equal.
+  Routing keep-outs over release 1.0's open area overflowed 120 gcells at
+  the port pins.
 
 Release 2.0 also has these known weaknesses:
 
-- Hold at FF is +1.8 ps at `tx_data[7]` into `u_bulk.data_1[7]`, against
-  +7.0 ps in release 1.0.
+- The spare flops and clock gates are clocked by a tree of their own from
+  the clock port, built after the main tree and delayed at its head to the
+  main tree's mean arrival: with them in the main tree the register skew
+  was 38.1 ps (run 22).
 - Registers along the SRAMs' edges lie up to 23.9 um from a spare island,
   against about 18 um planned; 147 registers (0.8%) lie farther than 18 um.
-- The spares take 0.112 mW in every run, which raises idle power from 4.85
-  to 5.25 mW.
+- The spares take 0.112 mW in every run, and idle power is 5.53 mW
+  against release 1.2's 4.85 mW, with the spares' own clock tree.
 - The release run of the four configurations was not made for release 2.0;
   the three released layouts were rebuilt bit for bit, and release 2.0's
-  whole run is run 22.
+  whole run is run 24.
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
 
