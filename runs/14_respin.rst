@@ -36,8 +36,12 @@ holds the same case).
 Runs 20 to 22 are of the first layout, whose spare clock pins were sinks
 of the core clock tree; runs 23 and 24 of the layout in which the spares
 have a tree of their own (section 5), with final DEF MD5
-ca3a2c55f9e89edd2727b9562d53afa4, which CI's fresh build and ``make
-respin`` both gave.
+ca3a2c55f9e89edd2727b9562d53afa4. CI's run from a fresh clone of 6782d4c
+rebuilt the first layout bit for bit (MD5
+9b345f756c67a3260030efff1908c0d4), in 38 minutes at ``THREADS=4``; it was
+not run again after the fix. The fix, before its buffers were renamed,
+gave the same DEF (MD5 49018d46237cb09aa2ee832a85592a11) in two build
+folders.
 
 ===  =======  ===============================================================
 Run  Commit   What

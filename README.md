@@ -205,8 +205,11 @@ through detailed routing, and runs each ECO configuration's and the
 re-spin's function checks, flow gate, floorplan and scan check and the
 equivalence proof of the routed netlist. It took 38 minutes at `THREADS=4`
 from a fresh clone of 6782d4c, beside a sign-off run on the same machine,
-and rebuilt the re-spin's final DEF bit for bit (MD5
-9b345f756c67a3260030efff1908c0d4). Other targets:
+and rebuilt that commit's re-spin layout bit for bit. It was not run again
+after the spares got their own clock tree (final DEF MD5
+ca3a2c55f9e89edd2727b9562d53afa4 in runs 23 and 24); that change, before
+its buffers were renamed, gave the same DEF in two build folders. Other
+targets:
 
 | Target | Result |
 |---|---|
