@@ -119,13 +119,21 @@ LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MA
 SPARE_PITCH  ?=
 SPARE_PREFIX ?=
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX
+# A released abstract whose open area the detailed router keeps out of
+# (flow/edge_keepouts.py), and the script's options; none when empty, as in
+# release 1.0.
+EDGE_KEEPOUTS_FROM  ?=
+EDGE_KEEPOUTS_FLAGS ?=
+EDGE_KEEPOUTS       := $(if $(EDGE_KEEPOUTS_FROM),$(PNR_DIR)/edge_keepouts.txt)
+
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS
 export PNR_REPORTS := $(PNR_DIR)/reports
 
-# stage_rule,NAME,SCRIPT,INPUT: stamp and run one layout stage on INPUT
+# stage_rule,NAME,SCRIPT,INPUT[,MORE]: stamp and run one layout stage on
+# INPUT, whose stamp also holds the files MORE
 define stage_rule
-$(PNR_DIR)/$(1).stamp: $(3) FORCE
-	$$(call stamp,$(3) $(2) $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
+$(PNR_DIR)/$(1).stamp: $(3) $(4) FORCE
+	$$(call stamp,$(3) $(2) $(4) $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@mkdir -p $(PNR_REPORTS)
@@ -153,8 +161,16 @@ $(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb))
 $(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
-$(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb))
+$(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb,$(EDGE_KEEPOUTS)))
 $(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/5_route.odb))
+
+# The keep-outs: rewritten on every make, and kept where their content is
+# unchanged
+$(PNR_DIR)/edge_keepouts.txt: flow/edge_keepouts.py FORCE
+	@mkdir -p $(dir $@)
+	python3 flow/edge_keepouts.py --released $(EDGE_KEEPOUTS_FROM) --tech $(TECH_LEF) --layers M2-M7 \
+	  $(EDGE_KEEPOUTS_FLAGS) --out $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 else
 $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/2_place.odb:
 	@test -f $@ || { echo "no layout $@"; exit 1; }
