@@ -109,7 +109,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 FLOW_SDC     := constraints/pimc_flow.sdc
 FLOW_SDCS    := $(FLOW_SDC) $(SYNTH_SDCS)
 FLOW_COMMON  := tools/layout.tcl flow/settings.tcl flow/scan.tcl flow/clock.tcl flow/regions.tcl flow/reports.tcl flow/pdn.tcl \
-                flow/plan.py flow/spares.tcl
+                flow/plan.py flow/spares.tcl flow/keepouts.tcl
 LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIB_SLOW) $(LIB_FAST) \
                 $(MACRO_LIBS) $(RC_RULES) $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH) SPARE_PREFIX=$(SPARE_PREFIX))
 
@@ -126,7 +126,12 @@ EDGE_KEEPOUTS_FROM  ?=
 EDGE_KEEPOUTS_FLAGS ?=
 EDGE_KEEPOUTS       := $(if $(EDGE_KEEPOUTS_FROM),$(PNR_DIR)/edge_keepouts.txt)
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS
+# Steps of a routing ECO inside those keep-outs (flow/edge_eco.tcl), run as
+# stage 5_1_edge between routing and the final stage; none when empty.
+EDGE_ECO            ?=
+ROUTED_STAGE        := $(if $(EDGE_ECO),5_1_edge,5_route)
+
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS EDGE_ECO
 export PNR_REPORTS := $(PNR_DIR)/reports
 
 # stage_rule,NAME,SCRIPT,INPUT[,MORE]: stamp and run one layout stage on
@@ -162,7 +167,10 @@ $(eval $(call stage_rule,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb))
 $(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
 $(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb,$(EDGE_KEEPOUTS)))
-$(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/5_route.odb))
+ifneq ($(EDGE_ECO),)
+$(eval $(call stage_rule,5_1_edge,flow/edge_eco.tcl,$(PNR_DIR)/5_route.odb,$(EDGE_KEEPOUTS) $(EDGE_ECO)))
+endif
+$(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/$(ROUTED_STAGE).odb))
 
 # The keep-outs: rewritten on every make, and kept where their content is
 # unchanged
@@ -531,13 +539,17 @@ export VIEWS_DIR
 views: $(VIEWS_DIR)/check.log pin-access
 
 # One session writes the abstract, both netlists and the parasitics. The
-# abstract of the bounding box then gets the notch of the L opened.
-$(VIEW_LAYOUT) &: $(PNR_DIR)/6_final.odb flow/views.tcl flow/abstract.py tools/layout.tcl
+# abstract of the bounding box then gets the notch of the L opened, and,
+# with ABSTRACT_OBSTRUCTIONS_OF, a released abstract's obstructions once
+# every blocked shape lies inside them.
+ABSTRACT_OBSTRUCTIONS_OF ?=
+$(VIEW_LAYOUT) &: $(PNR_DIR)/6_final.odb flow/views.tcl flow/abstract.py tools/layout.tcl $(ABSTRACT_OBSTRUCTIONS_OF)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW=layout $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
 	python3 flow/abstract.py --lef $(VIEWS_DIR)/$(DESIGN_TOP)_bbox.lef --def $(PNR_DIR)/6_final.def \
-	  --tech $(TECH_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	  --tech $(TECH_LEF) --out $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	  $(if $(ABSTRACT_OBSTRUCTIONS_OF),--obstructions-of $(ABSTRACT_OBSTRUCTIONS_OF))
 
 # One session a corner, from constraints without port drivers
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).spef flow/views.tcl constraints/pimc_views.sdc \

@@ -301,12 +301,79 @@ def rewrite(text, corners, notch, bands, shapes):
     return "\n".join(head + lines[:start + 1] + body + lines[end:]) + "\n"
 
 
+# ------------------------------------------------------------------
+# Released obstructions
+# ------------------------------------------------------------------
+
+
+def lef_rects(body):
+    """Rectangles by layer of a LEF OBS or PORT body."""
+    shapes, layer = {}, None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+            shapes.setdefault(layer, [])
+        elif words[:1] == ["RECT"]:
+            if layer is None or len(words) != 5:
+                raise CannotRun(f"unexpected line: {line.strip()}")
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            shapes[layer].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif words:
+            raise CannotRun(f"unexpected line: {line.strip()}")
+    return shapes
+
+
+def obstruction_section(text):
+    match = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$\n?", text, re.S | re.M)
+    if not match:
+        raise CannotRun("no OBS section")
+    return match
+
+
+def outside_area(boxes, holes):
+    """Area of boxes that no hole covers; boxes may overlap each other."""
+    total, done = 0.0, []
+    for box in boxes:
+        pieces = [box]
+        for hole in holes + done:
+            pieces = [piece for part in pieces for piece in subtract(part, hole)]
+        total += sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in pieces)
+        done.append(box)
+    return total
+
+
+def released_obstructions(text, released):
+    """The abstract with a released abstract's obstructions in place of its
+    own, and the area by layer that its own obstructions block outside the
+    released obstructions and pins. The released obstructions model the
+    block only where that area is nil: then every shape of the block lies
+    inside them, and a top routed against the released abstract meets none."""
+    own = lef_rects(obstruction_section(text).group(1))
+    theirs = lef_rects(obstruction_section(released).group(1))
+    pins = {}
+    for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", released, re.S | re.M):
+        ports = "\n".join(re.findall(r"^\s*(?:LAYER \S+ ;|RECT [^;]*;)\s*$", pin.group(2), re.M))
+        for layer, boxes in lef_rects(ports).items():
+            pins.setdefault(layer, []).extend(boxes)
+    outside = {}
+    for layer, boxes in own.items():
+        area = outside_area(boxes, theirs.get(layer, []) + pins.get(layer, []))
+        if area > EPSILON:
+            outside[layer] = area
+    section = obstruction_section(text)
+    swapped = text[:section.start()] + obstruction_section(released).group(0) + text[section.end():]
+    return swapped, outside
+
+
 def main():
     parser = argparse.ArgumentParser(description="Open the notch of the L in the block's abstract.")
     parser.add_argument("--lef", required=True, help="abstract of the bounding box, as written by the layout tool")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the block")
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--obstructions-of", help="released abstract whose obstructions the block takes, "
+                        "once every shape that its own obstructions block lies inside them or its pins")
     args = parser.parse_args()
 
     try:
@@ -319,16 +386,27 @@ def main():
             raise CannotRun("no pin lies on a notch edge")
         shapes, faults = layout_shapes(args.layout, units, notch, bands, widths, vias)
         result = rewrite(text, corners, notch, bands, shapes)
+        outside = {}
+        if args.obstructions_of:
+            result, outside = released_obstructions(result, Path(args.obstructions_of).read_text())
     except (OSError, CannotRun, KeyError, StopIteration, ValueError, TypeError) as error:
         print(f"abstract FAIL: cannot run ({error!r})")
         return 1
     if faults:
         print(f"abstract FAIL: {len(faults)} layout shapes enter the notch: {faults[:4]}")
         return 1
+    if outside:
+        detail = ", ".join(f"{layer} {area:.4f}" for layer, area in sorted(outside.items()))
+        print(f"abstract FAIL: {sum(outside.values()):.4f} um2 blocked outside the obstructions and pins of "
+              f"{args.obstructions_of} ({detail} um2)")
+        return 1
     Path(args.out).write_text(result)
     detail = ", ".join(f"{band['layer']} band {band['box']} with {len(band['pins'])} pins and "
                        f"{len(shapes[index])} shapes of other nets" for index, band in enumerate(bands))
     print(f"abstract: notch {notch} um opened; {detail}")
+    if args.obstructions_of:
+        print(f"abstract: every blocked shape lies inside the obstructions and pins of {args.obstructions_of}, "
+              f"whose obstructions are written")
     return 0
 
 

@@ -24,46 +24,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # Keep-outs of a released abstract
 # ------------------------------------------------------------------
 
-# A block that replaces a released one keeps its wires out of the area that
-# the released abstract leaves open (flow/edge_keepouts.py, run by make). The keep-outs
-# bind the detailed router alone, since over a pin's gcell they take the
-# global router's capacity away, and they go again once the wires are
-# drawn, so that the block's abstract holds none of them. Without
-# EDGE_KEEPOUTS, as in release 1.0, there are none.
-proc create_keepouts {file} {
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set units [$block getDbUnitsPerMicron]
-    set created {}
-    set in [open $file]
-    foreach line [split [read $in] "\n"] {
-        if {[string trim $line] eq ""} {
-            continue
-        }
-        if {[llength $line] != 5} {
-            error "keepouts: unreadable line '$line' in $file"
-        }
-        lassign $line name x0 y0 x1 y1
-        set layer [$tech findLayer $name]
-        if {$layer eq "NULL" || $layer eq ""} {
-            error "keepouts: no layer $name"
-        }
-        set obstruction [odb::dbObstruction_create $block $layer \
-            [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-            [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
-        # A keep-out is no wide metal: the router spaces wires from it by
-        # the layer's minimum, not by the wide-metal spacing of its size.
-        $obstruction setEffectiveWidth [$layer getWidth]
-        lappend created $obstruction
-    }
-    close $in
-    if {[llength $created] == 0} {
-        error "keepouts: none in $file"
-    }
-    puts "keepouts: [llength $created] obstructions from $file"
-    return $created
-}
-
+# Without EDGE_KEEPOUTS, as in release 1.0, there are none.
+source flow/keepouts.tcl
 set keepouts {}
 if {[info exists ::env(EDGE_KEEPOUTS)] && $::env(EDGE_KEEPOUTS) ne ""} {
     set keepouts [create_keepouts $::env(EDGE_KEEPOUTS)]
@@ -80,9 +42,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # mends them and routes its changes.
 repair_routed $routed_hold_margin $bottom_layer $top_layer
 
-foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
-}
+remove_keepouts $keepouts
 
 # The kit's LEF holds no antenna rules, so the check is the whole step.
 check_antennas -report_file $reports/5_route_antennas.rpt

@@ -12,6 +12,12 @@ RESPIN_DIR   := $(BUILD)/respin
 RESPIN_PNR   := $(RESPIN_DIR)/pnr
 RESPIN_SYNTH := $(RECOVERY_DIR)/synth
 
+# The abstract that the re-spin's must equal: the detailed router keeps out
+# of its open area with a margin of a track pitch (flow/edge_keepouts.py),
+# a routing ECO (respin/edge_eco.tcl) mends what it leaves, and the views
+# take its obstructions once every shape of the block lies inside them.
+RESPIN_ABSTRACT := views/pimc.lef
+
 # Spare islands on a grid of this pitch in um (block specification,
 # section 12.4); release 1.0's flow places none.
 RESPIN_SPARE_PITCH  := 25
@@ -25,13 +31,14 @@ RESPIN_SPARE_PREFIX := spare_
 # The layout build: release 1.0's stages with the re-spin's sources,
 # folders and spares
 RESPIN_BUILD_VARS = PNR_DIR=$(RESPIN_PNR) SYNTH_DIR=$(RESPIN_SYNTH) RTL_FILELIST=$(RECOVERY_LIST) \
-                    SPARE_PITCH=$(RESPIN_SPARE_PITCH) SPARE_PREFIX=$(RESPIN_SPARE_PREFIX)
+                    SPARE_PITCH=$(RESPIN_SPARE_PITCH) SPARE_PREFIX=$(RESPIN_SPARE_PREFIX) \
+                    EDGE_KEEPOUTS_FROM=$(RESPIN_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=respin/edge_eco.tcl
 
 # The checks: release 1.0's targets on the re-spin's block, with the
 # twice-patched benches and release 1.2's full-load case, building nothing
 RESPIN_VARS = LAYOUT_FROZEN=1 $(RESPIN_BUILD_VARS) \
               CHECKS_DIR=$(RESPIN_DIR)/checks SCANEQ_DIR=$(RESPIN_DIR)/scaneq POWER_DIR=$(RESPIN_DIR)/power \
-              VIEWS_DIR=$(RESPIN_DIR)/views MAPS_DIR=$(RESPIN_DIR)/maps \
+              VIEWS_DIR=$(RESPIN_DIR)/views MAPS_DIR=$(RESPIN_DIR)/maps ABSTRACT_OBSTRUCTIONS_OF=$(RESPIN_ABSTRACT) \
               XCHECK_SOURCES="$(foreach macro,$(MACROS),sim/$(macro).sv) $(RECOVERY_DIR)/tb/pimc_xcheck_tb.sv" \
               BENCH_SOURCES="$(BENCH_MODELS) $(RECOVERY_DIR)/tb/pimc_tb.sv" POWER_FULL=workload_clipped
 
@@ -74,11 +81,11 @@ respin-equivalence: respin
 respin-views: respin
 	$(MAKE) --no-print-directory views $(RESPIN_VARS)
 
-# The abstract must equal release 1.0's, so that it drops in: every line
-# outside the obstructions is compared, and the obstructions that differ in
-# the edge band, where they follow the block's own wires, are measured.
+# The abstract must equal release 1.0's, so that it drops in: every line is
+# compared, the obstructions included.
 respin-abstract: respin-views
-	python3 scripts/compare_abstract.py --released views/pimc.lef --new $(RESPIN_DIR)/views/pimc.lef
+	python3 scripts/compare_abstract.py --released $(RESPIN_ABSTRACT) --new $(RESPIN_DIR)/views/pimc.lef --strict
+	cmp $(RESPIN_ABSTRACT) $(RESPIN_DIR)/views/pimc.lef
 
 respin-scan-sim respin-power respin-power-units respin-clock-report respin-xcheck-netlist: respin
 	$(MAKE) --no-print-directory $(patsubst respin-%,%,$@) $(RESPIN_VARS)
