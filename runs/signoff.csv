@@ -59,11 +59,11 @@ pimc-respin,core_area_um2,47709.4
 pimc-respin,die_area_um2,49734.5
 pimc-respin,excepted_endpoints,264
 pimc-respin,exceptions,14
-pimc-respin,hold_slack_ns,0.006371
+pimc-respin,hold_slack_ns,0.006397
 pimc-respin,max_delays_ns,0.678
 pimc-respin,period_ns,0.678168
-pimc-respin,power_mw,119.352
-pimc-respin,setup_slack_ns,0.013055
+pimc-respin,power_mw,119.372
+pimc-respin,setup_slack_ns,0.013487
 pimc-respin,synth_cells,83190
 pimc-respin,timed_endpoints,77918
-pimc-respin,wire_length_um,701159
+pimc-respin,wire_length_um,701237
