@@ -378,10 +378,12 @@ are apart from those of section 2.
      - The floorplan and scan check's utilization item on the re-spin's
        placed block (``make respin-check-floorplan``); the abstract
        compared with release 1.0's (``make respin-abstract``)
-     - 62.8% with the spares on the layout of run 24, pass. The
-       abstract's size and pins equal release 1.0's, but 70.7 um2 of its
-       edge obstructions are blocked where release 1.0's are open: open
-       item in ``tb/pending``
+     - 62.8% with the spares on the layouts of runs 24 and 25, pass. The
+       abstract of run 24's layout blocked 70.7 um2 where release 1.0's is
+       open; with the edge keep-outs and routing ECO of run 25 it equals
+       release 1.0's byte for byte (``make respin-abstract``, strict), and
+       ``flow/abstract.py`` is seen to fail on a 4 nm overhang
+       (``tests/test_abstract_obstructions.py``)
    * - S2
      - About 45 spare flops with tied clock pins are unclocked registers,
        which the flow gate rejects and which keep the setup check that
@@ -396,7 +398,7 @@ are apart from those of section 2.
        (``tests/test_check_floorplan.py``) and once on a spare stitched
        into a chain
      - Flow gate and floorplan and scan check (9 of 9 items) pass on the
-       layout of run 24, whose spares are clocked by a tree of their own
+       layouts of runs 24 and 25, whose spares are clocked by a tree of their own
        built after the core tree; the spares item failed on the
        unclocked, chained and loaded spares of the tests
    * - S3

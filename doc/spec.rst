@@ -918,6 +918,18 @@ power grid are those of release 1.0 (sections 9 and 9.1), and the abstract
 must equal release 1.0's. The regions and the macro places are also those
 of release 1.0, unless a report of the re-spin gives a reason to move one.
 
+Release 1.0's abstract closes the core 2 um inside the edges on every
+routing layer and, in that band, blocks only release 1.0's own wires. A
+block routed afresh leaves its pins by other ways, so the re-spin's
+detailed router is kept out of the band's area that release 1.0's abstract
+leaves open, with a margin of one track pitch beside each released shape.
+What it does not fit there, a routing ECO on the routed database reroutes
+inside the same keep-outs, net by net. The views then take release 1.0's
+obstructions, and only where every shape that the re-spin's own abstract
+blocks lies inside them or release 1.0's pins; the abstract is then equal
+to release 1.0's, byte for byte, and a top routed against release 1.0's
+meets no wire of the re-spin.
+
 The logic of the two ECOs, which sat in free sites of the routed block in
 releases 1.1 and 1.2, is now placed with its units by the regions of release
 1.0. The saturation counters, their flag stage and the clear strobes belong
@@ -933,7 +945,8 @@ spares as sinks of the core tree they did not (38.1 ps of register skew,
 run 22), so the spares leave the core tree for its build and get a tree of
 their own from the clock port (section 12.3); the register skew is then
 27.5 ps and the port skew 13.3 ps (run 24; run record *Runs 20 to 24*,
-section 5).
+section 5), and 27.7 and 13.8 ps on the final layout of run 25,
+whose edge wires follow release 1.0's abstract (section 12.2).
 
 Starting utilization is counted as in section 10.2 with the spares added,
 and it must lie within 62 +- 2%. The estimate below takes the logic of the

@@ -256,7 +256,8 @@ wires in those 70.7 um2, so the top must take release 2.0's abstract.
 Routing keep-outs over release 1.0's open area, tried on the first layout
 from global routing to the end of detailed routing, left 120 overflowed
 gcells at the port pins, where the pin's own gcell then had no capacity.
-The item stays in ``tb/pending``.
+The item stays in ``tb/pending``. Two later trials, with keep-outs for the
+detailed router alone, are in the run record *Run 25*, section 1.
 
 7. Worst paths
 ==============

@@ -20,9 +20,9 @@ The pictures in this folder are of the block of runs 13 and 14:
 release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
 (``make recovery-picture``) those that the ECO of release 1.2 added, on the
 block of runs 18 and 19. ``pimc_respin.png`` (``make respin-picture``)
-marks the spare cells of release 2.0 on the block of runs 23 and 24. Runs
+marks the spare cells of release 2.0 on the block of runs 25 and 26. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's and runs 20 to 24 of the re-spin's; the cell count and area are
+second's and runs 20 to 26 of the re-spin's; the cell count and area are
 the sign-off command's, spares included.
 
 .. list-table::
@@ -328,3 +328,15 @@ the sign-off command's, spares included.
      - 94,949
      - 15,156
      - ``14_respin.rst``
+   * - 25
+     - 79aee63
+     - 3
+     - release 2.0 with its abstract equal to release 1.0's (edge keep-outs and routing ECO), whole sign-off, recorded
+     - +13.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 94,949
+     - 15,156
+     - ``15_release20.rst``
