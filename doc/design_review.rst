@@ -378,7 +378,7 @@ are apart from those of section 2.
      - The floorplan and scan check's utilization item on the re-spin's
        placed block (``make respin-check-floorplan``); the abstract
        compared with release 1.0's (``make respin-abstract``)
-     - 62.8% with the spares on the layouts of runs 24 and 25, pass. The
+     - 62.8% with the spares on the layouts of runs 24 to 26, pass. The
        abstract of run 24's layout blocked 70.7 um2 where release 1.0's is
        open; with the edge keep-outs and routing ECO of run 25 it equals
        release 1.0's byte for byte (``make respin-abstract``, strict), and

@@ -378,20 +378,19 @@ layout, whose clock tree has three more branches.
 
 Release 2.0 is release 1.2's function rebuilt from the RTL through the whole
 flow, with spare cells, in release 1.0's outline (block specification,
-section 12). Its whole sign-off run (run 24) passed every check that judges
-it; one item of the project's own, the abstract's edge obstructions, stays
-open (run record *Runs 20 to 24*). What changes for the chip against
-release 1.2 is listed below.
+section 12). Its release run (run 26) gave SIGNOFF PASS under the release
+bars, and no item is open (run record *Run 25*). What changes for the chip
+against release 1.2 is listed below.
 
 =====================  ========================================================================
 Item                   Change
 =====================  ========================================================================
 Function and ports     None: release 1.2's ports, register map and behaviour
-Pins and outline       Outline, notch, pins, pin layers and grid are release 1.0's; the
-                       abstract's size and pins are equal to release 1.0's
-Obstructions           Within 2 um of the edge the abstract follows the re-spin's own wires:
-                       70.7 um2 on M2 to M7 is blocked where release 1.0's abstract is
-                       open. Route the top against ``views/respin/pimc.lef``
+Pins and outline       None. Outline, notch, pins, pin layers and grid are release 1.0's,
+                       and the abstract LEF is equal, byte for byte, to release 1.0's
+Obstructions           None: every wire of the re-spin within 2 um of the edge lies inside
+                       release 1.0's obstructions or pins, so a top routed against release
+                       1.0's abstract meets none of them
 Netlist                A new netlist: 94,075 functional cells and 874 spares, every
                        register under its RTL name
 Spares                 46 islands of 19 cells (``spare_iNN_*``) on a 25 um grid, inputs
@@ -399,13 +398,13 @@ Spares                 46 islands of 19 cells (``spare_iNN_*``) on a 25 um grid,
                        clocked by ``clk_core`` through a tree of their own
                        (``clock_spares``) and are on no scan chain
 Liberty                Rebuilt from the re-spin's layout, one session a corner
-Clocks                 Largest register skew 27.5 ps (29.7 ps in release 1.2), port skew
-                       13.3 ps (18.8 ps)
-Power                  75.33 mW full load with clipped samples, 30.44 mW partial, 5.53 mW
+Clocks                 Largest register skew 27.7 ps (29.7 ps in release 1.2), port skew
+                       13.8 ps (18.8 ps)
+Power                  75.34 mW full load with clipped samples, 30.45 mW partial, 5.54 mW
                        idle (standard cells at TT); the spares take 0.112 mW in each
-IR drop                1.74% VDD, 1.55% VSS
+IR drop                1.75% VDD, 1.55% VSS
 =====================  ========================================================================
 
 The SPEF, netlists and SDC of release 2.0 come from ``make respin-views``.
 A top closed with release 1.2's views must be timed again with release
-2.0's, and its routing checked against release 2.0's abstract.
+2.0's; its routing against the abstract needs no change.

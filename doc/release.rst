@@ -24,43 +24,45 @@ clocked by a tree of their own from the clock port. ``make final``,
 ``make eco`` and ``make recovery`` still rebuild releases 1.0, 1.1 and 1.2
 bit for bit, and ``make released-md5`` checks the three final DEF files.
 
-Its whole sign-off run (run 24, without the release bars) gave SIGNOFF
-PASS with 29 checks passed, the goals included. One item of the project's own
-stands open in ``tb/pending``: the abstract equals release 1.0's in size,
-class, site and all 214 pins, but its obstructions within 2 um of the edge
-follow the re-spin's own wires, and 70.7 um2 on M2 to M7 is blocked where
-release 1.0's abstract is open. A top must take release 2.0's abstract.
-The release run of the four configurations was not made (run record *Runs
-20 to 24*, section 9).
+The re-spin's detailed router keeps out of the area that release 1.0's
+abstract leaves open along the edges, and a scripted routing ECO reroutes
+the six nets that it did not fit there (run record *Run 25*, sections 1
+and 2), so that the abstract is release 1.0's, byte for byte, and a top
+routed against release 1.0's abstract takes release 2.0 unchanged. The
+release is commit 43e6968: ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=12 THREADS=12`` from a clean checkout of it, with
+``build/`` a new link to an empty folder, built all four releases and gave
+SIGNOFF PASS under the release bars on the four configurations (run 26),
+and the project's own scripts passed on all four blocks. No item is open.
 
 1.2 Figures
 -----------
 
-From run 24 and the project's own scripts on the same layout:
+From run 26 and the project's own scripts on the same layout:
 
 ========================================  ==============  ========================================
 Figure                                    Limit           Release 2.0
 ========================================  ==============  ========================================
-Full-load standard-cell power             <= 76.63 mW     75.33 mW (release 1.2: 75.13 mW)
+Full-load standard-cell power             <= 76.63 mW     75.34 mW (release 1.2: 75.13 mW)
 Partial and idle of full load             <= 55%, 15%     40.41%, 7.35%
-Setup slack at SS, func and shift         >= 0            +13.1 ps, +1006 ps
-Hold slack at FF and SS                   >= 0            +6.4 ps, +21.9 ps
+Setup slack at SS, func and shift         >= 0            +13.5 ps, +1006 ps
+Hold slack at FF and SS                   >= 0            +6.4 ps, +22.0 ps
 SLVT share and gated flops, spares apart  <= 25%, >= 90%  12.53%, 98.11%
-Static IR drop, VDD and VSS               <= 3%           1.74%, 1.55%
+Static IR drop, VDD and VSS               <= 3%           1.75%, 1.55%
 Starting utilization with the spares      62 +- 2%        62.8%
 Placed cells                              about 85,000    94,075 functional and 874 spares
-Sign-off power check                      <= 120.61 mW    119.35 mW
-Register skew                             <= 34.9 ps      27.5 ps
-Port skew                                 <= 20.5 ps      13.3 ps
+Sign-off power check                      <= 120.61 mW    119.37 mW
+Register skew                             <= 34.9 ps      27.7 ps
+Port skew                                 <= 20.5 ps      13.8 ps
 ========================================  ==============  ========================================
 
 1.3 For the chip
 ----------------
 
 - Ports, pins, pin layers, outline, notch and power grid are release
-  1.0's. The abstract (``views/respin/pimc.lef``) has release 1.0's size
-  and pins; take it, not release 1.0's, for routing, since its edge
-  obstructions differ.
+  1.0's. The abstract (``views/respin/pimc.lef``) is release 1.0's, byte
+  for byte: every wire of the re-spin lies inside release 1.0's
+  obstructions or pins.
 - The timing views (``views/respin/pimc_*.lib``) come from the re-spin's
   own layout, one session a corner.
 - Function, register map and power figures are release 1.2's within the
@@ -69,8 +71,7 @@ Port skew                                 <= 20.5 ps      13.3 ps
 1.4 Not run
 -----------
 
-The release run of all four configurations was not made for release 2.0,
-and the first metal-only change that the spares serve is planned only (run
+The first metal-only change that the spares serve is planned only (run
 record *Runs 20 to 24*, section 9).
 
 2. Release 1.2

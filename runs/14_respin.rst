@@ -295,7 +295,8 @@ macro.
   bit after every change of the shared scripts (section 1, and again after
   the fix), and their sign-off runs of run 19 stand for those files;
   release 2.0's whole run is run 24, made without the release bars, under
-  which the open abstract item could not pass.
+  which the open abstract item could not pass. The item was closed and the
+  release run made later, in runs 25 and 26 (run record *Run 25*).
 - The first metal-only change that the spares serve (block specification,
   section 12.4) is planned only; no spare is connected.
 - Registers along the macros' edges lie up to 23.9 um from an island,

@@ -108,6 +108,10 @@ Run  Commit   What
               scripts on it. ``SIGNOFF PASS pimc-respin: 29 passed``; every
               own script passed, ``make respin-abstract`` strictly and byte
               for byte.
+26   43e6968  ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12
+              THREADS=12`` from a clean clone with ``build/`` a link to an
+              empty folder: the release run of the four configurations
+              (section 5).
 ===  =======  ===============================================================
 
 The same commit's ``make final eco recovery released-md5`` rebuilt releases
@@ -146,3 +150,40 @@ layout is byte for byte the picture of run 24, since the changed wires lie
 within 2 um of the edge. The worst paths are those of run 24: setup
 ``u_rot.g_direction[8].direction_q`` to ``u_rot.g_rotate[7].stage_x[19]``,
 hold at FF ``u_solver.write_data[51]`` to the SRAM's ``wd_in[51]``.
+
+5. Run 26: the release run
+==========================
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12 THREADS=12`` ran
+from a clean clone of commit 43e6968, with ``build/`` a new link to an
+empty folder, on a machine of 15 cores and 47 GB, from 23:42 to 03:37 UTC
+(235 minutes). It built releases 1.0, 1.1, 1.2 and 2.0 from the RTL
+and gave, under the release bars:
+
+- ``SIGNOFF PASS pimc: 30 passed``
+- ``SIGNOFF PASS pimc-eco: 31 passed``
+- ``SIGNOFF PASS pimc-recovery: 31 passed``
+- ``SIGNOFF PASS pimc-respin: 30 passed``
+
+The project's own scripts passed on all four blocks, ``make
+released-md5`` matched the three released DEF files, and ``make
+respin-abstract`` found release 2.0's abstract equal to release 1.0's,
+byte for byte. Release 2.0's final DEF has MD5
+c6e89f6a66496a20d4f0f096a905c202, that of run 25. Releases 1.0, 1.1 and
+1.2 gave the figures of their release run 19: setup +11.7, +6.1 and +12.0
+ps, register skew 29.9, 72.9 and 29.7 ps, port skew 18.5, 39.4 and 18.8
+ps, power check 127.89, 128.03 and 119.14 mW.
+
+One step deviated from a single command: while the command ran release
+1.2's sign-off, ``make respin-views THREADS=4`` in the same clone and build
+folder built release 2.0's layout and views ahead of it (02:10 to 02:40
+UTC), to save half an hour; the command then found them up to date. The
+layout is the same either way (the MD5 above).
+
+Release 2.0's figures in run 26 equal run 25's (section 4): setup +13.5 ps
+(func) and +1006 ps (shift), hold +6.4 ps at FF and +22.0 ps at SS,
+register skew 27.7 ps, port skew 13.8 ps, power check 119.37 mW, IR drop
+1.75% and 1.55%, 94,949 placed cells; its record check, absent in run 25,
+which wrote the record, held them. The own scripts gave 75.34, 30.45 and
+5.54 mW of cell power, SLVT 12.53% and 98.11% gated flops, spares apart,
+and 62.8% starting utilization.

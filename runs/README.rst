@@ -340,3 +340,15 @@ the sign-off command's, spares included.
      - 94,949
      - 15,156
      - ``15_release20.rst``
+   * - 26
+     - 43e6968
+     - 3
+     - release run of releases 1.0 to 2.0 from a clean clone, four configurations under the release bars (release 2.0's row)
+     - +13.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 94,949
+     - 15,156
+     - ``15_release20.rst``

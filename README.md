@@ -13,47 +13,68 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: release 1.2 signed off; release 2.0 passed its whole sign-off run, with one open item.** Release 1.2 is
-release 1.1 with a second ECO that lowers the full-load power by 10.8%: the
-residual tap opens only while the solver captures, for samples of the
-captured branch, and the de-rotator's operands are held between tapped
-samples. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit f441bf3 (run 19) built releases 1.0, 1.1 and 1.2 and gave SIGNOFF
-PASS under the release bars on all three configurations (30, 31 and 31
-checks). The project's own scripts passed on all three blocks in the same
-command, which took 88 minutes with 12 sign-off cores on a machine of 15
-cores and 47 GB; the time of the command varies from machine to machine
+**Status: release 2.0 signed off.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 43e6968 (run 26), with an empty build
+folder, built releases 1.0, 1.1, 1.2 and 2.0 and gave SIGNOFF PASS under
+the release bars on all four configurations (30, 31, 31 and 30 checks). The
+project's own scripts passed on all four blocks in the same command, which
+took 235 minutes with 12 sign-off cores and 12 layout threads on a
+machine of 15 cores and 47 GB; the time varies from machine to machine
 with the cores and their speed.
 
 Release 2.0 is the block for the next revision of the chip: release 1.2's
 function built afresh from the RTL through the whole flow, in release 1.0's
 outline with its pins, with 874 spare cells in 46 islands for later
-metal-only changes (`make respin`, in `build/respin`). Its whole sign-off
-run (run 24, without the release bars) gave SIGNOFF PASS with 29 checks
-passed, the goals among them: register skew 27.5 ps, port skew 13.3 ps,
-power check 119.35 mW. One item of the project's own stays open in `tb/pending`:
-the abstract equals release 1.0's in size and pins, but 70.7 um2 of its
-edge obstructions are blocked where release 1.0's are open, so a top must
-take release 2.0's abstract. The release run of the four configurations
-was not made. The release notes, *Gangjin-PIMC release notes*, are in
-`doc/`.
+metal-only changes (`make respin`, in `build/respin`). Its abstract is
+release 1.0's, byte for byte: the detailed router keeps out of the area
+that release 1.0's abstract leaves open along the edges, and a scripted
+routing ECO reroutes the six nets that it did not fit there (run record
+*Run 25*). The release notes, *Gangjin-PIMC release notes*, are in `doc/`.
 
-Release 1.0 is commit 6e8eded and release 1.1 commit 8a1d1e6. At this or
-any later commit, `make final` rebuilds the routed database of release 1.0
-bit for bit (final DEF MD5 aa80dbbc1d37dcf27db8ebea57149f15), `make eco`
-adds release 1.1's ECO to it (5a222c35a41fc572cff96cf022a1ab6f), and
-`make recovery` adds release 1.2's ECO to that (b4ecf747168606b29769c14b1d7a1d19). The first
-ECO's patches, logic and stage are in `eco/`, the second's in
-`eco/recovery/`. `make released-md5` compares the three final DEF files
-with these sums, and CI runs it. The re-spin's targets and configuration
-are in `respin/` and `signoff/pimc_respin.toml`.
+The releases and how each is built, at this or any later commit:
+
+| Release | Commit | Built by | Final DEF MD5 |
+|---|---|---|---|
+| 1.0 | 6e8eded | `make final` | aa80dbbc1d37dcf27db8ebea57149f15 |
+| 1.1 | 8a1d1e6 | `make eco`, the first ECO on release 1.0's routed block | 5a222c35a41fc572cff96cf022a1ab6f |
+| 1.2 | f441bf3 | `make recovery`, the second ECO on release 1.1's routed block | b4ecf747168606b29769c14b1d7a1d19 |
+| 2.0 | 43e6968 | `make respin`, the re-spin from the twice-patched RTL | c6e89f6a66496a20d4f0f096a905c202 |
+
+`make released-md5` compares the three final DEF files of releases 1.0 to
+1.2 with these sums, and CI runs it. The first ECO's patches, logic and
+stage are in `eco/`, the second's in `eco/recovery/`, and the re-spin's
+targets, ECO steps and configuration in `respin/` and
+`signoff/pimc_respin.toml`.
 
 ## Targets
 
 The targets of the requirements are listed below for the routed block of
-release 1.2, with the measured figure and the run that gave it. Runs are
-numbered as in the run table in `runs/`. The figures marked "own" come from
-the project's own scripts on that block in the same run.
+release 2.0, from the release run (run 26, commit 43e6968) and the
+project's own scripts on that block in the same command ("own"). Runs are
+numbered as in the run table in `runs/`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Full-load standard-cell power | <= 76.63 mW (release 1.2's 75.13 mW plus 2%) | 75.34 mW | run 26, own `make respin-power` |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | +13.5 ps func, +1006 ps shift | run 26 |
+| Hold at SS and FF | slack >= 0 | +6.4 ps at FF, +22.0 ps at SS, both modes | run 26 |
+| SLVT share of cells, spares apart | <= 25% | 12.53% (12.41% with the spares) | run 26, own `make respin-cell-stats` |
+| Idle power / full load | <= 15% | 7.35% (5.54 of 75.34 mW) | run 26, own `make respin-power` |
+| Partial-load power / full load | <= 55% | 40.41% (30.45 of 75.34 mW) | run 26, own `make respin-power` |
+| Flops behind clock gates, spares apart | >= 90% | 98.11% (18,696 of 19,056; 97.87% with the spares) | run 26, own `make respin-cell-stats` |
+| RX latency, input to output register | <= 4 cycles | 3 cycles, held by the bench assertion | run 26 |
+| Static IR drop per rail | <= 3% | 1.75% VDD, 1.55% VSS | run 26 |
+| RX samples per cycle, sustained | = 1.0 | 1.0 | run 26 |
+| Die area and outline | release 1.0's, <= 49,735 um2 | 49,734 um2, equal | run 26 |
+| Starting utilization with the spares | 62 +- 2% | 62.8% | run 26, own `make respin-check-floorplan` |
+| Placed cells | about 85,000 | 94,075 functional and 874 spares (93.2 um2) at LANES = 3 | run 26, own `make respin-cell-stats` |
+| Hand-off views | LEF with the notch open, Liberty per corner, netlist, SPEF, SDC; abstract equal to release 1.0's | built and read back; pin access 70 RX pins, 0 DRC; LEF equal to release 1.0's byte for byte | run 26, own `make respin-views respin-abstract` |
+| Sign-off power check | <= 120.61 mW (derived) | 119.37 mW | run 26 |
+| Largest register skew | <= 34.9 ps | 27.7 ps (29.9 in release 1.0, 29.7 in release 1.2) | run 26 |
+| Port skew | <= 20.5 ps | 13.8 ps (18.5 in release 1.0, 18.8 in release 1.2) | run 26 |
+
+The same targets on the routed block of release 1.2, from its release run
+(run 19, commit f441bf3):
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -76,35 +97,15 @@ the project's own scripts on that block in the same run.
 | ECO: largest register skew | <= 34.9 ps | 29.7 ps (72.9 ps in release 1.1) | run 19 |
 | ECO: port skew | <= 20.5 ps | 18.8 ps (39.4 ps in release 1.1) | run 19 |
 
-The same targets on the routed block of release 2.0, from run 24 and the
-own scripts on its layout (run record *Runs 20 to 24*):
-
-| Target | Limit | Measured |
-|---|---|---|
-| Full-load standard-cell power | <= 76.63 mW (release 1.2 plus 2%) | 75.33 mW (own `make respin-power`) |
-| Setup at SS, both modes | slack >= 0 | +13.1 ps func, +1006 ps shift |
-| Hold at SS and FF, both modes | slack >= 0 | +6.4 ps at FF, +21.9 ps at SS |
-| SLVT share, spares apart | <= 25% | 12.53% (12.41% with spares) |
-| Idle and partial power / full load | <= 15%, <= 55% | 7.35%, 40.41% |
-| Flops behind clock gates, spares apart | >= 90% | 98.11% (97.87% with spares) |
-| RX latency and throughput | <= 4 cycles, 1.0 | 3 cycles (bench assertion), 1.0 |
-| Static IR drop per rail | <= 3% | 1.74% VDD, 1.55% VSS |
-| Outline and starting utilization | release 1.0's, 62 +- 2% | equal; 62.8% with the spares |
-| Placed cells | about 85,000 | 94,075 functional, and 874 spares (93.2 um2) |
-| Hand-off views | as above, abstract equal to release 1.0's | built and read back, pin access clean; size and pins equal, edge obstructions differ (**open**) |
-| Sign-off power check | <= 120.61 mW (derived) | 119.35 mW |
-| Largest register skew | <= 34.9 ps | 27.5 ps (29.9 in release 1.0) |
-| Port skew | <= 20.5 ps | 13.3 ps (18.5 in release 1.0) |
-
 Releases 1.0 and 1.1 measured, in the same run: setup +11.7 and +6.1 ps,
 hold +7.0 ps at FF for both, register skew 29.9 and 72.9 ps, port skew
 18.5 and 39.4 ps, power check 127.89 and 128.03 mW, and 94,210 and 94,739
-placed cells.
+placed cells; run 26 gave the same figures for releases 1.0, 1.1 and 1.2.
 
 The power figures are standard-cell power at TT from gate-level activity of
 the routed netlist over the three workloads of section 8.2 of the block
 specification, with parasitics extracted from the routed layout and SRAMs
-excluded. The full-load workload of releases 1.1 and 1.2 is release 1.0's
+excluded. The full-load workload of releases 1.1, 1.2 and 2.0 is release 1.0's
 with one clipped RX sample of each branch in 500 cycles
 (`workload_clipped`), so that the counters count. The run record *Run 8:
 power figures on the full-load window* reconciles them with the sign-off
@@ -112,8 +113,8 @@ command's own power check, which includes the SRAMs. Power by unit and
 gate duty before and after the ECO, clock arrivals by register group for
 the three releases and the worst paths through the new logic are in the
 run record *Runs 18 and 19: power recovery ECO*. Clock arrivals per clock
-and corner, the pins, the power grid, the IR budget and what releases 1.1
-and 1.2 change for the chip are in the *Gangjin-PIMC integration notes*.
+and corner, the pins, the power grid, the IR budget and what releases 1.1,
+1.2 and 2.0 change for the chip are in the *Gangjin-PIMC integration notes*.
 
 The RTL of release 1.0 is frozen at commit ce09358 and locked. The frozen
 outline is an L core of 31,131 um2 at 62% starting utilization in a die
@@ -122,28 +123,30 @@ derives it.
 
 ## Open items and weaknesses
 
-One item of release 2.0 is open in `tb/pending`, after the trial that the
-run record *Runs 20 to 24* gives:
+No item of release 2.0 is open: `tb/pending` holds no row. The abstract's
+edge obstructions, open after run 24, were closed in run 25 after three
+trials of routing keep-outs and a routing ECO (run record *Run 25*).
 
-- The abstract's edge obstructions: 70.7 um2 on M2 to M7 within 2 um of
-  the edge is blocked where release 1.0's abstract is open, so a top must
-  take release 2.0's abstract. Size, pins and every other line are equal.
-  Routing keep-outs over release 1.0's open area overflowed 120 gcells at
-  the port pins.
+Release 2.0 has these known weaknesses:
 
-Release 2.0 also has these known weaknesses:
-
+- The routing ECO's steps (`respin/edge_eco.tcl`) name nets and
+  coordinates of this layout. Any change upstream of the route stage moves
+  them; the flow gate or `make respin-abstract` then fails, and the steps
+  must be derived again from the route stage's DRC report and the abstract
+  comparison.
 - The spare flops and clock gates are clocked by a tree of their own from
   the clock port, built after the main tree and delayed at its head to the
   main tree's mean arrival: with them in the main tree the register skew
   was 38.1 ps (run 22).
 - Registers along the SRAMs' edges lie up to 23.9 um from a spare island,
   against about 18 um planned; 147 registers (0.8%) lie farther than 18 um.
-- The spares take 0.112 mW in every run, and idle power is 5.53 mW
+- The spares take 0.112 mW in every run, and idle power is 5.54 mW
   against release 1.2's 4.85 mW, with the spares' own clock tree.
-- The release run of the four configurations was not made for release 2.0;
-  the three released layouts were rebuilt bit for bit, and release 2.0's
-  whole run is run 24.
+- Against release 1.2, `u_solver` takes 0.42 mW and `u_derot` 0.10 mW more
+  at full load (run record *Runs 20 to 24*, section 4); the causes were not
+  traced.
+- The first metal-only change that the spares serve (block specification,
+  section 12.4) is planned only; no spare is connected.
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
 
@@ -236,9 +239,9 @@ targets:
 | `make recovery-clock-groups` | Clock arrivals by register group for releases 1.0, 1.1 and 1.2 |
 | `make recovery-paths` | Worst paths through the new logic and the counters, release 1.1 against 1.2 |
 | `make recovery-picture` | The second ECO's cells on the layout (`build/recovery/pimc_recovery.png`) |
-| `make respin` | Release 2.0: the re-spin from the twice-patched RTL with spare cells, in `build/respin/pnr` (about 4 minutes after synthesis) |
+| `make respin` | Release 2.0: the re-spin from the twice-patched RTL with spare cells, edge keep-outs and the routing ECO stage `5_1_edge`, in `build/respin/pnr` (about 12 minutes after synthesis at `THREADS=12`) |
 | `make respin-views`, `respin-power`, `respin-scan-sim`, `respin-check-floorplan`, ... | The release's targets on the release 2.0 block |
-| `make respin-abstract` | The re-spin's abstract against release 1.0's |
+| `make respin-abstract` | The re-spin's abstract against release 1.0's, strictly and byte for byte |
 | `make respin-clock-groups`, `respin-picture` | Clock arrivals by group for releases 1.0, 1.2 and 2.0; the spare islands on the layout |
 | `make released-md5` | The three released final DEF files against their MD5 sums |
 
@@ -258,7 +261,7 @@ Every stage reruns only when the content of its inputs changes.
 | `flow/` | Layout stages and the floorplan script |
 | `scripts/` | The project's own checks |
 | `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic and its layout stage, the mutant proofs; release 1.2 ECO in `eco/recovery/` |
-| `respin/` | Release 2.0 re-spin: make targets of the rebuild from the twice-patched RTL with spare cells |
+| `respin/` | Release 2.0 re-spin: make targets of the rebuild from the twice-patched RTL with spare cells, and the steps of its routing ECO (`edge_eco.tcl`) |
 | `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/`, of release 1.2 in `views/recovery/` and of release 2.0 in `views/respin/` |
 | `signoff/` | Sign-off configurations of releases 1.0, 1.1, 1.2 and 2.0, and the locked limits |
 | `runs/` | Run table and run records |
