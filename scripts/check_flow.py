@@ -286,7 +286,7 @@ def matches(pattern, name):
     return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
 
 
-def pending_rows(path):
+def pending_rows(path, design=DESIGN):
     """This design's rows. Keys without a colon are the project's own."""
     if path is None or not path.is_file():
         return []
@@ -299,7 +299,7 @@ def pending_rows(path):
         if ":" not in key:
             continue
         name, check, item = (key.split(":", 2) + ["", ""])[:3]
-        if name.startswith("early/") or not matches(name, DESIGN) or not check or check == "*":
+        if name.startswith("early/") or not matches(name, design) or not check or check == "*":
             continue
         if len(reason.split()) < 3:
             raise CannotRun(f"{path}:{number}: {key} needs its reason, in three words or more")
@@ -319,11 +319,11 @@ def find_pending(root):
 # ------------------------------------------------------------------
 
 
-def judge(reports, pending):
+def judge(reports, pending, design=DESIGN):
     """Printed lines and the exit code: 0 passed or open, 1 failed, 2 not judged."""
     lines, errors = [], []
     try:
-        rows = pending_rows(pending)
+        rows = pending_rows(pending, design)
     except CannotRun as error:
         rows, errors = [], [str(error)]
     try:
@@ -353,7 +353,7 @@ def judge(reports, pending):
             errors.append(str(error))
             continue
         for item in items:
-            key = f"{DESIGN}:{item.check}:{item.item}"
+            key = f"{design}:{item.check}:{item.item}"
             if item.ok is None:
                 lines.append(f"note   {key:40s} {item.text}")
             elif item.ok:
@@ -380,6 +380,7 @@ def main():
     parser = argparse.ArgumentParser(description="Gate on the final stage's checks, exit 0 pass or open, 1 fail, 2 not judged")
     parser.add_argument("--reports", type=Path, default=Path("build/pnr/reports"), help="the final stage's report folder")
     parser.add_argument("--pending", type=Path, help="list of open items (default: signoff/pending or tb/pending)")
+    parser.add_argument("--design", default=DESIGN, help="the sign-off configuration's name, which the rows' keys name")
     args = parser.parse_args()
 
     try:
@@ -388,7 +389,7 @@ def main():
         print(f"ERROR  {error}\nFLOW GATE ERROR: a report or section is missing or unreadable")
         return 2
     print(f"flow gate: {args.reports / GATE_REPORT}, open items from {pending or 'no list'}")
-    lines, code = judge(args.reports, pending)
+    lines, code = judge(args.reports, pending, args.design)
     print("\n".join(lines))
     return code
 

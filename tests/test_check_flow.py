@@ -72,9 +72,10 @@ def write(folder, sections, drc=""):
     return reports
 
 
-def run(folder, reports, pending=""):
+def run(folder, reports, pending="", design=None):
     (folder / "pending").write_text(pending)
-    result = subprocess.run([sys.executable, str(CHECK), "--reports", str(reports), "--pending", str(folder / "pending")],
+    result = subprocess.run([sys.executable, str(CHECK), "--reports", str(reports), "--pending", str(folder / "pending")]
+                            + (["--design", design] if design else []),
                             cwd=folder, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -129,6 +130,22 @@ def test_pending_rows_open_the_failures(tmp_path):
     code, out = run(tmp_path, reports, "\n".join(rows) + "\n")
     assert code == 0, out
     assert "FLOW GATE OPEN: 4 items pending" in out
+
+
+def test_rows_of_another_configuration_open_nothing(tmp_path):
+    sections = clean_sections()
+    sections["violators slow max"] = paths(("clk_core", "u_gate/ENA", "ICGx1", -80.6))
+    sections["slack slow max"] = paths(("clk_core", "u_gate/ENA", "ICGx1", -80.6))
+    reports = write(tmp_path, sections)
+    rows = "pimc-metal:slack:*/func/SS  the gate's enable misses setup at the slow corner\n"
+    code, out = run(tmp_path, reports, rows)
+    assert code == 1, out
+    assert "FAIL   pimc:slack:" in out
+
+    code, out = run(tmp_path, reports, rows, design="pimc-metal")
+    assert code == 0, out
+    assert "OPEN   pimc-metal:slack:" in out
+    assert "FLOW GATE OPEN: 1 item pending" in out
 
 
 def test_unconstrained_endpoint_and_macro_overlap_fail(tmp_path):
