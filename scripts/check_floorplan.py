@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 from pathlib import Path
@@ -26,6 +27,7 @@ TRACK_PITCH_Y = 0.048
 NOTCH_INSET = 0.5
 CLOCK_ENTRY_REACH = 10.0
 CLOCK_PORT = "clk_core"
+SCAN_ENABLE_PORT = "scan_en"
 
 # Flops on no chain, each with its reason. The kit has no scan flop with an
 # asynchronous reset, so the two stages of each reset synchronizer stay plain.
@@ -43,6 +45,11 @@ PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 CLOCK_GATES = ("ICG",)
 TIE_CELLS = ("TIE",)
 
+# Keys of the used-spares file that a metal-only ECO writes
+USED_KEYS = {"prefix", "spares"}
+USED_SPARE_KEYS = {"instance", "master", "use", "pins", "chain", "position"}
+USED_SPARE_REQUIRED = {"instance", "master", "pins"}
+
 # Edge of each port, first matching pattern wins
 PIN_EDGES = [
     (r"tx_", "west"),
@@ -57,6 +64,10 @@ PIN_EDGES = [
 
 
 class CannotRun(Exception):
+    pass
+
+
+class SpareListError(CannotRun):
     pass
 
 
@@ -166,6 +177,63 @@ def read_settings(path):
     if not (layers and chains):
         raise CannotRun(f"{path} sets no signal_layers or scan_chains")
     return {"signal_layers": layers.group(1), "scan_chains": int(chains.group(1))}
+
+
+def read_used_spares(path):
+    """Prefix and the spares that a metal-only ECO uses, by instance."""
+
+    def unique(pairs):
+        keys = [key for key, _ in pairs]
+        repeated = sorted({key for key in keys if keys.count(key) > 1})
+        if repeated:
+            raise ValueError(f"key {repeated[0]} given twice")
+        return dict(pairs)
+
+    try:
+        data = json.loads(Path(path).read_text(), object_pairs_hook=unique)
+    except (OSError, ValueError) as error:
+        raise SpareListError(f"used spares {path}: {error}")
+
+    def fault(text):
+        return SpareListError(f"used spares {path}: {text}")
+
+    def is_name(value):
+        return isinstance(value, str) and value.strip() == value and value != ""
+
+    def is_count(value, least):
+        return isinstance(value, int) and not isinstance(value, bool) and value >= least
+
+    if not isinstance(data, dict) or set(data) != USED_KEYS:
+        found = sorted(data) if isinstance(data, dict) else type(data).__name__
+        raise fault(f"top level holds {found}, expected {sorted(USED_KEYS)}")
+    prefix, entries = data["prefix"], data["spares"]
+    if not is_name(prefix) or not isinstance(entries, list):
+        raise fault("prefix must be a name and spares a list")
+
+    used = {}
+    for number, entry in enumerate(entries, 1):
+        if not isinstance(entry, dict):
+            raise fault(f"spare {number} is not an object")
+        unknown = sorted(set(entry) - USED_SPARE_KEYS)
+        missing = sorted(USED_SPARE_REQUIRED - set(entry))
+        if unknown or missing:
+            raise fault(f"spare {number}: unknown keys {unknown}, missing keys {missing}")
+        instance, pins = entry["instance"], entry["pins"]
+        if not is_name(instance) or not instance.startswith(prefix):
+            raise fault(f"spare {number}: instance {instance!r} does not start with {prefix}")
+        if instance in used:
+            raise fault(f"{instance} listed twice")
+        if not is_name(entry["master"]) or not isinstance(entry.get("use", ""), str):
+            raise fault(f"{instance}: master must be a name and use a text")
+        if not isinstance(pins, dict) or not pins or \
+                not all(is_name(pin) and (net == "" or is_name(net)) for pin, net in pins.items()):
+            raise fault(f"{instance}: pins must map each pin to a net name, or to an empty name where open")
+        if ("chain" in entry) != ("position" in entry):
+            raise fault(f"{instance}: chain and position go together")
+        if "chain" in entry and not (is_count(entry["chain"], 0) and is_count(entry["position"], 1)):
+            raise fault(f"{instance}: chain counts from 0 and position from 1")
+        used[instance] = entry
+    return prefix, used
 
 # ------------------------------------------------------------------
 # Geometry
@@ -422,11 +490,12 @@ def trace_chains(layout, count):
     return chains
 
 
-def check_chains(report, layout, count, spare_prefix=None):
+def check_chains(report, layout, count, spare_prefix=None, used=None):
     chains = trace_chains(layout, count)
     faults = [] if count == SCAN_CHAINS else [f"the flow stitches {count} chains, not {SCAN_CHAINS}"]
     lengths = []
     stitched = set()
+    places = {}
     for index, chain in enumerate(chains):
         flops = [inst for kind, inst in chain["cells"] if kind == "flop"]
         lengths.append(len(flops))
@@ -434,13 +503,26 @@ def check_chains(report, layout, count, spare_prefix=None):
         if chain["end"] != f"scan_out[{index}]":
             faults.append(f"{chain['port']} ends at {chain['end']}")
         for position, (kind, inst) in enumerate(chain["cells"]):
+            places[inst.replace("\\", "")] = (index, position + 1)
             following = chain["cells"][position + 1][0] if position + 1 < len(chain["cells"]) else "out"
             if kind == "flop" and following != "flop" and ".stage_1" in inst.replace("\\", ""):
                 faults.append(f"chain {index} hands over from synchronizer first stage {inst}")
     flops = {name.replace("\\", "") for name, (master, _) in layout["components"].items() if master.startswith(FLOP_MASTERS)}
     spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+
+    # Used spare flops count as chained flops, at the place that the ECO lists
+    used_flops = spares & set(used or {})
+    spares -= used_flops
+    for name in sorted(used_flops):
+        entry = used[name]
+        where = places.get(name)
+        if "chain" not in entry:
+            faults.append(f"used spare {name} has no chain and position in the list")
+        elif where != (entry["chain"], entry["position"]):
+            found = f"at chain {where[0]} position {where[1]}" if where else "on no chain"
+            faults.append(f"used spare {name} {found}, listed at chain {entry['chain']} position {entry['position']}")
     flops -= spares
-    loose = flops - {name.replace("\\", "") for name in stitched}
+    loose = flops - used_flops - {name.replace("\\", "") for name in stitched}
     for pattern, expected, _ in UNCHAINED:
         listed = {name for name in loose if re.match(pattern, name)}
         if len(listed) != expected:
@@ -458,6 +540,8 @@ def check_chains(report, layout, count, spare_prefix=None):
               f"{sum(lengths)} of {len(flops)} flops chained, {sum(c for _, c, _ in UNCHAINED)} listed off the chains")
     if spare_prefix:
         detail += f", {len(spares)} spare flops left to the spares item"
+    if used is not None:
+        detail += f", {len(used_flops)} used spare flop{'s' * (len(used_flops) != 1)} held to the list"
     report.item("scan_chains", not faults, detail if not faults else f"{detail}; {faults[:4]}")
 
 
@@ -505,9 +589,51 @@ def describe(source):
     return f"{source[0]} net {source[1]}"
 
 
-def check_spares(report, layout, directions, count, prefix):
+def used_spare_faults(layout, directions, connected, memberships, name, master, entry):
+    """A used spare must be the listed cell with every pin on its listed net,
+    loaded outputs, and for a flop the scan enable from its port."""
+    components, nets = layout["components"], layout["nets"]
+    terms = {term: direction for term, direction in directions[master].items() if direction in ("INPUT", "OUTPUT")}
+    faults = []
+    if master != entry["master"]:
+        faults.append(f"{name} is {master}, listed as {entry['master']}")
+    foreign = sorted(set(entry["pins"]) - set(terms))
+    if foreign:
+        faults.append(f"{name} ({master}) has no pin {', '.join(foreign)}")
+    unlisted = sorted(set(terms) - set(entry["pins"]))
+    if unlisted:
+        faults.append(f"{name} pin {', '.join(unlisted)} not in the list")
+
+    # Listed nets
+    for term, net in sorted(entry["pins"].items()):
+        if term not in terms:
+            continue
+        found = memberships.get((name, term), [])
+        if net == "":
+            faults.append(f"{name} {term} listed open")
+        elif found != [net]:
+            faults.append(f"{name} {term} on {', '.join(found) or 'no net'}, listed {net}")
+        elif terms[term] == "OUTPUT":
+            loads = [(inst, pin) for inst, pin in nets[net]
+                     if (inst == "PIN" and layout["port_directions"].get(pin) == "OUTPUT")
+                     or (inst != "PIN" and directions.get(components.get(inst, ("",))[0], {}).get(pin) == "INPUT")]
+            if not loads:
+                faults.append(f"{name} {term} drives no load on {net}")
+
+    # Scan
+    if "SI" in terms:
+        source = trace_source(layout, directions, connected, connected.get((name, "SE")), False)
+        if source != ("port", SCAN_ENABLE_PORT):
+            faults.append(f"{name} SE from {describe(source)}")
+    elif "chain" in entry:
+        faults.append(f"{name} has no scan input but is listed at chain {entry['chain']}")
+    return faults
+
+
+def check_spares(report, layout, directions, count, prefix, used=None):
     """Every spare clocked from the core clock port where it has a clock pin,
-    off the scan chains, and with its outputs open."""
+    off the scan chains, and with its outputs open. Spares that an ECO uses
+    are held to their listed connections instead."""
     components, nets = layout["components"], layout["nets"]
     spares = {name: master for name, (master, _) in components.items() if name.startswith(prefix)}
     if not spares:
@@ -520,7 +646,17 @@ def check_spares(report, layout, directions, count, prefix):
         master = components.get(inst, ("",))[0]
         return inst.startswith(prefix) and directions.get(master, {}).get(pin) == "INPUT"
 
+    listed, used = used is not None, used or {}
+    memberships = collections.defaultdict(list)
+    for net, members in nets.items() if used else ():
+        for inst, pin in members:
+            if inst in used:
+                memberships[inst, pin].append(net)
+
     faults, clocked = [], 0
+    absent = sorted(set(used) - set(spares))
+    if absent:
+        faults.append(f"{len(absent)} used spare{'s' * (len(absent) > 1)} not in the DEF: {', '.join(absent[:3])}")
     for name, master in sorted(spares.items()):
         terms = directions.get(master)
         if not terms or None in terms.values():
@@ -534,6 +670,10 @@ def check_spares(report, layout, directions, count, prefix):
                 clocked += 1
             else:
                 faults.append(f"{name} CLK from {describe(source)}")
+
+        if name in used:
+            faults += used_spare_faults(layout, directions, connected, memberships, name, master, used[name])
+            continue
 
         # Scan
         if name in chained:
@@ -572,8 +712,12 @@ def check_spares(report, layout, directions, count, prefix):
     detail = (f"{len(spares)} spares in {len(islands)} islands ("
               + ", ".join(f"{number} {master}" for master, number in sorted(masters.items()))
               + f"), {clocked} clock pins from {CLOCK_PORT}")
+    if listed:
+        detail += f", {len(used)} used as listed"
+        listing.append(f"  used: {' '.join(sorted(used))}")
     if not faults:
-        detail += ", none on a chain or driven by one, outputs open"
+        detail += ", none on a chain or driven by one, outputs open" if not listed else \
+            ", the others none on a chain or driven by one, outputs open"
     report.item("spares", not faults,
                 detail if not faults else f"{detail}; {len(faults)} fault{'s' * (len(faults) > 1)}: {faults[:4]}")
     print("\n".join(listing))
@@ -602,10 +746,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--spare-prefix", help="name prefix of the spare cells, which are then checked apart")
+    parser.add_argument("--used-spares", help="JSON list of the spares that a metal-only ECO uses, "
+                        "held to their listed connections instead of the spare rule")
     args = parser.parse_args()
 
     report = Report()
+    prefix, used = args.spare_prefix, None
     try:
+        if args.used_spares:
+            listed_prefix, used = read_used_spares(args.used_spares)
+            if prefix and prefix != listed_prefix:
+                raise CannotRun(f"{args.used_spares} lists spares named {listed_prefix}*, not {prefix}*")
+            prefix = listed_prefix
         sizes, classes, layers, directions = read_lef(args.lef)
         settings = read_settings(args.settings)
         floorplan = read_def(args.floorplan_def)
@@ -616,14 +768,14 @@ def main():
         return 1
 
     shape = check_outline(report, placed)
-    check_utilization(report, floorplan, outline(floorplan["die"]), sizes, classes, placed, args.spare_prefix)
+    check_utilization(report, floorplan, outline(floorplan["die"]), sizes, classes, placed, prefix)
     check_keepouts(report, placed, shape, layers)
     check_pins(report, placed, shape)
     check_pin_coordinates(report, placed)
     check_macros(report, placed, sizes, classes, shape)
-    check_chains(report, placed, settings["scan_chains"], args.spare_prefix)
-    if args.spare_prefix:
-        check_spares(report, placed, directions, settings["scan_chains"], args.spare_prefix)
+    check_chains(report, placed, settings["scan_chains"], prefix, used)
+    if prefix:
+        check_spares(report, placed, directions, settings["scan_chains"], prefix, used)
     check_layers(report, placed, settings, layers)
 
     failed = sum(1 for _, passed, _ in report.results if not passed)

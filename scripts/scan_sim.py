@@ -13,6 +13,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import SpareListError, read_used_spares  # noqa: E402
+
 # ------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------
@@ -260,6 +263,35 @@ def chain_expectations(listed, tracer, elements, tail):
     return len(flops), parity ^ tail, flops
 
 
+def used_spare_faults(used, netlist, traced, elements):
+    """Each used spare must be the listed cell, and a used flop must shift at
+    the chain and position that the ECO lists."""
+    places = {name: (chain, position) for chain, (path, _) in traced.items()
+              for position, name in enumerate(path, 1)}
+    faults = []
+    for name, entry in sorted(used.items()):
+        if name not in netlist.instances:
+            faults.append(f"used spare {name} is not in the netlist")
+            continue
+        master = netlist.instances[name][0]
+        if master != entry["master"]:
+            faults.append(f"used spare {name} is {master}, listed as {entry['master']}")
+        if elements.get(name) != "SI":
+            if "chain" in entry:
+                faults.append(f"used spare {name} has no scan input but is listed at chain {entry['chain']}")
+            continue
+        if "chain" not in entry:
+            faults.append(f"used spare {name} has no chain and position in the list")
+            continue
+        where = places.get(name)
+        if where != (entry["chain"], entry["position"]):
+            found = f"at chain {where[0]} position {where[1]}" if where else "on no chain"
+            faults.append(f"used spare {name} {found}, listed at chain {entry['chain']} position {entry['position']}")
+        else:
+            print(f"scan shift: used spare {name} on chain {where[0]} at position {where[1]}, as listed")
+    return faults
+
+
 def compare_chain(chain, listed, path):
     names = [name for name, _, _ in listed]
     if names == path:
@@ -463,6 +495,16 @@ def write_netlist(command, odb, netlist, log):
 
 
 def run(args):
+    prefix, used = args.spare_prefix, {}
+    if args.used_spares:
+        try:
+            listed_prefix, used = read_used_spares(args.used_spares)
+        except SpareListError as error:
+            raise CannotRun(error)
+        if prefix and prefix != listed_prefix:
+            raise CannotRun(f"{args.used_spares} lists spares named {listed_prefix}*, not {prefix}*")
+        prefix = listed_prefix
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     if args.pnr_dir:
@@ -502,11 +544,12 @@ def run(args):
         faults += compare_chain(chain, listed[chain], traced[chain][0])
     on_chains = {name for path, _ in traced.values() for name in path}
     loose = sorted(name for name, pin in elements.items() if pin == "SI" and name not in on_chains)
-    # Spare flops stand off the chains by design; one on a chain is a fault.
-    prefix = args.spare_prefix
-    spares = [name for name in loose if prefix and name.startswith(prefix)]
-    loose = [name for name in loose if name not in spares]
-    chained_spares = sorted(name for name in on_chains if prefix and name.startswith(prefix))
+    # Spare flops stand off the chains by design, and one on a chain is a
+    # fault, unless the ECO's list places it there.
+    spares = [name for name in loose if prefix and name.startswith(prefix) and name not in used]
+    loose = [name for name in loose if name not in spares and name not in used]
+    chained_spares = sorted(name for name in on_chains if prefix and name.startswith(prefix) and name not in used)
+    faults += used_spare_faults(used, netlist, traced, elements)
     if spares:
         print(f"scan shift: {len(spares)} spare scan flops on no chain, as designed, first {spares[0]}")
     if chained_spares:
@@ -576,6 +619,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--count", type=int, default=16, help="number of chains")
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stand off the chains")
+    parser.add_argument("--used-spares", help="JSON list of the spares that a metal-only ECO uses, "
+                        "whose flops shift at their listed chain and position")
     parser.add_argument("--clock", nargs="+", default=["clk_core", "clk_fabric"])
     parser.add_argument("--hold", nargs="*", default=["test_mode=1", "scan_en=1", "rst_core_n=1", "rst_fabric_n=1"])
     parser.add_argument("--scan-in", default="scan_in")

@@ -2,6 +2,7 @@
 # test_check_floorplan.py    Floorplan check on a small generated block
 # ------------------------------------------------------------------
 
+import json
 import re
 import subprocess
 import sys
@@ -388,3 +389,184 @@ def test_corrupted_spares_fail(tmp_path, corrupt, fault):
     assert code == 1, out
     assert "FAIL spares:" in out
     assert fault in out, out
+
+# ------------------------------------------------------------------
+# Spares used by a metal-only ECO
+# ------------------------------------------------------------------
+
+# Island 0's flop joins chain 0 at position 3 and registers a strobe, and
+# its NAND combines both into a gate's enable.
+USED_FLOP = {"instance": "spare_i00_flop", "master": "SDFHx1", "use": "strobe_seen one cycle later",
+             "pins": {"CLK": "clk_core", "D": "strobe_seen", "SI": "scan_0_2", "SE": "scan_en", "QN": "scan_0_spare"},
+             "chain": 0, "position": 3}
+USED_NAND = {"instance": "spare_i00_nand0", "master": "NAND2x1", "use": "strobe term",
+             "pins": {"A": "scan_0_spare", "B": "strobe_seen", "Y": "strobe_term"}}
+ECO_MOVES = [("u_cfg.u_strobe", "Y", "strobe_seen"),
+             ("spare_i00_flop", "D", "strobe_seen"), ("spare_i00_flop", "SE", "scan_en"), ("PIN", "scan_en", "scan_en"),
+             ("spare_i00_flop", "SI", "scan_0_2"), ("u_core.r0_2", "SI", "scan_0_spare"),
+             ("spare_i00_flop", "QN", "scan_0_spare"),
+             ("spare_i00_nand0", "A", "scan_0_spare"), ("spare_i00_nand0", "B", "strobe_seen"),
+             ("spare_i00_nand0", "Y", "strobe_term"), ("u_bulk.u_gate_input", "ENA", "strobe_term")]
+
+
+def eco_block(skip=()):
+    block = spare_block()
+    block.cells += [("u_cfg.u_strobe", "INVx2"), ("u_bulk.u_gate_input", "ICGx1")]
+    block.moves += [move for move in ECO_MOVES if move[:2] not in skip]
+    return block
+
+
+def used_list(tmp_path, spares=(USED_FLOP, USED_NAND), prefix="spare_"):
+    path = tmp_path / "used_spares.json"
+    path.write_text(json.dumps({"prefix": prefix, "spares": list(spares)}, indent=2))
+    return path
+
+
+def run_used(tmp_path, block, listed, options=SPARES):
+    return run_check(tmp_path, block, options=(*options, "--used-spares", str(listed)))
+
+
+def test_used_spares_pass(tmp_path):
+    code, out = run_used(tmp_path, eco_block(), used_list(tmp_path))
+    assert code == 0, out
+    assert "9 passed, 0 failed" in out
+    assert "65 of 73 flops chained, 8 listed off the chains, 1 spare flops left to the spares item, " \
+           "1 used spare flop held to the list" in out
+    assert "4 clock pins from clk_core, 2 used as listed, the others none on a chain" in out
+    assert "\n  used: spare_i00_flop spare_i00_nand0\n" in out
+
+
+def test_used_spares_take_the_prefix_from_the_list(tmp_path):
+    code, out = run_used(tmp_path, eco_block(), used_list(tmp_path), options=())
+    assert code == 0, out
+    assert "PASS spares:" in out
+
+
+def test_used_spares_fail_without_the_list(tmp_path):
+    code, out = run_check(tmp_path, eco_block(), options=SPARES)
+    assert code == 1, out
+    assert "8 passed, 1 failed" in out
+    assert "spare_i00_flop on chain 0" in out
+    assert "spare_i00_nand0 Y loaded on strobe_term by 1 pin (u_bulk.u_gate_input ENA)" in out
+
+
+def test_empty_list_keeps_the_spare_rule(tmp_path):
+    code, out = run_used(tmp_path, spare_block(), used_list(tmp_path, spares=()))
+    assert code == 0, out
+    assert "0 used spare flops held to the list" in out
+    code, out = run_used(tmp_path, eco_block(), used_list(tmp_path, spares=()))
+    assert code == 1, out
+    assert "spare_i00_flop on chain 0" in out
+
+
+def unlisted_flop_chained(block):
+    block.moves += [("spare_i01_flop", "SI", "scan_5_1"), ("u_core.r5_1", "SI", "scan_5_spare"),
+                    ("spare_i01_flop", "QN", "scan_5_spare")]
+
+
+def unlisted_inverter_loaded(block):
+    block.moves += [("spare_i01_inv0", "Y", "spare_fix"), ("_0_", "A", "spare_fix")]
+
+
+@pytest.mark.parametrize("corrupt, fault", [
+    (unlisted_flop_chained, "spare_i01_flop on chain 5"),
+    (unlisted_inverter_loaded, "spare_i01_inv0 Y loaded on spare_fix by 1 pin (_0_ A)"),
+])
+def test_unlisted_spare_in_use_fails(tmp_path, corrupt, fault):
+    block = eco_block()
+    corrupt(block)
+    code, out = run_used(tmp_path, block, used_list(tmp_path))
+    assert code == 1, out
+    assert "8 passed, 1 failed" in out
+    assert "FAIL spares:" in out
+    assert fault in out, out
+
+
+@pytest.mark.parametrize("skip, faults", [
+    ([("spare_i00_nand0", "B")], ["FAIL spares:", "spare_i00_nand0 B on spare_i00_low0, listed strobe_seen"]),
+    ([("spare_i00_nand0", "Y")], ["FAIL spares:", "spare_i00_nand0 Y on no net, listed strobe_term"]),
+    ([("u_bulk.u_gate_input", "ENA")], ["FAIL spares:", "spare_i00_nand0 Y drives no load on strobe_term"]),
+    ([("spare_i00_flop", "SE")], ["FAIL spares:", "spare_i00_flop SE on spare_i00_low1, listed scan_en",
+                                  "spare_i00_flop SE from spare_i00_tie1 (TIELOx1)"]),
+    ([("spare_i00_flop", "SI"), ("u_core.r0_2", "SI")],
+     ["FAIL spares:", "spare_i00_flop SI on spare_i00_low0, listed scan_0_2", "FAIL scan_chains:",
+      "used spare spare_i00_flop on no chain, listed at chain 0 position 3"]),
+])
+def test_listed_spare_left_unconnected_fails(tmp_path, skip, faults):
+    code, out = run_used(tmp_path, eco_block(skip), used_list(tmp_path))
+    assert code == 1, out
+    for fault in faults:
+        assert fault in out, out
+
+
+def moved_flop(flop, nand):
+    return dict(flop, position=2), nand
+
+
+def flop_without_place(flop, nand):
+    return {key: value for key, value in flop.items() if key not in ("chain", "position")}, nand
+
+
+def nand_on_a_chain(flop, nand):
+    return flop, dict(nand, chain=0, position=7)
+
+
+def other_master(flop, nand):
+    return flop, dict(nand, master="NOR2x1")
+
+
+def foreign_pin(flop, nand):
+    return flop, dict(nand, pins=dict(nand["pins"], C="strobe_seen"))
+
+
+def pin_left_out(flop, nand):
+    return flop, dict(nand, pins={"A": "scan_0_spare", "Y": "strobe_term"})
+
+
+def open_pin(flop, nand):
+    return flop, dict(nand, pins=dict(nand["pins"], B=""))
+
+
+def absent_spare(flop, nand):
+    return flop, nand, dict(nand, instance="spare_i07_nand0")
+
+
+@pytest.mark.parametrize("corrupt, failing, fault", [
+    (moved_flop, "scan_chains", "used spare spare_i00_flop at chain 0 position 3, listed at chain 0 position 2"),
+    (flop_without_place, "scan_chains", "used spare spare_i00_flop has no chain and position in the list"),
+    (nand_on_a_chain, "spares", "spare_i00_nand0 has no scan input but is listed at chain 0"),
+    (other_master, "spares", "spare_i00_nand0 is NAND2x1, listed as NOR2x1"),
+    (foreign_pin, "spares", "spare_i00_nand0 (NAND2x1) has no pin C"),
+    (pin_left_out, "spares", "spare_i00_nand0 pin B not in the list"),
+    (open_pin, "spares", "spare_i00_nand0 B listed open"),
+    (absent_spare, "spares", "1 used spare not in the DEF: spare_i07_nand0"),
+])
+def test_wrong_list_fails(tmp_path, corrupt, failing, fault):
+    code, out = run_used(tmp_path, eco_block(), used_list(tmp_path, spares=corrupt(USED_FLOP, USED_NAND)))
+    assert code == 1, out
+    assert f"FAIL {failing}:" in out
+    assert fault in out, out
+
+
+@pytest.mark.parametrize("text, reason", [
+    (None, "No such file"),
+    ("{\"prefix\": \"spare_\", \"spares\": [", "Expecting"),
+    ("{\"prefix\": \"spare_\", \"spares\": [], \"release\": \"2.1\"}", "top level holds"),
+    ("{\"prefix\": \"spare_\", \"spares\": [{\"instance\": \"spare_i00_nand0\", \"master\": \"NAND2x1\", "
+     "\"pins\": {\"A\": \"x\"}, \"net\": \"x\"}]}", "unknown keys ['net']"),
+    ("{\"prefix\": \"spare_\", \"spares\": [{\"instance\": \"spare_i00_nand0\", \"master\": \"NAND2x1\", "
+     "\"pins\": {\"A\": \"x\", \"A\": \"y\"}}]}", "key A given twice"),
+    ("{\"prefix\": \"spare_\", \"spares\": [{\"instance\": \"spare_i00_flop\", \"master\": \"SDFHx1\", "
+     "\"pins\": {\"SI\": \"x\"}, \"chain\": 0}]}", "chain and position go together"),
+    ("{\"prefix\": \"spare_\", \"spares\": [{\"instance\": \"u_cfg.strobe_seen\", \"master\": \"SDFHx1\", "
+     "\"pins\": {\"SI\": \"x\"}}]}", "does not start with spare_"),
+    ("{\"prefix\": \"island_\", \"spares\": []}", "lists spares named island_*, not spare_*"),
+])
+def test_unreadable_list_cannot_run(tmp_path, text, reason):
+    listed = tmp_path / "used_spares.json"
+    if text is not None:
+        listed.write_text(text)
+    code, out = run_used(tmp_path, eco_block(), listed)
+    assert code == 1, out
+    assert "FAIL check_floorplan: cannot run" in out
+    assert reason in out, out

@@ -2,6 +2,7 @@
 # test_scan.py    Scan shift check on good and damaged netlists
 # ------------------------------------------------------------------
 
+import json
 import os
 import re
 import subprocess
@@ -213,6 +214,140 @@ def test_spare_flop_on_a_chain_fails(tmp_path):
     code, output = run_small(spare, chains, tmp_path / "chained", extra=("--spare-prefix", "spare_"))
     assert code == 1, output
     assert "spare flops on a chain, first spare_i00_flop" in output
+
+
+# ------------------------------------------------------------------
+# Spares used by a metal-only ECO
+# ------------------------------------------------------------------
+
+
+def chain_spare(text, chains, chain, name):
+    """Put a spare flop at the head of a chain, in the netlist and the chain file."""
+    first = read_chain(chains, chain)[0][0]
+    output = f"{name}_q"
+    cell = f"SDFHx1_ASAP7_75t_L {name} (.CLK(clk_core), .D(low), .SE(scan_en), .SI({pin_net(text, first, 'SI')}), .QN({output}));"
+    text = text.replace(" TAPCELL_ASAP7_75t_R tap ();", f" TAPCELL_ASAP7_75t_R tap ();\n {cell}")
+    text = text.replace(" wire low;", f" wire low;\n wire {output};")
+    text = set_pin(text, first, "SI", output)
+
+    rows = []
+    for line in Path(chains).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == str(chain):
+            if fields[1] == "1":
+                rows.append(f"{chain} 1 {name} flop clk_core")
+            fields[1] = str(int(fields[1]) + 1)
+        rows.append(" ".join(fields) if fields else line)
+    Path(chains).write_text("\n".join(rows) + "\n")
+    return text
+
+
+def used_flop(name="spare_i00_flop", chain=1, position=1):
+    return {"instance": name, "master": "SDFHx1_ASAP7_75t_L", "use": "strobe_seen one cycle later",
+            "pins": {"CLK": "clk_core", "D": "low", "SI": "head_1", "SE": "scan_en", "QN": f"{name}_q"},
+            "chain": chain, "position": position}
+
+
+def used_list(folder, *spares, prefix="spare_"):
+    path = folder / "used_spares.json"
+    path.write_text(json.dumps({"prefix": prefix, "spares": list(spares)}, indent=2))
+    return path
+
+
+def eco_block(folder, names=("spare_i00_flop",)):
+    netlist, chains = small_block(folder)
+    text = netlist.read_text()
+    for chain, name in enumerate(names, 1):
+        text = chain_spare(text, chains, chain % 2, name)
+    eco = folder / "eco.v"
+    eco.write_text(text)
+    return eco, chains
+
+
+def test_used_spare_flop_shifts(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    listed = used_list(tmp_path, used_flop())
+    code, output = run_small(netlist, chains, tmp_path / "used", extra=("--used-spares", str(listed)))
+    assert code == 0, output
+    assert "scan shift: used spare spare_i00_flop on chain 1 at position 1, as listed" in output
+    assert "scan shift: pass, 2 chains, 10 flops" in output
+
+
+def test_used_spare_flop_with_tied_scan_enable_fails(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    netlist.write_text(set_pin(netlist.read_text(), "spare_i00_flop", "SE", "low"))
+    listed = used_list(tmp_path, used_flop())
+    code, output = run_small(netlist, chains, tmp_path / "tied", extra=("--used-spares", str(listed)))
+    assert code == 1, output
+    assert "scan shift: fail" in output
+    assert "chain 1 after" in (tmp_path / "tied" / "sim.log").read_text()
+
+
+def test_used_spare_flop_fails_without_the_list(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    code, output = run_small(netlist, chains, tmp_path / "plain", extra=("--spare-prefix", "spare_"))
+    assert code == 1, output
+    assert "1 spare flops on a chain, first spare_i00_flop" in output
+
+
+def test_unlisted_spare_flop_on_a_chain_fails(tmp_path):
+    netlist, chains = eco_block(tmp_path, ("spare_i00_flop", "spare_i01_flop"))
+    listed = used_list(tmp_path, used_flop())
+    code, output = run_small(netlist, chains, tmp_path / "unlisted", extra=("--used-spares", str(listed)))
+    assert code == 1, output
+    assert "scan shift: used spare spare_i00_flop on chain 1 at position 1, as listed" in output
+    assert "1 spare flops on a chain, first spare_i01_flop" in output
+
+
+def test_listed_spare_flop_off_its_chain_fails(tmp_path):
+    netlist, chains = small_block(tmp_path)
+    loose = tmp_path / "loose.v"
+    loose.write_text(with_spare(netlist.read_text()))
+    listed = used_list(tmp_path, used_flop())
+    code, output = run_small(loose, chains, tmp_path / "loose", extra=("--used-spares", str(listed)))
+    assert code == 1, output
+    assert "used spare spare_i00_flop on no chain, listed at chain 1 position 1" in output
+
+
+def test_listed_spare_flop_elsewhere_fails(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    listed = used_list(tmp_path, used_flop(chain=0, position=3))
+    code, output = run_small(netlist, chains, tmp_path / "elsewhere", extra=("--used-spares", str(listed)))
+    assert code == 1, output
+    assert "used spare spare_i00_flop at chain 1 position 1, listed at chain 0 position 3" in output
+
+
+def test_listed_spare_missing_from_the_netlist_fails(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    listed = used_list(tmp_path, used_flop(), dict(used_flop("spare_i07_flop"), chain=0, position=2))
+    code, output = run_small(netlist, chains, tmp_path / "missing", extra=("--used-spares", str(listed)))
+    assert code == 1, output
+    assert "used spare spare_i07_flop is not in the netlist" in output
+
+
+@pytest.mark.parametrize("text, reason", [
+    (None, "No such file"),
+    ("[]", "top level holds list"),
+    ("{\"prefix\": \"spare_\", \"spares\": [{\"instance\": \"spare_i00_flop\", \"master\": \"SDFHx1_ASAP7_75t_L\", "
+     "\"pins\": {\"SI\": \"head_1\"}, \"chain\": 1, \"position\": 1, \"island\": 0}]}", "unknown keys ['island']"),
+])
+def test_unreadable_list_cannot_run(tmp_path, text, reason):
+    netlist, chains = eco_block(tmp_path)
+    listed = tmp_path / "used_spares.json"
+    if text is not None:
+        listed.write_text(text)
+    code, output = run_small(netlist, chains, tmp_path / "unread", extra=("--used-spares", str(listed)))
+    assert code == 2, output
+    assert "cannot run" in output and reason in output, output
+
+
+def test_list_of_other_prefix_cannot_run(tmp_path):
+    netlist, chains = eco_block(tmp_path)
+    listed = used_list(tmp_path, prefix="island_")
+    code, output = run_small(netlist, chains, tmp_path / "prefix",
+                             extra=("--spare-prefix", "spare_", "--used-spares", str(listed)))
+    assert code == 2, output
+    assert "lists spares named island_*, not spare_*" in output
 
 
 def test_missing_simulator_fails(tmp_path):
