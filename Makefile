@@ -119,6 +119,11 @@ LAYOUT_VARS  := "$(LAYOUT_VERSION)" LANES=$(LANES) $(TECH_LEF) $(CELL_LEFS) $(MA
 SPARE_PITCH  ?=
 SPARE_PREFIX ?=
 
+# Spares that a metal-only change has put to use, with their connections
+# and chain places; the scan checks hold every other spare to the rule of
+# release 2.0. None when empty.
+USED_SPARES  ?=
+
 # A released abstract whose open area the detailed router keeps out of
 # (flow/edge_keepouts.py), and the script's options; none when empty, as in
 # release 1.0.
@@ -309,7 +314,7 @@ SYNTH_STAGES := $(SYNTH_REPORTS)/stages
 scan-sim: $(PNR_DIR)/6_final.odb
 	python3 scripts/scan_sim.py --pnr-dir $(PNR_DIR) --write-netlist "$(SCAN_WRITE_NETLIST)" \
 	  --models $(SCAN_MODELS) --macros $(SCAN_MACROS) --simulate "$(SCAN_SIMULATE)" --out $(SCANEQ_DIR)/scan \
-	  $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX))
+	  $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 equivalence: equivalence-synth equivalence-layout
 
@@ -481,33 +486,38 @@ ci-function:
 # the equivalence of the routed netlist with the RTL. Then, side by side
 # from the twice-patched copies and their synthesis: the release 1.1 ECO,
 # built on the release's routed block, and the release 1.2 ECO, built on
-# release 1.1's, with the comparison of the three released layouts; and the
-# release 2.0 re-spin from the RTL through detailed routing. Each ECO
-# configuration and the re-spin get their function checks, flow gate,
-# floorplan and scan check and the equivalence proof of the routed netlist.
+# release 1.1's; and the release 2.0 re-spin from the RTL through detailed
+# routing, followed by the release 2.1 metal-only ECO on its routed block.
+# Each ECO configuration and the re-spin get their function checks, flow
+# gate, floorplan and scan check and the equivalence proof of the routed
+# netlist, the re-spin and the metal-only ECO the comparison of their
+# abstracts with release 1.0's. Last, the four released layouts are
+# compared with their MD5 sums.
 ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built
 	$(MAKE) --no-print-directory recovery-synth
 	$(MAKE) --no-print-directory -j2 ci-eco-chain ci-respin-chain
+	$(MAKE) --no-print-directory released-md5
 
 .PHONY: ci-eco-chain ci-respin-chain released-md5
 
 # Each chain runs its steps in order, in a make of its own.
 ci-eco-chain:
 	$(MAKE) --no-print-directory -j1 eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence \
-	  recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence released-md5
+	  recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence
 
 ci-respin-chain:
-	$(MAKE) --no-print-directory -j1 respin-ci-function respin-flow-gate respin-check-floorplan respin-equivalence
+	$(MAKE) --no-print-directory -j1 respin-ci-function respin-flow-gate respin-check-floorplan respin-abstract \
+	  respin-equivalence metal-ci-function metal-flow-gate metal-check-floorplan metal-abstract metal-equivalence
 
-# The final DEF of each release, 1.0, 1.1 and 1.2, against the MD5 sums of
-# its release; RELEASED_ROOT names another build folder to compare.
+# The final DEF of each release, 1.0, 1.1, 1.2 and 2.0, against the MD5
+# sums of its release; RELEASED_ROOT names another build folder to compare.
 RELEASED_MD5  ?= runs/released.md5
 RELEASED_ROOT ?= $(BUILD)
 
 released-md5:
 	cd $(RELEASED_ROOT) && md5sum --check --strict $(abspath $(RELEASED_MD5))
 
-# The whole sign-off runs of releases 1.0, 1.1, 1.2 and 2.0, and the
+# The whole sign-off runs of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and the
 # project's own checks on each block, from a clean build
 signoff: final views
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -515,8 +525,9 @@ signoff: final views
 	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
 	$(MAKE) eco-signoff
 	$(MAKE) recovery-signoff
-	$(MAKE) released-md5
 	$(MAKE) respin-signoff
+	$(MAKE) released-md5
+	$(MAKE) metal-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -624,3 +635,9 @@ include eco/recovery/recovery.mk
 # ------------------------------------------------------------------
 
 include respin/respin.mk
+
+# ------------------------------------------------------------------
+# Release 2.1 metal-only ECO
+# ------------------------------------------------------------------
+
+include eco/metal/metal.mk

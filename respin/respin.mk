@@ -82,10 +82,13 @@ respin-views: respin
 	$(MAKE) --no-print-directory views $(RESPIN_VARS)
 
 # The abstract must equal release 1.0's, so that it drops in: every line is
-# compared, the obstructions included.
-respin-abstract: respin-views
-	python3 scripts/compare_abstract.py --released $(RESPIN_ABSTRACT) --new $(RESPIN_DIR)/views/pimc.lef --strict
-	cmp $(RESPIN_ABSTRACT) $(RESPIN_DIR)/views/pimc.lef
+# compared, the obstructions included. The LEF alone is written, so that CI
+# catches a change upstream of the edge routing ECO without the Liberty
+# views.
+respin-abstract: respin
+	$(MAKE) --no-print-directory $(RESPIN_DIR)/views/$(DESIGN_TOP).lef $(RESPIN_VARS)
+	python3 scripts/compare_abstract.py --released $(RESPIN_ABSTRACT) --new $(RESPIN_DIR)/views/$(DESIGN_TOP).lef --strict
+	cmp $(RESPIN_ABSTRACT) $(RESPIN_DIR)/views/$(DESIGN_TOP).lef
 
 respin-scan-sim respin-power respin-power-units respin-clock-report respin-xcheck-netlist: respin
 	$(MAKE) --no-print-directory $(patsubst respin-%,%,$@) $(RESPIN_VARS)

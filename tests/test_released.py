@@ -27,8 +27,9 @@ def write_layouts(root, text):
         path.write_text(text + name)
 
 
-def test_three_releases_listed():
-    assert released_files() == ["pnr/6_final.def", "eco/pnr/6_final.def", "recovery/pnr/6_final.def"]
+def test_four_releases_listed():
+    assert released_files() == ["pnr/6_final.def", "eco/pnr/6_final.def", "recovery/pnr/6_final.def",
+                                "respin/pnr/6_final.def"]
 
 
 def test_equal_layouts_pass(tmp_path):
@@ -60,4 +61,4 @@ def test_other_layouts_fail_against_the_released_sums(tmp_path):
     write_layouts(tmp_path, "DESIGN pimc ;\n")
     result = compare(tmp_path)
     assert result.returncode != 0
-    assert result.stdout.count("FAILED") == 3
+    assert result.stdout.count("FAILED") == 4

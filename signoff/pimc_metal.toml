@@ -1,0 +1,183 @@
+# ------------------------------------------------------------------
+# pimc_metal.toml    Release 2.1 metal-only ECO sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pimc.limits.toml"
+name    = "pimc-metal"
+design  = "eco/metal/design.json"
+
+# The design files are the thrice-patched copies that make writes under
+# build/metal. The reference netlist is their synthesis by the release's
+# own script, and the layout is release 2.0's with spare cells rewired on
+# the signal layers, in build/metal.
+[files]
+synth = "build/metal/synth/pimc.v"
+def   = "build/metal/pnr/6_final.def"
+gds   = "build/metal/pnr/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pimc_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The full-load window of the power figures, in which the solver runs and
+# some RX samples clip
+[power]
+workload = "test=workload_clipped"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage_1", "u_rst_core.stage_2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
+modes  = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_reset_fabric.stage_2"]
+reason = "each domain's synchronized reset empties the other side of both FIFOs through a reset synchronizer of that side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.u_command_fifo.read_gray", "u_cfg.u_command_fifo.write_gray",
+          "u_cfg.u_response_fifo.read_gray", "u_cfg.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_response_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_fabric.cfg_out_tdata", "u_cfg.u_fabric.cfg_out_tlast", "u_cfg.u_fabric.out_open"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
+
+# ------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------
+
+# Release 2.0's routed layout is the start. A revision takes this change
+# by new masks of the signal layers alone, so every cell, fill included,
+# keeps its place and size, the pins, ports, outline and clock tree stay,
+# and the power grid's top layers and their vias are untouched.
+[frozen]
+start  = "build/respin/pnr/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "metal-only change on release 2.0's silicon base"
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Derived in the block specification's section on release 2.1, before the
+# first whole run. The ECO touches 20 nets, and the bound gives the detailed
+# router as many again for neighbours whose pin access it redoes. power_mw
+# is the full-load target of 75.72 mW of standard cells (release 2.0's
+# 75.34 mW plus 0.5%) scaled by the sign-off command's reading of release
+# 2.0 (73.99 against 75.34 mW), with release 2.0's 45.39 mW of SRAM. The
+# skew bounds are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 40
+
+[[goal]]
+figure = "power_mw"
+max    = 119.74
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.0349
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0205
+
+# ------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------
+
+# The draw is over every module, with nothing kept, as in release 2.0's
+# run: the block is judged on the whole thrice-patched design.
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/metal/pimc.lef"
+built     = "build/metal/views/pimc.lef"
+
+[[rebuilt]]
+committed = "views/metal/pimc_*.lib"
+built     = "build/metal/views/pimc_*.lib"
