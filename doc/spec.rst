@@ -1185,3 +1185,175 @@ share of gated flops, the three power figures and their ratios, the RX
 latency of 3 cycles, throughput 1.0, static IR drop, the outline, and the
 hand-off views (LEF with the notch open, Liberty for each corner, netlist,
 SPEF, SDC and pin access).
+
+13. Release 2.1
+===============
+
+Release 2.1 is the first metal-only change of the re-spin. It keeps the
+silicon base of release 2.0: every cell in its place, fill and spares
+included, the pins, the outline, the clock tree and the power grid's M8 and
+M9. Only the wiring of the signal layers changes, so a revision of the chip
+takes it by new metal and via masks. Releases 1.0 to 2.0 stay as they are,
+and release 2.0's final DEF joins the three released MD5 sums that CI
+compares.
+
+13.1 Function
+-------------
+
+The change is that of section 12.4. The enable of ``u_bulk.u_gate_input``
+becomes
+
+::
+
+    ((|active_enable) | (|enable_1) | (|enable_2) | reset)
+      & ((tx_valid & active_enable[tx_branch]) | strobe_seen | strobe_seen_delayed | reset)
+
+where ``strobe_seen_delayed`` is ``strobe_seen`` one cycle later, a new
+register of ``u_bulk`` without reset. The TX input register (``data_1``,
+``branch_1``, ``set_1``) then loads for every sample that ``u_bulk``
+accepts, in the two cycles after each strobe whatever their slot, and in
+reset. It holds in every other slot of a disabled branch or an invalid
+sample. It is read only under ``valid_1``, so the loads after a strobe are
+harmless. The copies ``enable_1``, ``enable_2``, ``select_1`` and
+``select_2`` hold exactly their release 2.0 values in every cycle. No port
+changes in any cycle, so the model is unchanged.
+
+The RTL of release 2.1 is release 2.0's twice-patched copy with one more
+patch, applied by make to a copy of its own. The frozen RTL and release
+2.0's copies stay as they are.
+
+13.2 Spare cells and nets
+-------------------------
+
+The change is a script on release 2.0's routed database. It finds the
+registers by name and the islands by distance: ``spare_i17`` stands 12.7 um
+from ``strobe_seen`` and ``spare_i13`` 11.2 um from the gate. It uses the
+nine spares given below. No cell is added, removed, moved or resized.
+
+================  ==========  ===================================================
+Spare             Cell        Function
+================  ==========  ===================================================
+spare_i17_inv0    INVx2       ``strobe_seen`` from the register's QN
+spare_i17_flop    SDFHx1      ``strobe_seen_delayed``, on the spares' own tree
+spare_i17_nand0   NAND2x1     strobe term, the OR of ``strobe_seen`` and its
+                              delayed copy taken from both QN outputs
+spare_i17_buf1    BUFx2       driver of the strobe term's 100 um wire to
+                              ``spare_i13``
+spare_i17_buf0    BUFx2       hold pad of the scan link after the flop
+spare_i13_or0     OR2x2       strobe term or reset
+spare_i13_and0    AND2x2      present enable and ``tx_valid``
+spare_i13_aoi0    AOI22x1     new enable, inverted
+spare_i13_inv0    INVx2       new enable, on the gate's ENA pin
+================  ==========  ===================================================
+
+The gate beside ``u_bulk.u_gate_input`` takes the branch enable of the slot
+and ``tx_valid`` ahead of the cell that ANDs them with the inverted reset
+for ``valid_1``, and gives the enable as
+
+::
+
+    not ((enable & tx_valid & branch_enable) | (enable & (strobe_term | reset)))
+
+inverted. Since the reset is in the second term, this equals the equation
+of section 13.1. Two cells differ from section 12.4: the flops give QN
+alone, so the strobe term is a NAND2 of the two inverted values and not an
+OR2, and the slot term enters the last gate but one, as section 13.4
+explains. Two buffers are added where a report asked for them. Driven by the
+NAND2 alone, the strobe term's wire reached the OR2 with a slew of 324 ps
+at SS against the limit of 320 ps, and the scan link after the flop missed
+hold at FF by 2.8 ps on the global route, because the spares' tree reaches
+the flop 25 ps ahead of the next flop's clock.
+
+The change touches 20 nets: nine new nets of the spares, seven nets that
+gain or lose a pin (``strobe_seen`` inverted, the present enable, the branch
+enable, ``tx_valid`` after its input buffer, a reset net, the chain link and
+its scan enable) and the four tie nets of the two islands. Each is rerouted
+in full, inside release 1.0's edge keep-outs, so the abstract stays equal to
+release 1.0's byte for byte. Release 2.0 sets ``dont_touch`` on the
+combinational spares and the tie nets, so the script clears it on exactly
+the cells and nets that it edits and sets it again after them.
+
+13.3 Scan chain
+---------------
+
+The used flop joins the chain link that its wiring lengthens least, between
+``u_cfg.u_registers.bus_data[19]`` and ``u_cfg.u_registers.bus_data[0]`` of
+chain 12, with the scan enable of ``bus_data[0]``. Chain 12 grows from 1,191
+to 1,192 flops, and the flop stands at position 109 from ``scan_in[12]``.
+It adds one inversion on the chain after it, which the scan shift check
+simulates. The floorplan and scan check and the scan shift check take the
+used spares, their connections and the chain place from the list that the
+change writes. Every other spare keeps the rule of release 2.0.
+
+13.4 Timing of the new enable
+-----------------------------
+
+The gate's clock pin stands early in the tree, at 126 ps at SS, while the
+TX ports arrive 270 ps after the tree's mean arrival of 265 ps. The enable
+must settle 32 to 42 ps before the gate's clock, about 752 ps after the
+launching edge. The branch enable of the slot leaves the cell that selects
+it by ``tx_branch`` at 781 ps, which is already 29 ps late before any spare
+cell is added. No metal-only change of this gate can meet setup at SS. The
+three structures tried are given below, with the setup slack of the gate's
+enable at SS on the change's global route with estimated parasitics.
+
+==============================================  =================
+Structure                                       Setup slack at SS
+==============================================  =================
+OR2, OR2 and AND2 of section 12.4                       -159.5 ps
+AOI22 and INV, slot term after its AND3                 -134.0 ps
+AND2, AOI22 and INV, slot term ahead of it              -104.5 ps
+==============================================  =================
+
+The last is the built one. On the routed block with extracted parasitics
+its slack is -80.6 ps. At SS the gate can then miss the first cycle of an
+accepted sample. This miss stands in the open items with its cause, and the
+mend is an RTL change of the base, such as a gate of the input register
+alone whose clock pin stands late in the tree. Hold at FF of the new paths
+and of the scan link is met.
+
+13.5 Sign-off and targets
+-------------------------
+
+Release 2.1 has its own sign-off configuration, ``pimc-metal``. It includes
+the locked limits of the block, has the modes ``func`` and ``shift``, names
+the thrice-patched copies, and holds release 2.0's final layout frozen: the
+base layers, the pins and their order, the outline, the ports, the clock
+tree and the layers M8, M9, V7 and V8. Its goals are given below.
+
+===================  ==========  =============================================
+Goal                 Bound       Basis
+===================  ==========  =============================================
+``cells_added``      0           metal-only change
+``cells_removed``    0           metal-only change
+``cells_moved``      0           metal-only change
+``cells_resized``    0           metal-only change
+``nets_rerouted``    40          20 touched nets and as many again
+``power_mw``         119.74      full-load target, derived below
+``clock_skew_ns``    0.0349      release 1.0's 29.9 ps plus 5 ps
+``port_skew_ns``     0.0205      release 1.0's 18.5 ps plus 2 ps
+===================  ==========  =============================================
+
+The detailed router of an ECO may rip up and reroute an untouched net where
+a pin of a touched net has no access point, so the bound on rerouted nets
+gives it one such net for each touched net. The power goal is derived as in
+section 12.6 from release 2.0's readings, as given below.
+
+===============================================  ==========
+Quantity                                         Value
+===============================================  ==========
+Full-load cell power, release 2.0, own script    75.34 mW
+Target, plus 0.5%                                75.72 mW
+Cell power, release 2.0, sign-off power check    73.99 mW
+Ratio of the two readings                        0.9821
+Target scaled by the ratio                       74.36 mW
+SRAM, release 2.0, sign-off power check          45.39 mW
+``power_mw`` at most                             119.74 mW
+===============================================  ==========
+
+Partial-load standard-cell power must be at most 30.39 mW, release 2.0's
+30.45 mW less half of the change's estimated 0.125 mW, and full-load and
+idle power at most 75.72 and 5.57 mW, release 2.0's 75.34 and 5.54 mW plus
+0.5%. Every other target of the requirements must hold on release 2.1 from
+its own runs, as for release 2.0, and its abstract must equal release 1.0's
+byte for byte.
