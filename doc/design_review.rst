@@ -429,4 +429,97 @@ are apart from those of section 2.
        specification 12.4 and 12.5).
      - The plan of release 2.1, with its own review, when release 2.0
        lands; the derivation of the mix in block specification 12.5
-     - pending release 2.1
+     - Release 2.1 gates ``u_bulk.u_gate_input`` with nine spares of two
+       islands (section 7); its enable misses setup at SS, which no
+       metal-only change can mend (block specification 13.4)
+
+7. Release 2.1 review
+=====================
+
+The plan of release 2.1 (the first metal-only change, on the spares of
+release 2.0) was reviewed against the requirements, the block
+specification's section 12, the RTL of the TX input stage and the strobe
+logic, the spare and clock-tree scripts, the floorplan and scan check, the
+scan shift check and the run records of releases 1.2 and 2.0, with cases
+worked through them. The table below lists the faults shown, with the fix
+and the test or run that covers each. Its numbers M1 to M5 belong to this
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - With branches 0 and 1 on and a sample in every slot, a strobe makes
+       ``strobe_seen`` and its delayed copy high in the next two slots, so
+       the input register loads the disabled branches' samples there and
+       at every reset edge. A check that it holds in every disabled slot
+       fails on the correct change as on one without the strobe terms.
+     - serious
+     - The specification states that the register loads for accepted
+       samples, in the two cycles after each strobe and in reset, and is
+       read only under ``valid_1`` (block specification 13.1). The check
+       holds the register in disabled or invalid slots outside those
+       cycles, and the four copies equal to release 2.0's in every cycle.
+     - The four-state bench check of release 2.1 (``eco/metal/tb.patch``,
+       ``make metal-xcheck``), run by ``tests/test_metal_bench.py`` on the
+       thrice-patched RTL, on release 2.0's RTL and on the change without
+       the strobe terms
+     - Passes on the thrice-patched RTL (register held in 83,871 slots, 22
+       of them within 8 cycles of a core reset, copies equal in 129,302
+       cycles) and on the routed netlist without the internal probes; fails
+       on release 2.0's RTL (register loaded in 43,303 slots) and without
+       the strobe terms (copies differ in 112 cycles)
+   * - M2
+     - After the change the used flop is on a chain and the used gates'
+       outputs are loaded, so the floorplan and scan check and the scan
+       shift check fail by design.
+     - serious
+     - The ECO writes the list of used spares with their connections and
+       the flop's chain place, and both checks hold the listed spares to it
+       and every other spare to release 2.0's rule (``--used-spares``).
+     - ``make metal-check-floorplan`` and ``make metal-scan-sim``; the tests
+       in ``tests/test_check_floorplan.py`` and ``tests/test_scan.py``
+     - Both checks pass on the release 2.1 block (9 of 9 items; 19,049
+       flops shifted, the spare flop at position 109 of chain 12); they fail
+       on an unlisted spare chained or loaded and on a listed spare left
+       unconnected
+   * - M3
+     - Release 2.0 keeps ``dont_touch`` on every combinational spare and
+       tie net, so the edit is refused before any wire changes.
+     - minor
+     - The ECO clears ``dont_touch`` on exactly the cells and nets that it
+       edits and sets it again after them (``eco/metal/metal.tcl``).
+     - The ECO stage's log, and a query of the final database
+     - The log names the eight cells and four tie nets cleared; in the
+       final database all 782 combinational spares and the four tie nets
+       carry ``dont_touch`` again (run record of release 2.1, section 2)
+   * - M4
+     - About 15 nets are touched, but the detailed router can rip up and
+       reroute an untouched neighbour where a pin has no access point, so
+       a bound of the touched nets alone fails.
+     - minor
+     - The bound of 40 is the 20 touched nets and as many again, derived
+       before the whole run (block specification 13.5).
+     - The sign-off goal ``nets_rerouted`` and the comparison of the final
+       DEF with release 2.0's (``scripts/routing_changes.py``)
+     - 21 nets changed against release 2.0: the 20 touched and one
+       neighbour (run record of release 2.1, section 3)
+   * - M5
+     - CI took 38 minutes at ``THREADS=4`` before the spares' own tree and
+       the edge routing ECO, and release 2.1 can only start once release
+       2.0 has routed.
+     - minor
+     - Release 2.1 runs in CI as the second step of the re-spin chain, and
+       the README gives CI's measured time.
+     - CI's own time on a landed commit
+     - CI took 3,535 s at the default ``THREADS=8`` on the landing of
+       2feb771, before release 2.1; the time with release 2.1 is measured
+       on its landing
+

@@ -21,6 +21,16 @@ foreach line [split [read $list] \n] {
 }
 close $list
 puts "picture: $added cells marked"
+
+# Nets of the change, where PICTURE_NETS lists them
+if {[info exists ::env(PICTURE_NETS)]} {
+    set list [open $::env(PICTURE_NETS)]
+    foreach line [split [read $list] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        gui::highlight_net [lindex $line 0] 1
+    }
+    close $list
+}
 # Cells and macros only, the grid would hide them. The window runs from
 # the RX difference register to the register file, unless PICTURE_AREA
 # gives another, in um.

@@ -134,12 +134,13 @@ metal-xcheck: $(METAL_LIST)
 metal-cell-stats: metal-scan-sim
 	$(MAKE) --no-print-directory cell-stats $(METAL_VARS) CELL_STATS_NETLIST=$(METAL_DIR)/scaneq/scan/$(DESIGN_TOP).v
 
-# The routed block with the used spares marked
+# The used spares and the nets of the change on the routed block, between
+# the two islands
 $(METAL_DIR)/$(DESIGN_TOP)_metal.png: $(METAL_PNR)/6_final.odb eco/picture.tcl
 	python3 -c "import json, sys; print('\\n'.join(s['instance'] for s in json.load(open(sys.argv[1]))['spares']))" \
 	  $(METAL_USED_SPARES) > $(METAL_DIR)/used_spares.txt
 	PICTURE_DEF=$(METAL_PNR)/6_final.def PICTURE_CELLS=$(METAL_DIR)/used_spares.txt PICTURE_PNG=$(abspath $@) \
-	  PICTURE_AREA="0 0 315.414 157.68" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/picture.tcl \
+	  PICTURE_NETS=$(METAL_PNR)/touched_nets.txt PICTURE_AREA="40 20 190 70" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit eco/picture.tcl \
 	  > $(METAL_DIR)/picture.log 2>&1 || { tail -20 $(METAL_DIR)/picture.log; exit 1; }
 
 metal-picture: metal $(METAL_DIR)/$(DESIGN_TOP)_metal.png
