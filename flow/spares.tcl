@@ -10,11 +10,13 @@
 #
 # Every spare is named spare_iNN_KIND, NN the island. Logic inputs are tied
 # low through the island's tie cells and outputs are left open. The flop and
-# the clock gate hang on the core clock before the tree is built, so that
-# every register clock pin is clocked and the tree builder balances them with
-# the rest; they stay free of dont_touch, which the tree builder refuses on a
-# register. The other spares and the tie cells are dont_touch, so that
-# repair neither sizes nor removes them. No spare is on a scan chain.
+# the clock gate hang on the core clock from placement on, so that every
+# register clock pin is clocked. The clock tree stage takes them off the core
+# clock for the core tree's build and gives them a tree of their own from
+# the clock port (flow/clock.tcl). They stay free of dont_touch, which the
+# tree builder refuses on a register. The other spares and the tie cells are
+# dont_touch, so that repair neither sizes nor removes them. No spare is on a
+# scan chain.
 
 # Kind, master and the input pins that are tied, one entry a cell
 set spare_mix {
