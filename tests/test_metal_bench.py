@@ -11,7 +11,11 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = Path(os.environ.get("PIMC_BUILD", ROOT / "build")).resolve()
+# PIMC_BUILD names another build folder. The default is passed to make as
+# it is, so that the copies' file lists keep their relative paths, which
+# the other benches' tests rewrite.
+BUILD_OPTION = [f"BUILD={Path(os.environ['PIMC_BUILD']).resolve()}"] if "PIMC_BUILD" in os.environ else []
+BUILD = Path(os.environ["PIMC_BUILD"]).resolve() if "PIMC_BUILD" in os.environ else ROOT / "build"
 METAL = BUILD / "metal"
 RECOVERY = BUILD / "recovery"
 WORK = METAL / "checks" / "tests"
@@ -29,7 +33,7 @@ COPY_MISSED = re.compile(r"u_bulk copies in core cycle \d+: enable_1 [01]{4} ena
 
 
 def make(*arguments):
-    return subprocess.run(["make", "--no-print-directory", f"BUILD={BUILD}", *arguments], cwd=ROOT,
+    return subprocess.run(["make", "--no-print-directory", *BUILD_OPTION, *arguments], cwd=ROOT,
                           capture_output=True, text=True, timeout=900)
 
 

@@ -150,8 +150,11 @@ metal-ci-function: $(METAL_LIST)
 	signoff run signoff/pimc_metal.toml --only lock,design,bench,coverage,mutants --out $(METAL_DIR)/ci/function
 
 # The whole sign-off run of the metal-only block and the project's own
-# checks on it
+# checks on it. The own checks run whatever the verdict, since the block
+# has an open item, and the target then fails with the sign-off command.
 metal-signoff: metal metal-synth metal-views
-	signoff run signoff/pimc_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(METAL_DIR)/signoff
+	status=0; signoff run signoff/pimc_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(METAL_DIR)/signoff || status=$$?; \
 	$(MAKE) --no-print-directory metal-xcheck metal-xcheck-netlist metal-scan-sim metal-equivalence \
-	  metal-power metal-power-units metal-clock-report metal-cell-stats metal-check-floorplan metal-abstract
+	  metal-power metal-power-units metal-clock-report metal-cell-stats metal-check-floorplan metal-abstract \
+	  metal-flow-gate || exit 1; \
+	exit $$status
