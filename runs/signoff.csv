@@ -33,6 +33,23 @@ pimc-eco,setup_slack_ns,0.011754
 pimc-eco,synth_cells,83801
 pimc-eco,timed_endpoints,77918
 pimc-eco,wire_length_um,711436
+pimc-metal,bench_cycles,62362
+pimc-metal,bench_rx_samples_per_cycle,1
+pimc-metal,bench_window_end_ns,30210.3
+pimc-metal,bench_window_start_ns,1703.14
+pimc-metal,cell_area_um2,15155.6
+pimc-metal,core_area_um2,47709.4
+pimc-metal,die_area_um2,49734.5
+pimc-metal,excepted_endpoints,264
+pimc-metal,exceptions,14
+pimc-metal,hold_slack_ns,0.006397
+pimc-metal,max_delays_ns,0.678
+pimc-metal,period_ns,0.678168
+pimc-metal,power_mw,119.372
+pimc-metal,setup_slack_ns,-0.073607
+pimc-metal,synth_cells,83089
+pimc-metal,timed_endpoints,77922
+pimc-metal,wire_length_um,701395
 pimc-recovery,bench_cycles,62362
 pimc-recovery,bench_rx_samples_per_cycle,1
 pimc-recovery,bench_window_end_ns,30210.3
