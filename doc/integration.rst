@@ -408,3 +408,41 @@ IR drop                1.75% VDD, 1.55% VSS
 The SPEF, netlists and SDC of release 2.0 come from ``make respin-views``.
 A top closed with release 1.2's views must be timed again with release
 2.0's; its routing against the abstract needs no change.
+
+12. Release 2.1
+===============
+
+Release 2.1 is the first metal-only change of the re-spin: release 2.0's
+silicon base with new wiring on the signal layers, which gates the TX input
+register of ``u_bulk`` by the slot of an enabled branch (block
+specification, section 13). It is not fit for a chip revision as built,
+because the new enable misses setup at SS by 73.6 ps (section 13.4 of the
+specification). What changes for the chip against release 2.0 is listed
+below.
+
+=====================  ========================================================================
+Item                   Change
+=====================  ========================================================================
+Function and ports     None at the ports in any cycle. Inside, the TX input register loads
+                       only for accepted samples, in the two cycles after a strobe and in
+                       reset
+Base layers            None: every cell, fill and spare in its place and size; M8, M9, V7
+                       and V8 unchanged
+Masks                  M1 to M7 and V1 to V6, for 21 nets
+Pins and outline       None. The abstract LEF (``views/metal/pimc.lef``) is equal, byte for
+                       byte, to release 1.0's
+Netlist                Release 2.0's cells with nine spares of ``spare_i17`` and
+                       ``spare_i13`` connected; 865 spares stay unused
+Scan                   Chain 12 has 1,192 flops, with ``spare_i17_flop`` at position 109
+                       from ``scan_in[12]``, and ``scan_out[12]`` is now true, where it was
+                       inverted in release 2.0
+Liberty                Rebuilt from the release 2.1 layout, one session a corner
+Power                  30.07 mW partial (30.45 mW in release 2.0); full load and idle
+                       unchanged at 75.34 and 5.54 mW
+Timing                 Setup at SS of ``u_bulk.u_gate_input``'s enable -73.6 ps; every
+                       other path as in release 2.0 within a few ps
+=====================  ========================================================================
+
+The SPEF, netlists and SDC of release 2.1 come from ``make metal-views``. A
+top closed with release 2.0's views must be timed again with release 2.1's;
+its routing against the abstract needs no change.

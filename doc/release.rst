@@ -6,10 +6,71 @@
 Gangjin-PIMC release notes
 =================================
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release
+-----------
+
+Release 2.1 is the first metal-only change of the re-spin: release 2.0's
+routed block with nine spare cells of two islands rewired, so that the
+clock gate ``u_bulk.u_gate_input`` opens only for accepted samples, in the
+two cycles after each strobe and in reset (block specification, section
+13). Its RTL is release 2.0's twice-patched copy with the patch of
+``eco/metal/``, and ``make metal`` builds it in ``build/metal`` from
+release 2.0's final database. No cell is added, removed, moved or resized,
+and the layers M8, M9, V7 and V8 are untouched. The abstract equals release
+1.0's byte for byte. ``make final``, ``make eco``, ``make recovery`` and
+``make respin`` still rebuild releases 1.0 to 2.0 bit for bit, and ``make
+released-md5`` checks the four final DEF files.
+
+The whole sign-off run of commit 9dedc95 (run 27) gave SIGNOFF OPEN, with
+29 checks passed and setup at SS open. The release run of the five
+configurations (run 28) had not ended when this was written.
+
+1.2 Figures
+-----------
+
+From run 27 and the project's own scripts on the same layout:
+
+========================================  =================  ================================
+Figure                                    Limit              Release 2.1
+========================================  =================  ================================
+Partial-load standard-cell power          <= 30.39 mW        30.07 mW (release 2.0: 30.45 mW)
+Full-load and idle standard-cell power    <= 75.72, 5.57 mW  75.34, 5.54 mW
+Setup slack at SS, func and shift         >= 0               -73.6 ps (open), +1007 ps
+Hold slack at FF and SS                   >= 0               +6.4 ps, +22.0 ps
+SLVT share and gated flops, spares apart  <= 25%, >= 90%     12.53%, 98.11%
+Static IR drop                            <= 3%              1.75%
+Cells added, removed, moved, resized      0                  0
+Nets rerouted                             <= 40              21
+Sign-off power check                      <= 119.74 mW       119.37 mW
+Register skew, port skew                  <= 34.9, 20.5 ps   27.8, 13.8 ps
+========================================  =================  ================================
+
+1.3 For the chip
+----------------
+
+- Ports, pins, outline, abstract and base layers are release 2.0's. A chip
+  revision takes release 2.1 by new masks of M1 to M7 and V1 to V6.
+- Chain 12 gains the spare flop at position 109 and has 1,192 flops.
+- The timing views (``views/metal/pimc_*.lib``) come from release 2.1's own
+  layout.
+
+1.4 Open items
+--------------
+
+The new enable misses setup at SS by 73.6 ps (``tb/pending``). The gate's
+clock pin arrives 126 ps into the tree, while the TX ports arrive 270 ps
+after its mean, and the slot term's own logic ends 29 ps past the enable's
+required time before any spare cell. Three structures were tried (run
+record *Runs 27 and 28*, section 4). The mend is an RTL change of the
+base, so release 2.1 is not fit for a chip revision as built.
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 is the block for the next revision of the chip: release 1.2's
@@ -35,7 +96,7 @@ SIGNOFF_CORES=12 THREADS=12`` from a clean checkout of it, with
 SIGNOFF PASS under the release bars on the four configurations (run 26),
 and the project's own scripts passed on all four blocks. No item is open.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 From run 26 and the project's own scripts on the same layout:
@@ -56,7 +117,7 @@ Register skew                             <= 34.9 ps      27.7 ps
 Port skew                                 <= 20.5 ps      13.8 ps
 ========================================  ==============  ========================================
 
-1.3 For the chip
+2.3 For the chip
 ----------------
 
 - Ports, pins, pin layers, outline, notch and power grid are release
@@ -68,16 +129,16 @@ Port skew                                 <= 20.5 ps      13.8 ps
 - Function, register map and power figures are release 1.2's within the
   figures above; the spares take 0.112 mW in every run.
 
-1.4 Not run
+2.4 Not run
 -----------
 
-The first metal-only change that the spares serve is planned only (run
-record *Runs 20 to 24*, section 9).
+The first metal-only change that the spares serve was planned only at
+release 2.0. Release 2.1 builds it (section 1).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is release 1.1 with a second ECO that lowers the full-load
@@ -115,7 +176,7 @@ and power by unit, the clock report and clock groups, the cell statistics,
 the floorplan and scan check, the view checks and the pin-access check.
 Later commits change documents and the way the CI script installs pytest.
 
-2.2 Views
+3.2 Views
 ---------
 
 The views of release 1.2 are built by ``make recovery-views`` into
@@ -127,7 +188,7 @@ are unchanged. The Liberty models are rebuilt, one session a corner. The
 view checks passed as for release 1.0 (section 4.2), with ``make
 pin-access`` routing a test top to all 70 RX pins without a violation.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The targets of the requirements and of this release, and the results of
@@ -159,7 +220,7 @@ The full-load power is that of ``workload_clipped``. The bounds on rerouted
 nets and on the sign-off power figure are derived in the run record, and
 the skew bounds are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits of release 1.0 (section 4.4) hold, with 94,829 placed cells.
@@ -171,7 +232,7 @@ work in the partial and idle runs, listed in section 6 of the run record
 output gates, ``u_bulk.u_gate_input`` and the counters' event gate), are
 left for a later release.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 ``tb/pending`` lists nothing. The mutant check of this configuration
@@ -188,10 +249,10 @@ The project's equivalence proof takes the release's synthesis of the
 twice-patched RTL as its reference, because taken straight against the RTL
 the checker gave no answer.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO: four saturation
@@ -224,7 +285,7 @@ equivalence proofs, the power figures, the clock report, the cell
 statistics, the floorplan and scan check, the view checks and the
 pin-access check. Later commits change documents and pictures only.
 
-3.2 Views
+4.2 Views
 ---------
 
 The views of release 1.1 are built by ``make eco-views`` into
@@ -237,7 +298,7 @@ checks passed as for release 1.0 (section 4.2), with ``make pin-access``
 routing a test top to all 70 RX pins without a violation. The netlist
 holds the 73 new flops on the scan chains (integration notes, section 9).
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run on the
@@ -266,7 +327,7 @@ full-load case with one clipped RX sample of each branch in 500 cycles.
 The setup figure is that of a counter path, the hold figure that of a
 release path.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits of release 1.0 (section 4.4) hold, with 94,739 placed cells.
@@ -275,7 +336,7 @@ of release 1.0 at SS, so the largest register skew is 72.9 ps (29.9 ps in
 release 1.0) and the port skew 39.4 ps (18.5 ps). The counters' paths meet
 setup with 6.2 ps and the flag's with 8.0 ps by the flow's extraction.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The ECO's mutant check draws in the
@@ -289,10 +350,10 @@ specification, and the case ``commit_strobe`` places strobes zero, one and
 two cycles after a staged ENABLE and NCO_STEP write. The release RTL passes
 it, so no RTL change followed.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
@@ -310,7 +371,7 @@ cell statistics, the view checks and the pin-access check. The run record
 *Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
 commits change documents and pictures only.
 
-4.2 Views
+5.2 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views`` and are
@@ -335,7 +396,7 @@ View                     Checks passed
 ``pimc_*.saif``          Written by ``make power`` for the three workloads
 =======================  =====================================================
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run are
@@ -356,7 +417,7 @@ RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 The limits below hold for this release and are stated in the README and
@@ -372,7 +433,7 @@ the integration notes:
 - The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The sign-off mutant check leaves

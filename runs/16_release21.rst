@@ -2,8 +2,220 @@
 .. 16_release21.rst    Release 2.1: first metal-only ECO on the spares
 .. ===========================================================================
 
-Power of release 2.0 against release 1.2
-========================================
+=====================================================
+Runs 27 and 28: release 2.1, the first metal-only ECO
+=====================================================
+
+Release 2.1 rewires nine spare cells of release 2.0's routed block so that
+the clock gate ``u_bulk.u_gate_input`` opens only for accepted samples, in
+the two cycles after a strobe and in reset (block specification, section
+13). No cell is added, moved or resized, M8, M9 and their vias are
+untouched, and the abstract equals release 1.0's byte for byte. The
+partial-load power falls from 30.45 to 30.07 mW. The new enable misses
+setup at SS by 73.8 ps, and no metal-only change can meet it (section 4).
+
+1. Used spares
+==============
+
+The ECO stage (``make metal``, ``eco/metal/metal.tcl``) runs on release
+2.0's ``build/respin/pnr/6_final.odb``. Its log gives the islands and the
+chain link it found::
+
+    metal ECO: island spare_i17 is 12.7 um from u_cfg.u_registers.strobe_seen$_SDFF_PP0_
+    metal ECO: island spare_i13 is 11.2 um from u_bulk.u_gate_input.u_icg
+    metal ECO: spare_i17_flop joins the chain between u_cfg.u_registers.bus_data[19]$_SDFF_PP0_
+               and u_cfg.u_registers.bus_data[0]$_SDFF_PP0_, 0.0 um longer
+
+The spares and their nets, as the ECO's list ``used_spares.json`` gives
+them, are below.
+
+================  =======  ==========================================================
+Spare             Island   Pins and nets
+================  =======  ==========================================================
+spare_i17_inv0    i17      A ``_019036_`` (QN of ``strobe_seen``), Y ``metal_strobe_seen``
+spare_i17_flop    i17      D ``metal_strobe_seen``, QN ``metal_strobe_seen_delayed_n``,
+                           SI ``_002606_``, SE ``net4732``, CLK ``clknet_leaf_17_clock_spares``
+spare_i17_nand0   i17      A ``_019036_``, B ``metal_strobe_seen_delayed_n``,
+                           Y ``metal_strobe_term_local``
+spare_i17_buf1    i17      A ``metal_strobe_term_local``, Y ``metal_strobe_term``
+spare_i17_buf0    i17      A ``metal_strobe_seen_delayed_n``, Y ``metal_scan_link``
+                           (SI of ``bus_data[0]``)
+spare_i13_or0     i13      A ``metal_strobe_term``, B ``net6662`` (core reset),
+                           Y ``metal_strobe_or_reset``
+spare_i13_and0    i13      A ``_020401_`` (present enable), B ``net125`` (``tx_valid``),
+                           Y ``metal_valid_open``
+spare_i13_aoi0    i13      A1 ``metal_valid_open``, A2 ``_071967_`` (branch enable),
+                           B1 ``_020401_``, B2 ``metal_strobe_or_reset``,
+                           Y ``metal_input_enable_n``
+spare_i13_inv0    i13      A ``metal_input_enable_n``, Y ``metal_input_enable`` (ENA)
+================  =======  ==========================================================
+
+2. ``dont_touch``
+=================
+
+Release 2.0 keeps ``dont_touch`` on its combinational spares and tie nets.
+The stage clears it on exactly the cells and nets that it edits and sets
+it again after them. Its log::
+
+    metal ECO: dont_touch cleared on spare_i17_inv0, spare_i17_nand0, spare_i17_buf1,
+      spare_i17_buf0, spare_i13_or0, spare_i13_and0, spare_i13_aoi0, spare_i13_inv0,
+      spare_i17_low0, spare_i17_low1, spare_i13_low1, spare_i13_low0
+
+A query of the final database found ``dont_touch`` on all 782
+combinational spares and on the four tie nets, and not on the spare flop,
+which never had it.
+
+3. Nets and layers
+==================
+
+The change touches 20 nets, which the stage rips up and reroutes in full
+(global route in incremental mode, then detailed route) with release 1.0's
+edge keep-outs in place: nine new nets, seven nets that gain or lose a pin
+(``_019036_``, ``_020401_``, ``_071967_``, ``net125``, ``net6662``,
+``_002606_``, ``net4732``) and the four tie nets of the two islands. The
+detailed router reported 0 violations. ``scripts/routing_changes.py``
+compared the final DEF with release 2.0's and found 21 nets changed: the 20
+and ``_020041_``, whose wires the detailed router redid beside a new pin.
+
+The change touches the layers M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6,
+V6 and M7. These are the masks of the revision. M8, M9, V7 and V8, the cell
+layers and every cell's place, fill included, are unchanged, which the
+sign-off frozen check confirms (section 6).
+
+4. Timing of the new paths
+==========================
+
+The stage judges the new paths on its global route with estimated
+parasitics before it routes in detail, and stops on a failing hold. The
+setup of the gate's enable at SS failed in every structure tried, given
+below at global route.
+
+==================================================  ==========  ==========
+Structure of the new enable                         Setup, SS   Hold, FF
+==================================================  ==========  ==========
+1. OR2, OR2, AND2, slot term after its hold buffer   -159.5 ps   +134.8 ps
+2. OR2, AOI22, INV, slot term after its AND3         -134.0 ps   +117.8 ps
+3. OR2, AND2, AOI22, INV, branch enable ahead of     -104.5 ps   +125.2 ps
+   the AND3 (built)
+==================================================  ==========  ==========
+
+The cause is the same in each. The gate's clock pin is reached 126 ps into
+the tree at SS, while the TX ports arrive 270 ps after the tree's mean of
+265 ps. The enable must settle before the gate's clock, about 752 ps after
+the launching edge, and the branch enable already leaves its AO331 at 781
+ps. Spares can only add delay after that point.
+
+The slack of the paths that the change touches, on release 2.0's routed
+block and on release 2.1's, both with extracted parasitics, is given below.
+
+===================================================  ==========  ==========
+Endpoint, check and corner                           2.0         2.1
+===================================================  ==========  ==========
+``u_bulk.u_gate_input`` ENA, setup at SS             +85.1 ps    -80.6 ps
+``u_bulk.u_gate_input`` ENA, hold at FF              +157.9 ps   +113.7 ps
+``u_bulk.valid_1`` D, setup at SS                    +39.1 ps    +41.3 ps
+``u_bulk.valid_1`` D, hold at FF                     +26.2 ps    +23.2 ps
+``spare_i17_flop`` D, setup at SS / hold at FF       -           +447.1 / +36.4 ps
+``spare_i17_flop`` SI, setup at SS / hold at FF      -           +501.0 / +10.2 ps
+``bus_data[0]`` SI, setup at SS                      +526.5 ps   +495.1 ps
+``bus_data[0]`` SI, hold at FF                       +28.3 ps    +8.2 ps
+===================================================  ==========  ==========
+
+The sign-off command read the enable's setup at SS as -73.6 ps in run 27
+(-73.8 ps on the first routed layout, before the strobe term got its
+buffer), the one failing endpoint of 38,873. It stands in ``tb/pending``.
+
+5. Power
+========
+
+The project's power runs (``make metal-power-units``) give the figures
+below against release 2.0's.
+
+=================  ==========  ==========  ==========
+Run                2.0 (mW)    2.1 (mW)    Target (mW)
+=================  ==========  ==========  ==========
+Full load          75.343      75.344      <= 75.72
+Partial load       30.450      30.074      <= 30.39
+Idle               5.535       5.535       <= 5.57
+=================  ==========  ==========  ==========
+
+In the partial run the gate's duty falls from 1.00 to 0.50. Its own power
+falls from 0.101 to 0.052 mW and that of its 51 flops from 0.150 to 0.080
+mW. ``u_bulk`` falls from 1.947 to 1.746 mW and ``u_solver`` from 0.328 to
+0.207 mW, because the input register no longer passes the disabled
+branches' samples to the solver's capture inputs. The spares rise from
+0.112 to 0.114 mW. The saving of 0.376 mW is three times the estimate of
+block specification 12.4, which counted the gate alone. Full load and idle
+are unchanged, as every slot is enabled at full load and the gate is shut
+while idle.
+
+6. What failed on the way
+=========================
+
+- Structures 1 and 2 of section 4 and the built one all miss setup at SS.
+- The first build's scan chain file put braces round the names that
+  follow the flop, because the list commands of the script quoted them. The
+  script now writes each line as text.
+- The first list of used spares was read back from the database after the
+  edit, so the checks could only have compared the layout with itself. It
+  is now written from the planned connections.
+- A partial sign-off run on the first routed layout failed the slew item:
+  324 ps at SS at the OR2 at the end of the strobe term's 100 um wire,
+  driven by the NAND2 alone, against 320 ps. A spare buffer of the same
+  island now drives the wire, and the slew is 176 ps.
+- The scan link after the flop missed hold at FF by 2.8 ps on the global
+  route, because the spares' tree reaches the flop 25 ps before
+  ``bus_data[0]``'s clock. A spare buffer pads it to +8.2 ps routed.
+
+7. Runs
+=======
+
+===  =======  ===============================================================
+Run  Commit   What
+===  =======  ===============================================================
+27   9dedc95  ``signoff run signoff/pimc_metal.toml -j 12 --record`` on the
+              layout of ``make metal`` at 3b1994d, whose ECO stage and final
+              DEF are those of 9dedc95, with the project's own scripts on it.
+              ``SIGNOFF OPEN pimc-metal (not signed off): 29 passed; open:
+              slack``. The own checks passed: the floorplan and scan check
+              (9 of 9), the scan shift check, the four-state checks on the
+              RTL and the routed netlist, the equivalence proofs of the
+              synthesis and the routed netlist, the abstract byte for byte,
+              pin access, power, cell statistics and the flow gate (open on
+              the one item).
+28   9dedc95  ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12
+              THREADS=12`` from a clean clone with ``build/`` a link to an
+              empty folder: the release run of the five configurations
+              (section 7.1).
+===  =======  ===============================================================
+
+Run 27's sign-off figures against release 2.0's (run 26) are below.
+
+======================  ==============  ==============
+Figure                  Run 26, 2.0     Run 27, 2.1
+======================  ==============  ==============
+Setup slack, SS func    +13.5 ps        -73.6 ps
+Setup slack, SS shift   +1006 ps        +1007 ps
+Hold slack, FF and SS   +6.4, +22.0 ps  +6.4, +22.0 ps
+Register and port skew  27.7, 13.8 ps   27.8, 13.8 ps
+Power check             119.37 mW       119.37 mW
+IR drop                 1.75%           1.75%
+Wire length             701,237 um      701,395 um
+Cells added and moved   -               0, 0
+Nets rerouted           -               21 (bound 40)
+Mutants caught          27/30, 19/20    27/30, 19/20
+======================  ==============  ==============
+
+The power check reads the full-load workload, which the change leaves as it
+was.
+
+7.1 Release run
+---------------
+
+Run 28 had not ended when this was written.
+
+8. Power of release 2.0 against release 1.2
+===========================================
 
 Release 2.0 takes 75.34, 30.45 and 5.54 mW of standard-cell power at TT in
 the full-load, partial and idle runs, against 75.13, 30.20 and 4.85 mW for
@@ -26,8 +238,8 @@ them. Smaller falls elsewhere, most of them in the gated branches of the
 main clock tree and on the flops' output wires, offset part of this at
 full and partial load.
 
-1. Runs
--------
+8.1 Runs
+--------
 
 Release 1.2's power runs were made again outside the build folder, with
 the variables of ``make recovery-power-units`` given on the command line,
@@ -77,8 +289,8 @@ layout repair gives them (``hold``, ``rebuffer``, ``remap`` and
 toggles is the wire capacitance of a cell's output nets times their toggles
 per core cycle, in fF, summed over a group. Switching power follows it.
 
-2. Power by unit
-----------------
+8.2 Power by unit
+-----------------
 
 The power of each unit in the three runs is given below in mW, with the
 clock tree split into the spares' own tree and the rest. Changes are taken
@@ -121,8 +333,8 @@ is the sum of the spares' tree (+0.564 mW) and a leaner main tree (-0.371
 mW) and understates the tree's cost. The full cost shows at idle, where the
 gated branches stop.
 
-3. Power by cell class
-----------------------
+8.3 Power by cell class
+-----------------------
 
 The power of each class of cell over the whole block is given below, in mW
 at full load with its switching part, and as the change at idle.
@@ -187,8 +399,8 @@ Spare cells         0       874     0      93     0        695      0       137 
 ``u_cfg``           6,154   6,087   1,189  1,190  57,608   52,820   10,628  9,992   39     30
 ==================  ======  ======  =====  =====  =======  =======  ======  ======  =====  =======
 
-4. The spares' clock tree
--------------------------
+8.4 The spares' clock tree
+--------------------------
 
 The spare flops and clock gates leave the core tree for its build and get a
 tree of their own from the clock port (run record *Runs 20 to 24*, section
@@ -209,8 +421,8 @@ the rest of the tree changes by only -0.022 mW.
 Release 2.1 uses a spare flop on this tree (block specification, section
 13.2). The tree must keep running for it, and its cost is left as it is.
 
-5. ``u_derot``
---------------
+8.5 ``u_derot``
+---------------
 
 The operand hold of release 1.2 was built by its ECO as OR gates on every
 load of the difference register ``u_rx.res_data`` that reaches the
@@ -248,8 +460,8 @@ release 2.0's function, and the equivalence proofs stand, but it no longer
 keeps the first stage still. A hold that survives synthesis is a change for
 a later release.
 
-6. ``u_solver``
----------------
+8.6 ``u_solver``
+----------------
 
 ``u_solver`` rises by 0.420 mW at full load only, with +0.327 mW of
 switching, +0.087 mW of internal power and +0.006 mW of leakage. Its flops
@@ -304,8 +516,8 @@ netlists give the unit's logic 3,736 SLVT cells (release 1.0) and 3,541
 Release 2.0 has fewer ``hold`` and ``remap`` cells in the unit, which takes
 0.054 mW back. At idle the added SLVT cells leak 0.015 mW more.
 
-7. Not run or not explained
----------------------------
+8.7 Not run or not explained
+----------------------------
 
 - Release 2.0's power runs were not made again. Their outputs were read
   from ``build/respin/power`` after the netlist stamp was checked.

@@ -352,3 +352,15 @@ the sign-off command's, spares included.
      - 94,949
      - 15,156
      - ``15_release20.rst``
+   * - 27
+     - 9dedc95
+     - 3
+     - release 2.1, metal-only ECO on release 2.0's routed block: whole sign-off run, recorded; SIGNOFF OPEN, setup at SS open
+     - -73.6
+     - -0.07
+     - +6.4
+     - 0
+     - 0
+     - 94,949
+     - 15,156
+     - ``16_release21.rst``

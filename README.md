@@ -13,14 +13,25 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block](runs/pimc_final.png)
 
-**Status: release 2.0 signed off.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 43e6968 (run 26), with an empty build
-folder, built releases 1.0, 1.1, 1.2 and 2.0 and gave SIGNOFF PASS under
-the release bars on all four configurations (30, 31, 31 and 30 checks). The
-project's own scripts passed on all four blocks in the same command, which
-took 235 minutes with 12 sign-off cores and 12 layout threads on a
-machine of 15 cores and 47 GB; the time varies from machine to machine
-with the cores and their speed.
+**Status: release 2.1 built, with one open item.** The whole sign-off run
+of release 2.1 (run 27, commit 9dedc95) gave SIGNOFF OPEN: 29 checks
+passed, and setup at SS stands open in `tb/pending`. The release run of the
+five configurations from a clean clone of 9dedc95 (run 28) had not ended
+when this was written.
+
+Release 2.1 is the first metal-only change of the re-spin (`make metal`, in
+`build/metal`). It rewires nine spare cells of release 2.0's routed block
+so that the clock gate of the TX input register, `u_bulk.u_gate_input`,
+opens only for accepted samples, in the two cycles after a strobe and in
+reset. Every cell keeps its place and size, M8, M9 and their vias are
+untouched, and the abstract equals release 1.0's byte for byte, so a chip
+revision takes it by new masks of M1 to M7 and V1 to V6. Partial-load
+power falls from 30.45 to 30.07 mW. The new enable misses setup at SS by
+73.6 ps: the gate's clock pin stands early in the tree and the TX ports
+arrive late, so no metal-only change can meet it (block specification,
+section 13.4). At the slow corner the gate can then miss an accepted
+sample, so release 2.1 is not fit for a revision until an RTL change of the
+base mends it. Release 2.0 (run 26) stays the signed-off block.
 
 Release 2.0 is the block for the next revision of the chip: release 1.2's
 function built afresh from the RTL through the whole flow, in release 1.0's
@@ -29,7 +40,10 @@ metal-only changes (`make respin`, in `build/respin`). Its abstract is
 release 1.0's, byte for byte: the detailed router keeps out of the area
 that release 1.0's abstract leaves open along the edges, and a scripted
 routing ECO reroutes the six nets that it did not fit there (run record
-*Run 25*). The release notes, *Gangjin-PIMC release notes*, are in `doc/`.
+*Run 25*). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 43e6968 (run 26) gave SIGNOFF PASS under the release bars on releases
+1.0, 1.1, 1.2 and 2.0 (30, 31, 31 and 30 checks). The release notes,
+*Gangjin-PIMC release notes*, are in `doc/`.
 
 The releases and how each is built, at this or any later commit:
 
@@ -39,19 +53,43 @@ The releases and how each is built, at this or any later commit:
 | 1.1 | 8a1d1e6 | `make eco`, the first ECO on release 1.0's routed block | 5a222c35a41fc572cff96cf022a1ab6f |
 | 1.2 | f441bf3 | `make recovery`, the second ECO on release 1.1's routed block | b4ecf747168606b29769c14b1d7a1d19 |
 | 2.0 | 43e6968 | `make respin`, the re-spin from the twice-patched RTL | c6e89f6a66496a20d4f0f096a905c202 |
+| 2.1 (open item) | 9dedc95 | `make metal`, the metal-only ECO on release 2.0's routed block | 2320361acb41179e171501b3fed61d81 |
 
-`make released-md5` compares the three final DEF files of releases 1.0 to
-1.2 with these sums, and CI runs it. The first ECO's patches, logic and
-stage are in `eco/`, the second's in `eco/recovery/`, and the re-spin's
+`make released-md5` compares the four final DEF files of releases 1.0 to
+2.0 with these sums, and CI runs it. The first ECO's patches, logic and
+stage are in `eco/`, the second's in `eco/recovery/`, the re-spin's
 targets, ECO steps and configuration in `respin/` and
-`signoff/pimc_respin.toml`.
+`signoff/pimc_respin.toml`, and the metal-only ECO's in `eco/metal/` and
+`signoff/pimc_metal.toml`.
 
 ## Targets
 
 The targets of the requirements are listed below for the routed block of
-release 2.0, from the release run (run 26, commit 43e6968) and the
-project's own scripts on that block in the same command ("own"). Runs are
-numbered as in the run table in `runs/`.
+release 2.1, from run 27, the recorded whole run of commit 9dedc95, and the project's own scripts on that block
+("own"). Runs are numbered as in the run table in `runs/`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Partial-load standard-cell power | <= 30.39 mW (release 2.0's 30.45 mW less 0.06) | 30.07 mW | own `make metal-power` |
+| Full-load and idle standard-cell power | <= 75.72 and 5.57 mW (release 2.0 plus 0.5%) | 75.34 and 5.54 mW | own `make metal-power` |
+| Setup at SS 0.63 V 100 C with 5% OCV | slack >= 0 | **-73.6 ps func** at `u_bulk.u_gate_input` ENA, the one failing endpoint (open item); +1007 ps shift | run 27 |
+| Hold at SS and FF | slack >= 0 | +6.4 ps at FF, +22.0 ps at SS, both modes | run 27 |
+| SLVT share of cells, spares apart | <= 25% | 12.53% | own `make metal-cell-stats` |
+| Idle power / full load | <= 15% | 7.35% (5.54 of 75.34 mW) | own `make metal-power` |
+| Partial-load power / full load | <= 55% | 39.91% (30.07 of 75.34 mW) | own `make metal-power` |
+| Flops behind clock gates, spares apart | >= 90% | 98.11% (18,696 of 19,056) | own `make metal-cell-stats` |
+| RX latency and samples per cycle | <= 4 cycles, = 1.0 | 3 cycles, 1.0 | run 27 |
+| Static IR drop per rail | <= 3% | 1.75% | run 27 |
+| Die area and outline | release 1.0's | 49,734 um2, equal | run 27 |
+| Hand-off views | as release 2.0; abstract equal to release 1.0's | built and read back; pin access 70 RX pins, 0 DRC; LEF equal to release 1.0's byte for byte | own `make metal-views metal-abstract` |
+| Cells added, removed, moved, resized | 0 each | 0 each; base layers, pins, outline, ports, clock tree, M8, M9, V7 and V8 unchanged | run 27 |
+| Nets rerouted | <= 40 (derived) | 21 (20 touched and one neighbour) | run 27 |
+| Sign-off power check | <= 119.74 mW (derived) | 119.37 mW | run 27 |
+| Largest register skew and port skew | <= 34.9 and 20.5 ps | 27.8 and 13.8 ps | run 27 |
+
+The same targets on the routed block of release 2.0, from its release run
+(run 26, commit 43e6968) and the project's own scripts on that block in the
+same command:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -123,30 +161,43 @@ derives it.
 
 ## Open items and weaknesses
 
-No item of release 2.0 is open: `tb/pending` holds no row. The abstract's
-edge obstructions, open after run 24, were closed in run 25 after three
-trials of routing keep-outs and a routing ECO (run record *Run 25*).
+One item of release 2.1 is open in `tb/pending`:
 
-Release 2.0 has these known weaknesses:
+| Item | Limit | Best | Cause |
+|---|---|---|---|
+| `pimc-metal:slack:setup/func/SS` | slack >= 0 | -73.6 ps (sign-off, run 27), -80.6 ps (flow) at `u_bulk.u_gate_input` ENA | The gate's clock pin arrives 126 ps into the tree at SS, while the TX ports arrive 270 ps after the tree's mean of 265 ps. The branch enable of the slot leaves its gate 29 ps after the enable's required time, before any spare. Three structures gave -159.5, -134.0 and -104.5 ps at global route (block specification, section 13.4). The mend is an RTL change of the base. |
+
+No item of release 2.0 is open. Releases 2.0 and 2.1 have these known
+weaknesses:
 
 - The routing ECO's steps (`respin/edge_eco.tcl`) name nets and
   coordinates of this layout. Any change upstream of the route stage moves
   them; the flow gate or `make respin-abstract` then fails, and the steps
   must be derived again from the route stage's DRC report and the abstract
   comparison.
+- The metal-only ECO finds its cells by name and structure: the registers
+  `strobe_seen` and `valid_1`, a hold buffer named `hold*` on `valid_1`'s D
+  pin, and the gate behind it that takes `tx_valid`, the reset and one
+  branch enable. It stops with an error where the netlist differs.
 - The spare flops and clock gates are clocked by a tree of their own from
   the clock port, built after the main tree and delayed at its head to the
   main tree's mean arrival: with them in the main tree the register skew
-  was 38.1 ps (run 22).
+  was 38.1 ps (run 22). The tree takes 0.564 mW and the spares' clock pins
+  0.112 mW in every run (run record *Runs 27 and 28*, section 8), and
+  release 2.1's flop needs the tree to run.
+- Against release 1.2, `u_solver` takes 0.42 mW more at full load, from
+  longer wires on its engine's busy nets and the repair cells that came
+  with them, and `u_derot` 0.10 mW more in every run, because synthesis
+  moved the operand hold behind its first stage (run record *Runs 27 and
+  28*, section 8). Why the placement lengthened the engine's wires was not
+  traced.
 - Registers along the SRAMs' edges lie up to 23.9 um from a spare island,
   against about 18 um planned; 147 registers (0.8%) lie farther than 18 um.
-- The spares take 0.112 mW in every run, and idle power is 5.54 mW
-  against release 1.2's 4.85 mW, with the spares' own clock tree.
-- Against release 1.2, `u_solver` takes 0.42 mW and `u_derot` 0.10 mW more
-  at full load (run record *Runs 20 to 24*, section 4); the causes were not
-  traced.
-- The first metal-only change that the spares serve (block specification,
-  section 12.4) is planned only; no spare is connected.
+- The spare rule of the floorplan and scan check, kept from release 2.0,
+  checks an unused spare's clock, scan input, chain and outputs, not its
+  other inputs. The scan shift check holds a used spare that is not a flop
+  to its master alone. The cell statistics count the used spare flop with
+  the spares.
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
 
@@ -202,23 +253,23 @@ the final stage's reports, the early checks on the placed block, the
 floorplan and scan check, the equivalence proof of the routed netlist, and
 the tests of the own checks that read a built layout (`make test-built`).
 It then builds, side by side, release 1.1's ECO on the routed block and
-release 1.2's ECO on that, with the comparison of the three released final
-DEF files against their MD5 sums, and the release 2.0 re-spin from the RTL
-through detailed routing, and runs each ECO configuration's and the
-re-spin's function checks, flow gate, floorplan and scan check and the
-equivalence proof of the routed netlist. It took 38 minutes at `THREADS=4`
-from a fresh clone of 6782d4c, beside a sign-off run on the same machine,
-and rebuilt that commit's re-spin layout bit for bit. It was not run again
-after the spares got their own clock tree (final DEF MD5
-ca3a2c55f9e89edd2727b9562d53afa4 in runs 23 and 24); that change, before
-its buffers were renamed, gave the same DEF in two build folders. Other
+release 1.2's ECO on that, and the release 2.0 re-spin from the RTL through
+detailed routing followed by the release 2.1 metal-only ECO on its routed
+block. It runs each ECO configuration's and the re-spin's function checks,
+flow gate, floorplan and scan check and the equivalence proof of the routed
+netlist, compares the abstracts of releases 2.0 and 2.1 with release 1.0's,
+and last compares the four released final DEF files with their MD5 sums.
+CI's own run on the landing of commit 2feb771, from a fresh clone at the
+default `THREADS=8`, took 3,535 s (59 minutes), with the flow of release
+2.0 and without release 2.1. The time with release 2.1 is measured on its
+landing and not yet known here. Other
 targets:
 
 | Target | Result |
 |---|---|
 | `make final` | Routed block and GDS in `build/pnr` (about 4 minutes) |
 | `make views` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | The whole sign-off runs of releases 1.0, 1.1, 1.2 and 2.0, and the project's own checks on each block (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | The whole sign-off runs of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and the project's own checks on each block (`SIGNOFF_FLAGS=--release` for a release) |
 | `make power` | The three power figures from gate-level activity |
 | `make clock-report` | Skew and insertion delay per clock |
 | `make scan-sim` | Shift through every scan chain of the routed netlist |
@@ -243,7 +294,10 @@ targets:
 | `make respin-views`, `respin-power`, `respin-scan-sim`, `respin-check-floorplan`, ... | The release's targets on the release 2.0 block |
 | `make respin-abstract` | The re-spin's abstract against release 1.0's, strictly and byte for byte |
 | `make respin-clock-groups`, `respin-picture` | Clock arrivals by group for releases 1.0, 1.2 and 2.0; the spare islands on the layout |
-| `make released-md5` | The three released final DEF files against their MD5 sums |
+| `make released-md5` | The four released final DEF files against their MD5 sums |
+| `make metal` | Release 2.1: the metal-only ECO on release 2.0's routed block, in `build/metal/pnr` (about 3 minutes at `THREADS=8`); `make metal-groute` stops after the edit and global route and prints the new paths' slack |
+| `make metal-views`, `metal-power-units`, `metal-scan-sim`, `metal-check-floorplan`, ... | The release's targets on the release 2.1 block |
+| `make metal-abstract`, `metal-picture` | The abstract against release 1.0's, byte for byte; the used spares and the change's nets on the layout |
 
 Every stage reruns only when the content of its inputs changes.
 
@@ -260,9 +314,9 @@ Every stage reruns only when the content of its inputs changes.
 | `constraints/` | SDC by mode |
 | `flow/` | Layout stages and the floorplan script |
 | `scripts/` | The project's own checks |
-| `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic and its layout stage, the mutant proofs; release 1.2 ECO in `eco/recovery/` |
+| `eco/` | Release 1.1 ECO: RTL, model and testbench patches, the ECO logic and its layout stage, the mutant proofs; release 1.2 ECO in `eco/recovery/`; release 2.1 metal-only ECO in `eco/metal/` |
 | `respin/` | Release 2.0 re-spin: make targets of the rebuild from the twice-patched RTL with spare cells, and the steps of its routing ECO (`edge_eco.tcl`) |
-| `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/`, of release 1.2 in `views/recovery/` and of release 2.0 in `views/respin/` |
-| `signoff/` | Sign-off configurations of releases 1.0, 1.1, 1.2 and 2.0, and the locked limits |
+| `views/` | Committed abstract and Liberty of release 1.0, of release 1.1 in `views/eco/`, of release 1.2 in `views/recovery/`, of release 2.0 in `views/respin/` and of release 2.1 in `views/metal/` |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and the locked limits |
 | `runs/` | Run table and run records |
 | `tools/` | Tool commands, synthesis script and tool versions |
