@@ -987,7 +987,8 @@ refuses a register that has one. The other spares and the tie
 cells are ``dont_touch``, so that repair neither sizes nor removes them. No
 spare is on a scan chain. The floorplan and scan check lists the spares by
 name and fails on a spare that is unclocked where it has a clock pin, on a
-chain or loaded.
+chain or loaded, except the spares that a metal-only change lists as used
+(section 13.3).
 
 Spares are counted apart from the functional cells in every cell count, in
 the share of gated flops and in the SLVT share, and never toward the planned
