@@ -50,6 +50,12 @@ spare_i13_aoi0    i13      A1 ``metal_valid_open``, A2 ``_071967_`` (branch enab
 spare_i13_inv0    i13      A ``metal_input_enable_n``, Y ``metal_input_enable`` (ENA)
 ================  =======  ==========================================================
 
+The picture below (``make metal-picture``) shows the nine spares and the
+change's nets between the two islands, with ``spare_i13`` on the left
+beside the gate and ``spare_i17`` on the right beside ``strobe_seen``.
+
+.. image:: pimc_metal.png
+
 2. ``dont_touch``
 =================
 
@@ -153,6 +159,10 @@ while idle.
 =========================
 
 - Structures 1 and 2 of section 4 and the built one all miss setup at SS.
+- The configuration was tried with ``signoff validate`` and a partial run
+  (``--only frozen,slack,electrical,clocks,goals``) on the first routed
+  layout before the whole run. An early run on a placed block does not
+  apply, since the change has no placement stage.
 - The first build's scan chain file put braces round the names that
   follow the flop, because the list commands of the script quoted them. The
   script now writes each line as text.
