@@ -520,6 +520,7 @@ review.
        the README gives CI's measured time.
      - CI's own time on a landed commit
      - CI took 3,535 s at the default ``THREADS=8`` on the landing of
-       2feb771, before release 2.1; the time with release 2.1 is measured
-       on its landing
+       2feb771, before release 2.1. With release 2.1, ``make ci`` from a
+       fresh clone of c7cabb4 took 77 minutes at ``THREADS=8`` (run 29),
+       over the planned 50
 

@@ -26,7 +26,9 @@ released-md5`` checks the four final DEF files.
 
 The whole sign-off run of commit 9dedc95 (run 27) gave SIGNOFF OPEN, with
 29 checks passed and setup at SS open. The release run of the five
-configurations (run 28) had not ended when this was written.
+configurations (run 28) was stopped after release 1.0's pass and is to be
+run again. ``make ci`` from a clean clone of c7cabb4 (run 29) rebuilt
+release 2.1's final DEF bit for bit (MD5 2320361acb41179e171501b3fed61d81).
 
 1.2 Figures
 -----------

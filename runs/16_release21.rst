@@ -195,8 +195,11 @@ Run  Commit   What
               the one item).
 28   9dedc95  ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12
               THREADS=12`` from a clean clone with ``build/`` a link to an
-              empty folder: the release run of the five configurations
-              (section 7.1).
+              empty folder: the release run of the five configurations,
+              stopped (section 7.1).
+29   c7cabb4  ``make ci`` from a clean clone with ``build/`` a link to an
+              empty folder, at the default ``THREADS=8``: passed in 77
+              minutes (section 7.2).
 ===  =======  ===============================================================
 
 Run 27's sign-off figures against release 2.0's (run 26) are below.
@@ -222,7 +225,27 @@ was.
 7.1 Release run
 ---------------
 
-Run 28 had not ended when this was written.
+Run 28 gave ``SIGNOFF PASS pimc: 30 passed`` under the release bars for
+release 1.0 after 51 minutes, its own scripts passed, and the final DEF
+files of releases 1.0 and 1.1 matched their MD5 sums. It was stopped 87
+minutes in, during release 1.1's sign-off, because at that pace the five
+configurations would have ended after the session. Release 2.1 cannot pass
+under the release bars while its setup item is open, and the run is to be
+made again.
+
+7.2 CI
+------
+
+``make ci`` from a clean clone of c7cabb4, with ``build/`` a link to an
+empty folder and ``THREADS`` at its default of 8, on the machine of 15
+cores and 47 GB with nothing else running, passed in 77 minutes (real
+4,621 s). The unit tests took 580 s (286 passed, 4 skipped). The metal-only
+chain's function checks, flow gate (open on the one item), floorplan and
+scan check, abstract comparison and equivalence proofs passed, as did the
+re-spin's, and the four released final DEF files matched their sums.
+Release 2.1's final DEF came out bit for bit as in run 27
+(2320361acb41179e171501b3fed61d81). The plan's estimate was about 50
+minutes.
 
 8. Power of release 2.0 against release 1.2
 ===========================================

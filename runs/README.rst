@@ -364,3 +364,27 @@ the sign-off command's, spares included.
      - 94,949
      - 15,156
      - ``16_release21.rst``
+   * - 28
+     - 9dedc95
+     - 3
+     - release run of the five configurations from a clean clone, stopped after release 1.0's SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``16_release21.rst``
+   * - 29
+     - c7cabb4
+     - 3
+     - ``make ci`` from a clean clone, passed in 77 minutes at THREADS=8; release 2.1's DEF reproduced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``16_release21.rst``

@@ -16,8 +16,11 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 **Status: release 2.1 built, with one open item.** The whole sign-off run
 of release 2.1 (run 27, commit 9dedc95) gave SIGNOFF OPEN: 29 checks
 passed, and setup at SS stands open in `tb/pending`. The release run of the
-five configurations from a clean clone of 9dedc95 (run 28) had not ended
-when this was written.
+five configurations from a clean clone of 9dedc95 (run 28) was stopped
+after release 1.0's SIGNOFF PASS, with releases 1.0 and 1.1 rebuilt bit for
+bit, so that CI could be run before the session's end; it is to be run
+again. `make ci` from a clean clone of c7cabb4 (run 29) passed and
+rebuilt release 2.1's final DEF bit for bit.
 
 Release 2.1 is the first metal-only change of the re-spin (`make metal`, in
 `build/metal`). It rewires nine spare cells of release 2.0's routed block
@@ -261,8 +264,11 @@ netlist, compares the abstracts of releases 2.0 and 2.1 with release 1.0's,
 and last compares the four released final DEF files with their MD5 sums.
 CI's own run on the landing of commit 2feb771, from a fresh clone at the
 default `THREADS=8`, took 3,535 s (59 minutes), with the flow of release
-2.0 and without release 2.1. The time with release 2.1 is measured on its
-landing and not yet known here. Other
+2.0 and without release 2.1. With release 2.1, `make ci` from a fresh clone
+of c7cabb4 at the default `THREADS=8` took 77 minutes on a machine of 15
+cores and 47 GB with nothing else running (run 29), against the plan's
+about 50 minutes: the unit tests alone took 10 minutes, and the metal-only
+chain's function checks and build follow the re-spin's in one chain. Other
 targets:
 
 | Target | Result |
