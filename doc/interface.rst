@@ -243,9 +243,10 @@ The count follows the output port. A clipped sample that leaves on
 ``rx_out`` in core cycle c is counted at the end of cycle c. A read returns
 the count of the cycle in which the register file samples the counter for
 that word, so a read in traffic may include a sample that leaves close to
-it or not. A clear lands two core cycles after the register file takes its
-word, in the cycle in which a staged ENABLE written at the same place of
-the packet would land.
+it or not. A clear issued in core cycle u (block specification, section 5.1)
+acts at the end of cycle u + 1, at the edge that loads a staged ENABLE issued
+in u, so a clipped sample that leaves on ``rx_out`` in cycle u + 1 or later
+is counted after it.
 
 4.3 SOLVE_STATUS
 ----------------
@@ -266,8 +267,12 @@ Bits     Field         Meaning
 =======  ============  ==============================================================
 
 A new start clears result, stop, terms, lag and delay to zero, and sets the
-branch field. The stop field is zero for every result but COMMITTED. For
-LAG_RANGE the delay field holds ``D_n`` modulo 1024.
+branch field. While busy is 1 the fields show the running solve: lag and
+delay from the end of its lag search, stop and terms from the end of its
+term selection (a stop that ends in NO_TERM reads 0 again with the result),
+and result from the last cycle before busy falls. The stop field is zero for
+every result but COMMITTED. For LAG_RANGE the delay field holds ``D_n``
+modulo 1024.
 
 5. Resets and the configuration interface
 =========================================
@@ -314,11 +319,12 @@ SOLVE start while a solve runs                       refused with BUSY; the runn
 SOLVE start while a commit is pending                refused with BUSY
 Strobe in the cycle of a commit                      the commit waits for the next strobe
 Strobe and a shadow write within 48 cycles           the write waits for the shadow copy, then lands
-COMMIT write within 48 cycles after a switch         the commit waits for the shadow copy of its branch
+COMMIT write within 48 cycles after a switch         the COMMIT word waits until the shadow copy of every
+                                                     branch that it marks is done
 Strobe during a capture                              applies staged enables and steps; disabling the captured
                                                      branch makes the capture void
 Branch disabled while it is captured                 result VOID, nothing committed
-Two writes to one register in one packet             executed in order; the last one stays
+Two packets that write one register                  executed in order; the last one stays
 ENABLE or NCO_STEP written twice before a strobe     the last staged value is applied
 Clear of SAT_COUNT[b] and a clipped sample of b      the sample is counted after the clear, so the counter
 counted in the same cycle                            reads 1

@@ -346,7 +346,9 @@ its pending bit clears. A commit made in cycle t is applied by a strobe in
 cycle t + 1 or later. 48 cycles after a switch, when no sample of the old set
 is left in the pipeline, the new active set is copied into the shadow set of
 that branch, so that the shadow again starts from the active values. Writes to
-shadow registers wait until that copy is done.
+shadow registers wait until that copy is done. Until that copy, reads of the
+branch's DELAY, TERM and WEIGHT return the set that was active before the
+switch.
 
 A strobe does not start anything else. A strobe with no pending branch leaves
 every set as it was.
@@ -415,7 +417,8 @@ carry chains of the first stage. The first stage's registers load during a
 core reset too, so a path left on the register would load a value there
 where the RTL loads zero.
 
-The capture is void if branch b is disabled at t_s or by a strobe before the
+The capture is void if branch b is disabled by the enables that the strobe at
+t_s applies, or by a later strobe before the
 capture is complete. The active set of branch b cannot change during a
 capture, because no commit can be pending while a solve runs.
 
