@@ -82,10 +82,20 @@ to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
 modes  = ["func"]
 reason = "fabric reset pin, asserted asynchronously and released through two stages"
 
+# The core halves of the configuration FIFOs are reset from the core
+# domain and the fabric halves from the fabric domain, so no crossing of
+# either reset reaches a FIFO pointer. The fabric side's registers take the
+# core reset indication of u_core_reset_fabric, which asserts at any point
+# of the clk_fabric period. The command searches crossings by clock and
+# takes that indication as a clk_fabric signal, so it does not see this
+# reset-domain crossing; the open items list it.
 [[crossing]]
 scheme = "reset"
 from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_reset_fabric.stage_2"]
-reason = "each domain's synchronized reset empties the other side of both FIFOs through a reset synchronizer of that side"
+to     = ["u_cfg.u_core_reset_fabric.stage_1", "u_cfg.u_core_reset_fabric.stage_2",
+          "u_cfg.u_fabric_reset_core.stage_1", "u_cfg.u_fabric_reset_core.stage_2",
+          "u_cfg.u_acknowledge_sync.stage_1"]
+reason = "each domain's synchronized reset reaches the other domain only through a reset synchronizer there, and the core reset's indication returns to the core through a synchronizer as the acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,6 +103,9 @@ from   = ["u_cfg.u_command_fifo.read_gray", "u_cfg.u_command_fifo.write_gray",
           "u_cfg.u_response_fifo.read_gray", "u_cfg.u_response_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers, one bit changes a step"
 
+# In this release a fabric reset also loads every entry from the port, so
+# the reason below does not hold across a fabric reset; the open items
+# list it.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
