@@ -641,3 +641,9 @@ include respin/respin.mk
 # ------------------------------------------------------------------
 
 include eco/metal/metal.mk
+
+# ------------------------------------------------------------------
+# Release 3.0 re-spin with the crossing and capture repairs
+# ------------------------------------------------------------------
+
+include repair/repair.mk

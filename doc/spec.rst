@@ -592,8 +592,10 @@ Each domain has its own active-low reset, ``rst_core_n`` and ``rst_fabric_n``,
 asserted asynchronously and released through a two-stage synchronizer of
 that domain. All other flops use a synchronous reset from the synchronized
 reset, or none, because no ASAP7 scan flop has an asynchronous reset. A reset
-must last at least three cycles of its clock. The synchronized core reset is
-ORed into every clock-gate enable, so that gated flops see the reset edge.
+must last at least three cycles of its clock. The synchronized reset is ORed
+into the enable of every clock gate whose flops it resets, so that they see
+the reset edge. The entries of the configuration FIFOs have no reset and
+load only on a push (from release 3.0).
 In ``test_mode`` the synchronizers are bypassed. The state of the block is
 undefined after ``test_mode`` has been high, so a core reset must come
 before functional operation resumes.
@@ -607,6 +609,18 @@ on the port in the second cycle after ``rst_core_n`` is first sampled high.
 A fabric reset alone leaves the cancellation running with its settings. The
 effects of either reset on the configuration interface are given in the
 interface specification.
+
+Each reset reaches the other domain through a reset synchronizer there, so
+that a reset shorter than one of the other side's cycles is caught. From
+release 3.0 the fabric side takes the core reset indication through two more
+stages on ``clk_fabric`` (``u_cfg.u_core_held_sync``), and its registers and
+``cfg_in_tready`` change only at ``clk_fabric`` edges. The packet state and
+the fabric halves of both FIFOs run until that indication arrives. The core
+side stays in reset until the fabric side's hold returns through a
+synchronizer on ``clk_core``, and the parser neither pops nor pushes while in
+reset. The core halves of both FIFOs are emptied only while the fabric side
+is held or in reset, so that neither side sees a pointer jump while it
+runs.
 
 8. Clock gating and power
 =========================

@@ -1,0 +1,159 @@
+# ------------------------------------------------------------------
+# pimc_repair.toml    Release 3.0 re-spin sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/pimc.limits.toml"
+name    = "pimc-repair"
+design  = "repair/design.json"
+
+# The design files are the repaired copies that make writes under
+# build/repair: release 1.2's twice-patched RTL with the crossing and
+# capture repairs. The netlist is their synthesis by the release's own
+# script, and the layout is release 2.0's flow, with spare cells, in
+# build/repair.
+[files]
+synth = "build/repair/synth/pimc.v"
+def   = "build/repair/pnr/6_final.def"
+gds   = "build/repair/pnr/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pimc_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The full-load window of the power figures, in which the solver runs and
+# some RX samples clip
+[power]
+workload = "test=workload_clipped"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.stage_1", "u_rst_core.stage_2"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
+modes  = ["func"]
+reason = "fabric reset pin, asserted asynchronously and released through two stages"
+
+# The core halves of the configuration FIFOs are reset from the core
+# domain and the fabric halves from the fabric domain, so no crossing of
+# either reset reaches a FIFO pointer. The fabric side takes the core reset
+# indication through u_core_held_sync, so its registers change only at
+# clk_fabric edges.
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_held_sync.stage_2"]
+to     = ["u_cfg.u_core_reset_fabric.stage_1", "u_cfg.u_core_reset_fabric.stage_2",
+          "u_cfg.u_fabric_reset_core.stage_1", "u_cfg.u_fabric_reset_core.stage_2",
+          "u_cfg.u_acknowledge_sync.stage_1"]
+reason = "each domain's synchronized reset reaches the other domain only through a reset synchronizer there, and the fabric side's hold returns to the core through a synchronizer as the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.u_command_fifo.read_gray", "u_cfg.u_command_fifo.write_gray",
+          "u_cfg.u_response_fifo.read_gray", "u_cfg.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last"]
+reason = "command FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.u_response_fifo.g_entry[*].word"]
+to     = ["u_cfg.u_fabric.cfg_out_tdata", "u_cfg.u_fabric.cfg_out_tlast", "u_cfg.u_fabric.out_open"]
+reason = "response FIFO words, read only after the synchronized write pointer shows them written"
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Derived in the block specification's section on release 2.0, before the
+# first whole run. power_mw is the full-load target of 76.63 mW of standard
+# cells (release 1.2's 75.13 mW plus 2%) scaled by the sign-off command's
+# reading of release 1.2 (73.76 against 75.13 mW), with release 1.2's
+# 45.38 mW of SRAM. The skew bounds are release 1.0's 29.9 and 18.5 ps plus
+# 5 and 2 ps.
+[[goal]]
+figure = "power_mw"
+max    = 120.61
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.0349
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0205
+
+# ------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------
+
+# The draw is over every module, as in release 1.0's run, with nothing
+# kept: the re-spin rebuilds every module of the twice-patched RTL from the
+# sources, so its bench is judged on the whole design and not on the
+# modules that an ECO changed.
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/repair/pimc.lef"
+built     = "build/repair/views/pimc.lef"
+
+[[rebuilt]]
+committed = "views/repair/pimc_*.lib"
+built     = "build/repair/views/pimc_*.lib"
