@@ -126,10 +126,10 @@ if {!$scan_free} {
 # ------------------------------------------------------------------
 
 # The clocks cross by Gray-coded FIFO pointers into pimc_sync, by the FIFO
-# words that those pointers qualify, and by each domain's reset into the
-# other domain's reset synchronizer, whose indication the fabric side takes
-# through pimc_sync. Bounding every crossing to one core period keeps
-# pointer skew below one pointer step.
+# words that those pointers qualify, by each domain's reset into the other
+# domain's reset synchronizer, and by the levels of the reset handshake into
+# pimc_sync. Bounding every crossing to one core period keeps pointer skew
+# below one pointer step.
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 678 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Scan shift clocks both domains in phase and times these paths, so the flow

@@ -524,3 +524,101 @@ review.
        fresh clone of c7cabb4 took 77 minutes at ``THREADS=8`` (run 29),
        over the planned 50
 
+
+8. Release 3.0 review
+=====================
+
+The change of release 3.0 (the configuration crossing and residual capture
+repairs, block specification section 14) was reviewed against the
+requirements, the interface specification's sections 3 and 5, the block
+specification's sections 2.2, 4.7, 6.2, 6.8 and 7.2, the RTL patch, the
+constraints and the crossing entries, with cases worked cycle by cycle
+through a stress bench of ``pimc_cfg``: random resets of either domain,
+overlapping and back to back, at random clock phases, with synchronizer
+models whose inputs are delayed up to the 678 ps crossing bound. The table
+below lists the faults shown, with the fix and the test or run that covers
+each. Its numbers R1 to R5 belong to this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - In the first form of the change a core reset emptied the command
+       FIFO once the fabric side was held. A core reset of three core
+       cycles ends before ``cfg_in_tready`` falls, so a packet sent in the
+       first fabric cycle after both domains are out of reset was taken and
+       then thrown away, against interface section 5.2.
+     - serious
+     - A core reset no longer resets the command FIFO or the fabric's
+       packet state. Each word carries a packet start flag; the parser
+       drops the words that it sees during the core reset, one core cycle
+       late, and after the reset the words up to the next start flag
+       (block specification 7.2).
+     - The bench test ``crossings`` (its core reset rounds with P2 in the
+       first cycle), the locked case ``counters`` and the stress bench
+       (``make repair-cfg-stress``, run ``first_cycle``)
+     - Pass on release 3.0's RTL; the first form failed 2 of 46 rounds of
+       the bench test and the case ``counters``
+   * - R2
+     - A short core reset let the fabric side end its hold before the core
+       half's emptied response write pointer had reached it, so that it
+       read up to 31 stale response beats again when both crossing paths
+       stood near the 678 ps bound.
+     - serious
+     - The fabric half of the response FIFO stays held until the core
+       half's pointer reset has ended and returned through
+       ``u_cfg.u_response_held_sync``.
+     - The stress bench's run ``short_core``: short core resets at every
+       clock phase with both synchronizers' inputs delayed by 678 ps
+     - 400 rounds pass; the same run fails with the hold taken out
+       (``tests/test_cfg_stress.py``)
+   * - R3
+     - With two core resets 9 to 13 ns apart, the acknowledge of the first
+       ended the request of the second, so the parser popped a header in
+       the dip of the fabric side's hold, was reset again and then dropped
+       the packet's data word.
+     - serious
+     - The request lasts 24 core cycles after the core reset, longer than
+       the round trip of its indication, and the core side then stays in
+       reset while the acknowledge is high.
+     - The stress bench's runs ``core_twice`` and ``first_cycle``
+     - Both pass; ``first_cycle`` fails with a guard of 0 cycles, while
+       ``core_twice`` passes it too, because its host waits for the
+       acknowledge (``tests/test_cfg_stress.py``)
+   * - R4
+     - The comment on the clock crossings in the shared SDC said that the
+       fabric side takes the reset indication through ``pimc_sync``, which
+       is false for releases 1.0 to 2.1, and left out the acknowledge.
+     - minor
+     - The comment names the reset synchronizers and the handshake's
+       levels, which every release has.
+     - Reading of ``constraints/pimc_func.sdc``
+     - Done
+   * - R5
+     - The sign-off configuration said that its reset entry lists the only
+       registers a reset reaches in the other domain, and the open items
+       named bench tests that do not exist.
+     - minor
+     - The entry lists the reset synchronizer stages and the first stages
+       of the handshake's two synchronizers, and the open items name the
+       tests ``fabric_reset_parse``, ``core_reset_host`` and
+       ``capture_enable``.
+     - The crossings check of ``pimc-repair``
+     - Passed (section on release 3.0 in the run record)
+
+The review found no fault in the residual capture repair. It checked by
+hand that the index is kept through a disable, that the flag of an entry
+follows the pairing rule of section 2.2, that every valid of the pipeline
+is reset by a core reset and that a solve with B = 0 after a core reset
+starts exactly at m0, and the bench test ``capture_enable`` passes its four
+forms. The stated fall of ``cfg_in_tready`` after the second or third
+``clk_fabric`` edge held in every round of the stress bench, with and
+without delays. The netlists and test mode followed by a core reset alone
+were not examined.

@@ -296,18 +296,25 @@ are not affected.
 
 A core reset returns every register to its reset value (block specification,
 section 7.2), clears the saturation counters (from release 1.1) and empties
-both FIFOs. The fabric side keeps its packet state and learns of the reset
-through a synchronizer on ``clk_fabric`` (from release 3.0), so that
-``cfg_in_tready`` and the response port change only at ``clk_fabric`` edges.
-``cfg_in_tready`` falls after the second or third rising edge of
-``clk_fabric`` that follows the assertion of ``rst_core_n``, and stays low
-until both domains are out of reset. Beats taken before it falls are
-discarded with their packet. A command packet that the host is sending when
-the core reset comes is discarded up to its ``tlast`` and gets no response. A
-response beat that the block was offering stays offered until it is taken. If the response packet was not
-complete, it is closed by one more beat, 0xF6000000 with ``tlast`` (opcode 15,
-status 6, reset). A command packet that starts after both domains are out of
-reset, even in the first cycle, is executed normally.
+the response FIFO. From release 3.0 the fabric side learns of it through a
+synchronizer on ``clk_fabric``, so that ``cfg_in_tready`` and the response
+port change only at ``clk_fabric`` edges. ``cfg_in_tready`` falls after the
+second or third rising edge of ``clk_fabric`` that follows the assertion of
+``rst_core_n`` and stays low until both domains are out of reset. Beats taken
+before it falls are kept in the command FIFO, and the block discards the
+words of the packets that the reset cuts.
+
+A command packet that the host is sending when the core reset comes, or
+whose first beat is taken while ``rst_core_n`` is low, is discarded up to
+its ``tlast`` and gets no response. A packet whose first beat is taken in the
+last three core cycles before ``rst_core_n`` rises can be executed instead. A
+command packet that starts after both domains are out of reset, even in the
+first cycle, is executed normally, also when its first beat is taken before
+``cfg_in_tready`` falls. A response beat that the block was offering stays
+offered until it is taken. Response beats that were in the FIFO can still be
+offered in the first three cycles of ``clk_fabric`` after the assertion. If
+the response packet was not complete, it is closed by one more beat,
+0xF6000000 with ``tlast`` (opcode 15, status 6, reset).
 
 6. Requests that meet
 =====================

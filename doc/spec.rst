@@ -281,9 +281,15 @@ function with the angle ``(2^16 - phi) mod 2^16``.
 The estimate of a TX sample is ``E_I = sat_16(rta(Sr_I, 3))`` and
 ``E_Q = sat_16(rta(Sr_Q, 3))`` (Q1.15). It is zero when the history count
 makes it invalid (section 4.1). The estimate buffer holds, for each branch,
-the latest estimate and the 16-bit phase of its TX sample. An entry is zero
-(estimate and phase) after core reset and while its branch is disabled, and
-the estimates of samples that were accepted before a disable are discarded.
+the latest estimate of its TX samples with the 16-bit phase and the 10-bit
+index of that sample. Estimate and phase are zero after core reset and while
+the branch is disabled, and the estimates of samples that were accepted
+before a disable are discarded. The index is written by every TX sample of
+the branch that reaches the buffer, including one whose estimate is
+discarded, so the index read for an RX sample is that of its pairing ``m*``
+(section 2.2) through every disable (from release 3.0). A core reset clears
+the index and marks the entry as holding no TX sample until the first one is
+written.
 
 For an RX sample (``r_I``, ``r_Q``) of branch b, the output is
 ``o_I = sat_16(r_I - E_I)`` and ``o_Q = sat_16(r_Q - E_Q)``, with the entry of
@@ -293,7 +299,8 @@ sample passes unchanged. ``rx_out_valid`` and ``rx_out_branch`` follow
 is low, ``rx_out_data`` and ``rx_out_branch`` hold their last values.
 
 The residual tap passes the output samples of the captured branch, with the
-phase and index of their entry, to ``u_derot``. From release 1.2 the tap is
+phase and index of their entry, to ``u_derot``. A sample whose entry holds no
+TX sample is not passed (section 6.2, from release 3.0). From release 1.2 the tap is
 open only while the solver is in its capture state, and only for samples of
 the branch under capture (section 6.2). Release 1.1 opened it for the
 samples of every branch while a solve ran.
@@ -389,7 +396,10 @@ and ends in the cycle in which the solver finds the capture complete or
 void. The tap register ``tap_open`` takes the capture-state decode
 (``cap_residual``) one cycle later and acts on the sample in the RX input
 register. An RX sample that is on the port in cycle t is therefore tapped
-when its branch is b and the solver is in its capture state in cycle t.
+when its branch is b, the solver is in its capture state in cycle t and the
+sample has a pairing ``m*(t)``. The last condition is a flag per entry, set
+by the first TX sample written after core reset and read with the entry, so
+a sample without a pairing never reaches the de-rotator.
 The tapped sample sets ``pair_tapped`` and opens the gate of the phase and
 index pair (``u_pair_tap_gate``).
 
@@ -404,8 +414,8 @@ enters the de-rotator.
 A residual whose pairing meets the start rule (``m*`` at least ``m0 + B``)
 is on the port at least 40 cycles after t_s, when the tap is open, so every
 such residual reaches the capture. A residual that is on the port before
-the tap opens pairs with a TX sample fewer than 128 samples older than m0,
-which never starts the capture (section 6.8).
+the tap opens has no pairing or pairs with a TX sample fewer than 128
+samples older than m0, and neither starts the capture (section 6.8).
 
 The operands of ``u_derot`` (the residual I and Q, times 8) are held at
 zero while the difference register holds no tapped sample (``res_valid``
@@ -537,7 +547,11 @@ ends about 41,700 cycles after its capture, 23% inside the bound.
 The capture follows these rules at its edges. A strobe counts only from the
 cycle after the start. A residual sample starts the residual capture when
 ``(index - index(m0)) mod 1024`` is at least B and below 896, so that a
-pairing up to 128 samples older than m0 never starts it. A disable that
+pairing up to 128 samples older than m0 never starts it. The index is that
+of ``m*``, also after a disable of branch b (section 4.7). An RX sample of
+branch b on the port in cycle t never starts the capture when no TX sample m
+of the branch with ``t_x(m) <= t + 1 - L_EST`` has been accepted since core
+reset, because such a sample has no pairing and is not tapped. A disable that
 voids the capture ends the solve at once.
 
 The capture is complete when the last of its 512 TX and 128 residual
@@ -603,7 +617,7 @@ before functional operation resumes.
 A core reset returns every core register to its reset value: branches
 disabled, NCO steps and phases zero, both weight sets zero with delay 4, no
 commit pending, the solver idle with result NONE, the estimate buffer zero,
-the saturation counters zero (from release 1.1) and ``rx_out_valid`` low. The first samples accepted after a core reset are those
+the saturation counters zero (from release 1.1), no TX sample in any entry of the estimate buffer (from release 3.0) and ``rx_out_valid`` low. The first samples accepted after a core reset are those
 on the port in the second cycle after ``rst_core_n`` is first sampled high.
 
 A fabric reset alone leaves the cancellation running with its settings. The
@@ -613,14 +627,34 @@ interface specification.
 Each reset reaches the other domain through a reset synchronizer there, so
 that a reset shorter than one of the other side's cycles is caught. From
 release 3.0 the fabric side takes the core reset indication through two more
-stages on ``clk_fabric`` (``u_cfg.u_core_held_sync``), and its registers and
-``cfg_in_tready`` change only at ``clk_fabric`` edges. The packet state and
-the fabric halves of both FIFOs run until that indication arrives. The core
-side stays in reset until the fabric side's hold returns through a
-synchronizer on ``clk_core``, and the parser neither pops nor pushes while in
-reset. The core halves of both FIFOs are emptied only while the fabric side
-is held or in reset, so that neither side sees a pointer jump while it
-runs.
+stages on ``clk_fabric`` (``u_cfg.u_core_held_sync``), so that its registers
+and ``cfg_in_tready`` change only at ``clk_fabric`` edges. A core reset
+empties only the response FIFO, in a handshake of levels, each through a
+synchronizer:
+
+1. The fabric side holds its half of the response FIFO while the indication
+   is high.
+2. The core side stays in reset for 24 core cycles after the core reset,
+   longer than the round trip of the indication, and then for as long as
+   the fabric side's hold, returned on ``clk_core``, is high. It empties its
+   half of the response FIFO while that hold is high.
+3. The fabric side stays held until the core half's reset has ended and
+   returned on ``clk_fabric``, so that it reads on only once the emptied
+   write pointer has reached it.
+
+So no FIFO pointer jumps under a side that runs, and the acknowledge of an
+earlier core reset, or a dip in the fabric side's hold between two core
+resets, cannot end the core side's reset early. The command FIFO and the
+fabric's packet state are not reset by a core reset.
+
+Each command word carries a packet start flag, set on the first beat of a
+packet. While the core reset lasts, the parser pops and drops every word
+that the core had seen one cycle earlier. After any reset it drops the words
+up to the next start flag, which belong to a packet that the reset cut. The
+cycle of delay keeps a word that is taken after ``rst_core_n`` rises out of
+the drain: such a word reaches the core at least two core cycles after the
+synchronized reset has seen the pin rise. A fabric reset empties both FIFOs,
+and the parser neither pops nor pushes while in reset.
 
 8. Clock gating and power
 =========================
@@ -1374,4 +1408,99 @@ Partial-load standard-cell power must be at most 30.39 mW, release 2.0's
 idle power at most 75.72 and 5.57 mW, release 2.0's 75.34 and 5.54 mW plus
 0.5%. Every other target of the requirements must hold on release 2.1 from
 its own runs, as for release 2.0, and its abstract must equal release 1.0's
+byte for byte.
+
+14. Release 3.0
+===============
+
+Release 3.0 is the block for the next revision of the chip in place of
+release 2.0. It carries release 2.0's function with three repairs, built
+afresh from the RTL through release 2.0's flow, in release 1.0's outline
+and with its pins and abstract, and with spare cells for later metal-only
+changes. Release 2.1's change of the TX input gate is not in it, because its
+enable misses setup at SS (section 13.4).
+
+14.1 Sources
+------------
+
+The RTL is release 2.0's twice-patched copy with one more patch, applied by
+make to a copy in the release's build folder. The patch repairs the
+following, at their causes, and changes no port.
+
+=================================  ==========================================  ===============
+Fault                              Repair                                      Section
+=================================  ==========================================  ===============
+A fabric reset loads the port's    The entries of both configuration FIFOs     7.2
+bits into every command FIFO       load only on a push, and the parser pops
+entry, and the parser can execute  nothing in reset.
+one before its own reset.
+A core reset reaches the fabric    The fabric side takes the indication        7.2
+side's registers and               through ``u_cfg.u_core_held_sync``. A core
+``cfg_in_tready`` at any point of  reset empties only the response FIFO, its
+the ``clk_fabric`` period.         core half once the fabric side is held.
+                                   The parser drops the words of the packets
+                                   that it cuts by their start flag.
+The residual capture starts on a   The index of an estimate buffer entry is    4.7, 6.2, 6.8
+pairing that is not ``m*`` after   that of ``m*`` through disables, and an
+a disable or a core reset.         entry with no TX sample since core reset
+                                   is not tapped.
+=================================  ==========================================  ===============
+
+The patch adds 29 registers and 4 clock gates. In ``u_cfg`` these are two
+synchronizer stages, the start flag of each command FIFO entry, a copy of
+the synchronized write pointer one cycle later, the drop flag of the parser
+and one more FIFO reset register, less the fabric's discard flag. In
+``u_rx`` they are the flag of each estimate buffer entry, whose index has a
+clock gate of its own. Synthesis runs
+the release's script with its options. The testbench is release 1.2's with
+one more patch, whose tests of the three faults fail on release 2.0's RTL.
+
+14.2 Layout
+-----------
+
+The layout is release 2.0's flow with the spare islands of section 12.3 and
+the edge keep-outs of section 12.2. The routing ECO of the edge band has
+steps of its own (``repair/edge_eco.tcl``): the scan pin pairs of chains 10
+and 14, as in release 2.0, and two line ends that the router left past
+release 1.0's obstructions. The abstract must then equal release 1.0's
+byte for byte.
+
+14.3 Sign-off and targets
+-------------------------
+
+Release 3.0 has its own sign-off configuration, ``pimc-repair``. It
+includes the locked limits of the block, has the modes ``func`` and
+``shift``, names the repaired copies and takes its layout from its own build
+folder. Its reset crossing entry lists exactly the reset synchronizer stages
+and the first stages of the handshake's two synchronizers, the only
+registers of one clock domain that a reset or the handshake of the other
+reaches. Its goals are given below.
+
+=================  ==========  ===============================================
+Goal               Bound       Basis
+=================  ==========  ===============================================
+``power_mw``       120.12      full-load target, derived below
+``clock_skew_ns``  0.0349      release 1.0's 29.9 ps plus 5 ps
+``port_skew_ns``   0.0205      release 1.0's 18.5 ps plus 2 ps
+=================  ==========  ===============================================
+
+Full-load standard-cell power must be at most 76.09 mW, release 2.0's
+75.34 mW plus 1% for the index registers, which load with every TX sample.
+The power goal is derived from release 2.0's readings as in section 13.5,
+as given below.
+
+===============================================  ==========
+Quantity                                         Value
+===============================================  ==========
+Full-load cell power, release 2.0, own script    75.34 mW
+Target, plus 1%                                  76.09 mW
+Cell power, release 2.0, sign-off power check    73.99 mW
+Ratio of the two readings                        0.9821
+Target scaled by the ratio                       74.73 mW
+SRAM, release 2.0, sign-off power check          45.39 mW
+``power_mw`` at most                             120.12 mW
+===============================================  ==========
+
+Every other target of the requirements must hold on release 3.0 from its
+own runs, as for release 2.0, and its abstract must equal release 1.0's
 byte for byte.

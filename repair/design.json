@@ -72,8 +72,6 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload_clipped",
-   "+test=partial",
-   "+test=idle",
    "+test=resets",
    "+test=short_resets",
    "+test=counters",
@@ -82,7 +80,9 @@
    "+test=solve_twice",
    "+test=solve_edge",
    "+test=solve_corner",
-   "+test=solve_branches"
+   "+test=solve_branches",
+   "+test=crossings",
+   "+test=capture_enable"
   ]
  },
  "spec": "doc/spec.rst",

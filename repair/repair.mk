@@ -21,7 +21,7 @@ REPAIR_ABSTRACT     := views/pimc.lef
 REPAIR_SPARE_PITCH  := 25
 REPAIR_SPARE_PREFIX := spare_
 
-.PHONY: repair repair-sources repair-synth repair-place repair-groute repair-flow-gate repair-check-floorplan \
+.PHONY: repair repair-sources repair-base-sources repair-synth repair-place repair-groute repair-flow-gate repair-check-floorplan \
         repair-equivalence repair-views repair-abstract repair-scan-sim repair-xcheck repair-xcheck-netlist \
         repair-power repair-power-units repair-clock-report repair-cell-stats repair-maps repair-picture \
         repair-early repair-ci-function repair-signoff
@@ -30,7 +30,7 @@ REPAIR_SPARE_PREFIX := spare_
 # folders and spares
 REPAIR_BUILD_VARS = PNR_DIR=$(REPAIR_PNR) SYNTH_DIR=$(REPAIR_SYNTH) RTL_FILELIST=$(REPAIR_LIST) \
                     SPARE_PITCH=$(REPAIR_SPARE_PITCH) SPARE_PREFIX=$(REPAIR_SPARE_PREFIX) \
-                    EDGE_KEEPOUTS_FROM=$(REPAIR_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=respin/edge_eco.tcl
+                    EDGE_KEEPOUTS_FROM=$(REPAIR_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=repair/edge_eco.tcl
 
 # The checks: release 1.0's targets on the block, with the repaired
 # benches and release 1.2's full-load case, building nothing
@@ -59,6 +59,24 @@ $(REPAIR_LIST): $(REPAIR_DIR)/sources.stamp
 	sed 's|^rtl/|$(REPAIR_DIR)/rtl/|' $(REPAIR_DIR)/rtl/files.f > $@
 
 repair-sources: $(REPAIR_LIST)
+
+# Release 2.0's twice-patched RTL and model with the repaired benches, on
+# which the repair's bench tests must fail
+REPAIR_BASE_DIR     := $(REPAIR_DIR)/base
+REPAIR_BASE_PATCHES := $(filter-out repair/rtl.patch repair/model.patch,$(REPAIR_PATCHES))
+
+$(REPAIR_BASE_DIR)/sources.stamp: FORCE
+	$(call stamp,$(wildcard rtl/* tb/* model/*) $(REPAIR_BASE_PATCHES),)
+
+$(REPAIR_BASE_DIR)/rtl.f: $(REPAIR_BASE_DIR)/sources.stamp
+	rm -rf $(REPAIR_BASE_DIR)/rtl $(REPAIR_BASE_DIR)/tb $(REPAIR_BASE_DIR)/model
+	cp -r rtl tb model $(REPAIR_BASE_DIR)/
+	for patch in $(REPAIR_BASE_PATCHES); do \
+	  patch -d $(REPAIR_BASE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	sed 's|^rtl/|$(REPAIR_BASE_DIR)/rtl/|' $(REPAIR_BASE_DIR)/rtl/files.f > $@
+
+repair-base-sources: $(REPAIR_BASE_DIR)/rtl.f
 
 # ------------------------------------------------------------------
 # Synthesis and layout
@@ -142,3 +160,4 @@ repair-signoff: repair repair-views
 	$(MAKE) --no-print-directory repair-xcheck repair-xcheck-netlist repair-scan-sim repair-equivalence \
 	  repair-power repair-power-units repair-clock-report repair-cell-stats repair-check-floorplan \
 	  repair-abstract
+include repair/stress/stress.mk

@@ -84,18 +84,20 @@ to     = ["u_rst_fabric.stage_1", "u_rst_fabric.stage_2"]
 modes  = ["func"]
 reason = "fabric reset pin, asserted asynchronously and released through two stages"
 
-# The core halves of the configuration FIFOs are reset from the core
-# domain and the fabric halves from the fabric domain, so no crossing of
-# either reset reaches a FIFO pointer. The fabric side takes the core reset
-# indication through u_core_held_sync, so its registers change only at
-# clk_fabric edges.
+# A core reset reaches the fabric domain only through u_core_reset_fabric
+# and u_core_held_sync, and a fabric reset the core domain only through
+# u_fabric_reset_core. The levels of the reset handshake, the fabric side's
+# hold and the core half's response pointer reset, each cross through a
+# synchronizer of their own. No FIFO pointer takes a reset of the other
+# domain.
 [[crossing]]
 scheme = "reset"
-from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_held_sync.stage_2"]
+from   = ["u_rst_core.stage_2", "u_rst_fabric.stage_2", "u_cfg.u_core_held_sync.stage_2",
+          "u_cfg.response_write_reset"]
 to     = ["u_cfg.u_core_reset_fabric.stage_1", "u_cfg.u_core_reset_fabric.stage_2",
           "u_cfg.u_fabric_reset_core.stage_1", "u_cfg.u_fabric_reset_core.stage_2",
-          "u_cfg.u_acknowledge_sync.stage_1"]
-reason = "each domain's synchronized reset reaches the other domain only through a reset synchronizer there, and the fabric side's hold returns to the core through a synchronizer as the acknowledge"
+          "u_cfg.u_acknowledge_sync.stage_1", "u_cfg.u_response_held_sync.stage_1"]
+reason = "each domain's synchronized reset reaches the other domain only through a reset synchronizer there, and the levels of the reset handshake cross through a synchronizer each"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,7 +108,8 @@ reason = "Gray-coded FIFO pointers, one bit changes a step"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.u_command_fifo.g_entry[*].word"]
-to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last"]
+to     = ["u_cfg.u_parser.beat_data", "u_cfg.u_parser.beat_last", "u_cfg.u_parser.beat_valid",
+          "u_cfg.u_parser.skipping"]
 reason = "command FIFO words, read only after the synchronized write pointer shows them written"
 
 [[crossing]]
@@ -119,15 +122,15 @@ reason = "response FIFO words, read only after the synchronized write pointer sh
 # Goals
 # ------------------------------------------------------------------
 
-# Derived in the block specification's section on release 2.0, before the
-# first whole run. power_mw is the full-load target of 76.63 mW of standard
-# cells (release 1.2's 75.13 mW plus 2%) scaled by the sign-off command's
-# reading of release 1.2 (73.76 against 75.13 mW), with release 1.2's
-# 45.38 mW of SRAM. The skew bounds are release 1.0's 29.9 and 18.5 ps plus
+# Derived in the block specification's section on release 3.0, before the
+# first whole run. power_mw is the full-load target of 76.09 mW of standard
+# cells (release 2.0's 75.34 mW plus 1%) scaled by the sign-off command's
+# reading of release 2.0 (73.99 against 75.34 mW), with release 2.0's
+# 45.39 mW of SRAM. The skew bounds are release 1.0's 29.9 and 18.5 ps plus
 # 5 and 2 ps.
 [[goal]]
 figure = "power_mw"
-max    = 120.61
+max    = 120.12
 
 [[goal]]
 figure = "clock_skew_ns"
@@ -142,9 +145,8 @@ max    = 0.0205
 # ------------------------------------------------------------------
 
 # The draw is over every module, as in release 1.0's run, with nothing
-# kept: the re-spin rebuilds every module of the twice-patched RTL from the
-# sources, so its bench is judged on the whole design and not on the
-# modules that an ECO changed.
+# kept: the re-spin rebuilds every module of the repaired RTL from the
+# sources, so its bench is judged on the whole design.
 
 # ------------------------------------------------------------------
 # Hand-off views
