@@ -31,6 +31,13 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# The routing stage reads the overflow of this last route alone. A route
+# without overflow writes no report and keeps the markers of the first, so
+# both are removed before it.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 check_placement
 check_vt_share
