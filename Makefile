@@ -477,57 +477,34 @@ SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
-# Sign-off checks that need only the sources
+# Sign-off checks of release 1.0's configuration that need only the sources
 ci-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# The test command: unit tests, function checks, the flow at full size with
-# its gates, the early checks on the placed block, the floorplan check and
-# the equivalence of the routed netlist with the RTL. Then, side by side
-# from the twice-patched copies and their synthesis: the release 1.1 ECO,
-# built on the release's routed block, and the release 1.2 ECO, built on
-# release 1.1's; and the release 2.0 re-spin from the RTL through detailed
-# routing, followed by the release 2.1 metal-only ECO on its routed block.
-# Each ECO configuration and the re-spin get their function checks, flow
-# gate, floorplan and scan check and the equivalence proof of the routed
-# netlist, the re-spin and the metal-only ECO the comparison of their
-# abstracts with release 1.0's. Last, the four released layouts are
-# compared with their MD5 sums.
-ci: test ci-function final flow-gate early check-floorplan equivalence-layout test-built
-	$(MAKE) --no-print-directory recovery-synth
-	$(MAKE) --no-print-directory -j2 ci-eco-chain ci-respin-chain
-	$(MAKE) --no-print-directory released-md5
+# The test command: unit tests, then the block of release 3.0 from the RTL
+# through detailed routing with its function checks, flow gate, early
+# checks on the placed block, floorplan and scan check, abstract against
+# release 1.0's, equivalence of the routed netlist with the RTL and the
+# scan shift check. The releases before it are built at the commits that
+# the README names.
+ci: test
+	$(MAKE) --no-print-directory -j1 repair-ci-function repair-flow-gate repair-early repair-check-floorplan \
+	  repair-abstract repair-equivalence repair-scan-sim
 
-.PHONY: ci-eco-chain ci-respin-chain released-md5
-
-# Each chain runs its steps in order, in a make of its own.
-ci-eco-chain:
-	$(MAKE) --no-print-directory -j1 eco-ci-function eco-flow-gate eco-check-floorplan eco-equivalence \
-	  recovery-ci-function recovery-flow-gate recovery-check-floorplan recovery-equivalence
-
-ci-respin-chain:
-	$(MAKE) --no-print-directory -j1 respin-ci-function respin-flow-gate respin-check-floorplan respin-abstract \
-	  respin-equivalence metal-ci-function metal-flow-gate metal-check-floorplan metal-abstract metal-equivalence
+.PHONY: released-md5
 
 # The final DEF of each release, 1.0, 1.1, 1.2 and 2.0, against the MD5
-# sums of its release; RELEASED_ROOT names another build folder to compare.
+# sums of its release; RELEASED_ROOT names the build folder of a checkout
+# that builds them.
 RELEASED_MD5  ?= runs/released.md5
 RELEASED_ROOT ?= $(BUILD)
 
 released-md5:
 	cd $(RELEASED_ROOT) && md5sum --check --strict $(abspath $(RELEASED_MD5))
 
-# The whole sign-off runs of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and the
-# project's own checks on each block, from a clean build
-signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-	$(MAKE) xcheck xcheck-netlist scan-sim equivalence power clock-report
-	$(MAKE) cell-stats CELL_STATS_NETLIST=$(SCANEQ_DIR)/scan/$(DESIGN_TOP).v
-	$(MAKE) eco-signoff
-	$(MAKE) recovery-signoff
-	$(MAKE) respin-signoff
-	$(MAKE) released-md5
-	$(MAKE) metal-signoff
+# The whole sign-off run of release 3.0 and the project's own checks on its
+# block, from a clean build
+signoff: repair-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -622,25 +599,6 @@ endef
 
 $(eval $(call map_rule,density,2_place))
 $(eval $(call map_rule,congestion,4_groute))
-
-# ------------------------------------------------------------------
-# Release 1.1 ECO
-# ------------------------------------------------------------------
-
-include eco/eco.mk
-include eco/recovery/recovery.mk
-
-# ------------------------------------------------------------------
-# Release 2.0 re-spin
-# ------------------------------------------------------------------
-
-include respin/respin.mk
-
-# ------------------------------------------------------------------
-# Release 2.1 metal-only ECO
-# ------------------------------------------------------------------
-
-include eco/metal/metal.mk
 
 # ------------------------------------------------------------------
 # Release 3.0 re-spin with the crossing and capture repairs
