@@ -134,9 +134,14 @@ EDGE_KEEPOUTS       := $(if $(EDGE_KEEPOUTS_FROM),$(PNR_DIR)/edge_keepouts.txt)
 # Steps of a routing ECO inside those keep-outs (flow/edge_eco.tcl), run as
 # stage 5_1_edge between routing and the final stage; none when empty.
 EDGE_ECO            ?=
-ROUTED_STAGE        := $(if $(EDGE_ECO),5_1_edge,5_route)
+EDGE_STAGE          := $(if $(EDGE_ECO),5_1_edge,5_route)
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS EDGE_ECO
+# Clock leaves moved onto clones of their gates (flow/clock_eco.tcl), run as
+# stage 5_2_clock after it; none when empty.
+CLOCK_ECO           ?=
+ROUTED_STAGE        := $(if $(CLOCK_ECO),5_2_clock,$(EDGE_STAGE))
+
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS EDGE_ECO CLOCK_ECO
 export PNR_REPORTS := $(PNR_DIR)/reports
 
 # stage_rule,NAME,SCRIPT,INPUT[,MORE]: stamp and run one layout stage on
@@ -174,6 +179,9 @@ $(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
 $(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb,$(EDGE_KEEPOUTS)))
 ifneq ($(EDGE_ECO),)
 $(eval $(call stage_rule,5_1_edge,flow/edge_eco.tcl,$(PNR_DIR)/5_route.odb,$(EDGE_KEEPOUTS) $(EDGE_ECO)))
+endif
+ifneq ($(CLOCK_ECO),)
+$(eval $(call stage_rule,5_2_clock,flow/clock_eco.tcl,$(PNR_DIR)/$(EDGE_STAGE).odb,$(CLOCK_ECO) tools/eco.tcl))
 endif
 $(eval $(call stage_rule,6_final,flow/final.tcl,$(PNR_DIR)/$(ROUTED_STAGE).odb))
 

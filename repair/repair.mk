@@ -30,7 +30,8 @@ REPAIR_SPARE_PREFIX := spare_
 # folders and spares
 REPAIR_BUILD_VARS = PNR_DIR=$(REPAIR_PNR) SYNTH_DIR=$(REPAIR_SYNTH) RTL_FILELIST=$(REPAIR_LIST) \
                     SPARE_PITCH=$(REPAIR_SPARE_PITCH) SPARE_PREFIX=$(REPAIR_SPARE_PREFIX) \
-                    EDGE_KEEPOUTS_FROM=$(REPAIR_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=repair/edge_eco.tcl
+                    EDGE_KEEPOUTS_FROM=$(REPAIR_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=repair/edge_eco.tcl \
+                    CLOCK_ECO=repair/clock_eco.tcl
 
 # The checks: release 1.0's targets on the block, with the repaired
 # benches and release 1.2's full-load case, building nothing
