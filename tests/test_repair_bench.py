@@ -4,6 +4,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -40,6 +41,7 @@ STATUS = re.compile(r"^SOLVE_STATUS ([0-9a-f]{8}) in core cycle \d+: result (\d+
 # SOLVE_STATUS of the four forms, from the case's plan: commits of delay 42
 # with lag 81 - 42 - 9, then LAG_RANGE with lag 184 and Delta 0
 CAPTURE_EXPECTED = ["0821e0a8", "0821e0a8", "0821e0a8", "180b8cfc"]
+BASE_DELTA = 81
 
 
 def make(*arguments, makefiles=()):
@@ -74,6 +76,20 @@ def passed(code, text):
 
 def failed(code, text):
     return code != 0 and "BENCH FAIL" in text and "BENCH PASS" not in text
+
+
+def changed_copy(name, file, original, replacement):
+    """A copy of the repaired RTL with one exact change, and its file list"""
+    copy = WORK / name
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(REPAIR / "rtl", copy / "rtl")
+    path = copy / "rtl" / file
+    text = path.read_text()
+    assert text.count(original) == 1, (file, original)
+    path.write_text(text.replace(original, replacement))
+    files = (copy / "rtl" / "files.f").read_text()
+    (copy / "rtl.f").write_text(re.sub(r"^rtl/", f"{copy / 'rtl'}/", files, flags=re.M))
+    return copy
 
 
 # ------------------------------------------------------------------
@@ -133,9 +149,25 @@ def test_core_reset_passes_on_repaired_rtl(sources):
     assert passed(code, text), "\n".join(line for line in text.splitlines() if line.startswith(("FAIL", "ERROR")))
     summary = CORE_SUMMARY.search(text)
     assert summary, text[-3000:]
-    assert summary.groups() == ("46", "0")
+    assert summary.groups() == ("48", "0")
     assert len(re.findall(r"^pass core reset .* P2 executed", text, re.M)) == 22
     assert len(re.findall(r"^pass core reset .* of a read of 24 words", text, re.M)) == 24
+    assert len(re.findall(r"^pass core reset of \d+ core cycles with writes of both floors queued: both dropped",
+                          text, re.M)) == 2
+
+
+# Without the drain, the writes that wait behind a full response FIFO are
+# executed once the core leaves reset, and answered.
+def test_core_reset_fails_when_queued_writes_are_kept(sources):
+    copy = changed_copy("kept_queue", "pimc_cfg.sv", ".drain          (core_reset && !command_read_reset),",
+                        ".drain          (1'b0 && !command_read_reset),")
+    code, text = bench(sources, copy, "core_reset_host")
+    assert failed(code, text), text[-3000:]
+    assert len(re.findall(r"^FAIL core reset of \d+ core cycles with writes of both floors queued", text, re.M)) == 2
+    assert re.search(r"^ERROR core reset of 40 core cycles with writes of both floors queued: CORR_FLOOR and NORM_FLOOR "
+                     r"read 3c5a96e1 and 6b2d0f4e after the core reset", text, re.M), text[-3000:]
+    assert re.search(r"queued: response beat \d+ answers the queued write of CORR_FLOOR", text), text[-3000:]
+    assert re.search(r"^ERROR 2 of 48 core reset rounds failed$", text, re.M), text[-3000:]
 
 
 # cfg_in_tready falls 200 ps before the edge that offers the last beat of
@@ -175,6 +207,20 @@ def test_capture_fails_on_twice_patched_rtl(sources):
     assert all(status[0] != expected for status, expected in zip(statuses, CAPTURE_EXPECTED))
     assert int(statuses[3][2]) != 184 and int(statuses[3][4]) == 0
     assert len(re.findall(r"^ERROR cfg\.mem line \d+: cfg_out expected", text, re.M)) == 4
+
+
+# With the index gate always open, every entry takes the index of the
+# sample at the write stage in every cycle, whatever its branch, so the
+# captures after the enables start from a wrong m0.
+def test_capture_fails_with_index_loaded_every_cycle(sources):
+    copy = changed_copy("open_index", "pimc_rx.sv", ".enable    (write_index | reset),",
+                        ".enable    (write_index | 1'b1),")
+    code, text = bench(sources, copy, "capture_enable")
+    assert failed(code, text), text[-3000:]
+    statuses = STATUS.findall(text)
+    assert len(statuses) == len(CAPTURE_EXPECTED), text[-3000:]
+    assert all(status[0] != expected for status, expected in zip(statuses[:3], CAPTURE_EXPECTED))
+    assert all(int(status[4]) != BASE_DELTA for status in statuses[:3])
 
 
 # ------------------------------------------------------------------
