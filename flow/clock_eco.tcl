@@ -29,6 +29,9 @@ if {![info exists clock_eco_resizes] || [llength $clock_eco_resizes] == 0} {
     error "clock ECO: no buffers in $::env(CLOCK_ECO)"
 }
 
+# Fill comes out before the edit, so that a resized cell can be legalized,
+# and goes back in once the nets are routed.
+remove_fillers
 open_edit_session
 
 foreach resize $clock_eco_resizes {
@@ -52,6 +55,10 @@ puts "clock ECO: routed $routed"
 set left [mend_routing]
 puts "clock ECO: $left router markers left"
 if {$left > 0} { error "clock ECO: $left router markers left" }
+
+filler_placement $fill_cells
+global_connect
+check_placement
 
 # ------------------------------------------------------------------
 # Reports
