@@ -446,3 +446,37 @@ Timing                 Setup at SS of ``u_bulk.u_gate_input``'s enable -73.6 ps;
 The SPEF, netlists and SDC of release 2.1 come from ``make metal-views``. A
 top closed with release 2.0's views must be timed again with release 2.1's;
 its routing against the abstract needs no change.
+
+13. Release 3.0
+===============
+
+Release 3.0 is a re-spin of release 2.0's function with three repairs: the
+configuration FIFOs across a fabric reset, the configuration port across a
+core reset, and the start of the residual capture (block specification,
+section 14). It takes the place of release 2.0 in the next revision of the
+chip. Release 2.1's change of the TX input gate is not in it. What changes
+for the chip against release 2.0 is listed below.
+
+=====================  ========================================================================
+Item                   Change
+=====================  ========================================================================
+Function and ports     No port is added or changed. ``cfg_in_tready`` falls after the second
+                       or third ``clk_fabric`` edge after ``rst_core_n`` is asserted, where
+                       it fell at once, and changes only at ``clk_fabric`` edges; a packet
+                       that starts after the core reset is executed, even when its first
+                       beat is taken before ``cfg_in_tready`` falls (interface
+                       specification, section 5.2)
+Pins and outline       None. The abstract LEF (``views/repair/pimc.lef``) is equal, byte for
+                       byte, to release 1.0's
+Masks                  Every layer: the block is built afresh from the RTL
+Netlist                35 registers more in ``u_cfg`` and ``u_rx`` and four clock gates in
+                       ``u_rx``; spare islands as in release 2.0
+Scan                   16 chains of 1,192 or 1,193 flops, 19,083 in all, rebuilt by the flow;
+                       the chain file is ``build/repair/pnr/scan_chains.txt``
+Liberty                Rebuilt from the release 3.0 layout, one session a corner
+                       (``views/repair/pimc_*.lib``)
+=====================  ========================================================================
+
+The SPEF, netlists and SDC of release 3.0 come from ``make repair-views``.
+A top closed with release 2.0's views must be timed again with release
+3.0's; its routing against the abstract needs no change.

@@ -1446,12 +1446,13 @@ a disable or a core reset.         entry with no TX sample since core reset
                                    is not tapped.
 =================================  ==========================================  ===============
 
-The patch adds 29 registers and 4 clock gates. In ``u_cfg`` these are two
-synchronizer stages, the start flag of each command FIFO entry, a copy of
-the synchronized write pointer one cycle later, the drop flag of the parser
-and one more FIFO reset register, less the fabric's discard flag. In
-``u_rx`` they are the flag of each estimate buffer entry, whose index has a
-clock gate of its own. Synthesis runs
+The patch adds 35 registers and 4 clock gates. In ``u_cfg`` these are the
+two stages of each of the handshake's new synchronizers, the start flag of
+each command FIFO entry, a copy of the synchronized write pointer one cycle
+later, the drop flag of the parser, two more FIFO reset registers and the
+5-bit guard of the reset request in place of its flag, less the fabric's
+discard flag. In ``u_rx`` they are the flag of each estimate buffer entry,
+whose index has a clock gate of its own. Synthesis runs
 the release's script with its options. The testbench is release 1.2's with
 one more patch, whose tests of the three faults fail on release 2.0's RTL.
 

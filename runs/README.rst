@@ -20,9 +20,12 @@ The pictures in this folder are of the block of runs 13 and 14:
 release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
 (``make recovery-picture``) those that the ECO of release 1.2 added, on the
 block of runs 18 and 19. ``pimc_respin.png`` (``make respin-picture``)
-marks the spare cells of release 2.0 on the block of runs 25 and 26. Runs
+marks the spare cells of release 2.0 on the block of runs 25 and 26, and
+``pimc_repair.png`` (``make repair-picture``) those of release 3.0 on the
+block of run 36. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's and runs 20 to 26 of the re-spin's; the cell count and area are
+second's, runs 20 to 26 of the re-spin's and runs 31 to 36 of release
+3.0's; the cell count and area are
 the sign-off command's, spares included.
 
 .. list-table::
@@ -388,3 +391,87 @@ the sign-off command's, spares included.
      - -
      - -
      - ``16_release21.rst``
+   * - 30
+     - ce7946e
+     - 3
+     - releases 1.0 to 2.1 rebuilt, five MD5 sums equal; crossings check with the narrowed reset entry passed on all five
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 31
+     - be7af26
+     - 3
+     - release 3.0, first form: routed, flow gate pass; abstract off by one line end
+     - +5.35
+     - 0
+     - +9.24
+     - 0
+     - 0
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 32
+     - f49c4bf
+     - 3
+     - release 3.0, reworked RTL: stale overflow marker, then edge ECO steps in four rounds; abstract equal
+     - +3.20
+     - 0
+     - +9.88
+     - 0
+     - 0
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 33
+     - d9f2c6c
+     - 3
+     - release 3.0 whole sign-off run, recorded: SIGNOFF FAIL, goals of register and port skew
+     - +8.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 97,642
+     - 15,462
+     - ``17_release30.rst``
+   * - 34
+     - d9f2c6c
+     - 3
+     - ``make ci`` from a clean clone at THREADS=4 beside run 33: passed in 1,939 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 35
+     - 81f7c13
+     - 3
+     - release 3.0 whole sign-off run after the clock ECO, stopped: LVS, no fill
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 36
+     - e06d37c
+     - 3
+     - release 3.0 whole sign-off run, recorded: SIGNOFF PASS, 29 checks
+     - +8.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 97,642
+     - 15,462
+     - ``17_release30.rst``

@@ -67,6 +67,23 @@ pimc-recovery,setup_slack_ns,0.011992
 pimc-recovery,synth_cells,83190
 pimc-recovery,timed_endpoints,77918
 pimc-recovery,wire_length_um,712554
+pimc-repair,bench_cycles,62362
+pimc-repair,bench_rx_samples_per_cycle,1
+pimc-repair,bench_window_end_ns,30210.3
+pimc-repair,bench_window_start_ns,1703.14
+pimc-repair,cell_area_um2,15462.1
+pimc-repair,core_area_um2,47709.4
+pimc-repair,die_area_um2,49734.5
+pimc-repair,excepted_endpoints,270
+pimc-repair,exceptions,14
+pimc-repair,hold_slack_ns,0.008791
+pimc-repair,max_delays_ns,0.678
+pimc-repair,period_ns,0.678168
+pimc-repair,power_mw,119.795
+pimc-repair,setup_slack_ns,0.008091
+pimc-repair,synth_cells,86301
+pimc-repair,timed_endpoints,78066
+pimc-repair,wire_length_um,711356
 pimc-respin,bench_cycles,62362
 pimc-respin,bench_rx_samples_per_cycle,1
 pimc-respin,bench_window_end_ns,30210.3
