@@ -617,7 +617,7 @@ The review found no fault in the residual capture repair. It checked by
 hand that the index is kept through a disable, that the flag of an entry
 follows the pairing rule of section 2.2, that every valid of the pipeline
 is reset by a core reset and that a solve with B = 0 after a core reset
-starts exactly at m0, and the bench test ``capture_enable`` passes its four
+starts exactly at m0, and the bench test ``capture_enable`` passes its
 forms. The stated fall of ``cfg_in_tready`` after the second or third
 ``clk_fabric`` edge held in every round of the stress bench, with and
 without delays. The netlists and test mode followed by a core reset alone

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================================
-Runs 30 to 36: release 3.0, the crossing and capture repairs
+Runs 30 to 37: release 3.0, the crossing and capture repairs
 ============================================================
 
 Release 3.0 repairs three faults of the frozen RTL that releases 1.0 to 2.1
@@ -154,7 +154,10 @@ hold by 22 ps; it was dropped. The same run left two mutants alive in the
 new logic: the parser's drain stuck off (25) and the index gate always open
 (106). The bench gained a core reset round with whole packets waiting in
 the command FIFO, which catches the first; ``capture_enable`` catches the
-second when it is rendered in the source.
+second when it is rendered in the source on branch 0's entry. Run 36 left
+mutant 106, on branch 2's entry, alive; after it the case ``capture_enable``
+gained a fifth solve, of branch 2, which fails on that mutant. No sign-off
+run has used the longer case.
 
 Run 35, of commit 81f7c13, was stopped after LVS failed::
 
@@ -228,8 +231,10 @@ Run  Commit   What
               passed in 1,939 s.
 35   81f7c13  Whole sign-off run after the clock ECO, stopped on LVS (no fill).
 36   e06d37c  Whole sign-off run: SIGNOFF PASS, 29 checks passed.
+37   e06d37c  ``make repair`` from a clean clone with an empty build folder:
+              final DEF MD5 159ca000cc239c00cd161b2dad69636f, as run 36's.
 ===  =======  ===============================================================
 
 Not run: a release run with ``--release`` from a clean clone, and CI after
-the clock ECO stage. Test mode followed by a core reset alone was not
+the clock ECO stage (run 37 built the layout alone from a clean clone). Test mode followed by a core reset alone was not
 examined by the review.

@@ -24,7 +24,7 @@ marks the spare cells of release 2.0 on the block of runs 25 and 26, and
 ``pimc_repair.png`` (``make repair-picture``) those of release 3.0 on the
 block of run 36. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's, runs 20 to 26 of the re-spin's and runs 31 to 36 of release
+second's, runs 20 to 26 of the re-spin's and runs 31 to 37 of release
 3.0's; the cell count and area are
 the sign-off command's, spares included.
 
@@ -474,4 +474,16 @@ the sign-off command's, spares included.
      - 0
      - 97,642
      - 15,462
+     - ``17_release30.rst``
+   * - 37
+     - e06d37c
+     - 3
+     - ``make repair`` from a clean clone: final DEF equal to run 36's (MD5 159ca000cc239c00cd161b2dad69636f)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
      - ``17_release30.rst``

@@ -38,9 +38,11 @@ CORE_SUMMARY = re.compile(r"^case core_reset_host: \d+ core cycles, (\d+) core r
 STATUS = re.compile(r"^SOLVE_STATUS ([0-9a-f]{8}) in core cycle \d+: result (\d+), stop \d+, terms \d+, lag (\d+), "
                     r"delay (\d+), branch \d+, Delta (\d+)$", re.M)
 
-# SOLVE_STATUS of the four forms, from the case's plan: commits of delay 42
-# with lag 81 - 42 - 9, then LAG_RANGE with lag 184 and Delta 0
-CAPTURE_EXPECTED = ["0821e0a8", "0821e0a8", "0821e0a8", "180b8cfc"]
+# SOLVE_STATUS of the five forms, from the case's plan: commits of delay 42
+# with lag 81 - 42 - 9, LAG_RANGE with lag 184 and Delta 0, and a commit of
+# delay 42 on branch 2
+CAPTURE_EXPECTED = ["0821e0a8", "0821e0a8", "0821e0a8", "180b8cfc", "0821e0aa"]
+CAPTURE_DELTAS = [81, 81, 81, 0, 81]
 BASE_DELTA = 81
 
 
@@ -192,20 +194,23 @@ def test_capture_passes_on_repaired_rtl(sources):
     assert passed(code, text), text[-3000:]
     statuses = STATUS.findall(text)
     assert [status[0] for status in statuses] == CAPTURE_EXPECTED
-    assert [int(status[4]) for status in statuses] == [81, 81, 81, 0]
+    assert [int(status[4]) for status in statuses] == CAPTURE_DELTAS
 
 
 # With the entry's index zeroed at the disable, the first RX samples after
 # the enable start the capture with Delta (0 - m0) mod 1024, and after a core
-# reset a sample with no TX sample behind it starts it.
+# reset a sample with no TX sample behind it starts it. Form 5 disables no
+# branch and starts its capture well after branch 2's first TX sample, so it
+# passes.
 def test_capture_fails_on_twice_patched_rtl(sources):
     code, text = bench(sources, BASE, "capture_enable")
     assert failed(code, text), text[-3000:]
     statuses = STATUS.findall(text)
-    assert len(statuses) == 4, text[-3000:]
+    assert len(statuses) == len(CAPTURE_EXPECTED), text[-3000:]
     assert [int(status[4]) for status in statuses[:3]] == [711, 705, 711]
-    assert all(status[0] != expected for status, expected in zip(statuses, CAPTURE_EXPECTED))
+    assert all(status[0] != expected for status, expected in zip(statuses[:4], CAPTURE_EXPECTED))
     assert int(statuses[3][2]) != 184 and int(statuses[3][4]) == 0
+    assert statuses[4][0] == CAPTURE_EXPECTED[4]
     assert len(re.findall(r"^ERROR cfg\.mem line \d+: cfg_out expected", text, re.M)) == 4
 
 
@@ -221,6 +226,22 @@ def test_capture_fails_with_index_loaded_every_cycle(sources):
     assert len(statuses) == len(CAPTURE_EXPECTED), text[-3000:]
     assert all(status[0] != expected for status, expected in zip(statuses[:3], CAPTURE_EXPECTED))
     assert all(int(status[4]) != BASE_DELTA for status in statuses[:3])
+
+
+# With the index gate of entry 2 always open, that entry takes the index of
+# the branch 0 sample written just before each RX sample of branch 2. Branch
+# 0 counts 400 samples ahead of branch 2 in form 5, so the capture starts
+# with the first tapped residual and a Delta near 400.
+def test_capture_fails_with_branch_2_index_loaded_every_cycle(sources):
+    copy = changed_copy("open_index_2", "pimc_rx.sv", ".enable    (write_index | reset),",
+                        ".enable    (write_index | (b == 2 ? 1'b1 : reset)),")
+    code, text = bench(sources, copy, "capture_enable")
+    assert failed(code, text), text[-3000:]
+    statuses = STATUS.findall(text)
+    assert len(statuses) == len(CAPTURE_EXPECTED), text[-3000:]
+    assert [status[0] for status in statuses[:4]] == CAPTURE_EXPECTED[:4]
+    assert statuses[4][0] != CAPTURE_EXPECTED[4] and int(statuses[4][4]) != BASE_DELTA
+    assert len(re.findall(r"^ERROR cfg\.mem line \d+: cfg_out expected", text, re.M)) == 1
 
 
 # ------------------------------------------------------------------

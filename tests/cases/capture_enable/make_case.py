@@ -54,12 +54,14 @@ LATE_WAIT     = 6
 IDLE_TX_STOP  = 100
 IDLE_ENABLED  = 1200
 FRESH_TX_GAP  = 400
+LEAD_SAMPLES  = 400
 SOLVE_WAIT    = 41000
 
 PIM_DELAY     = 42
 BASE          = 81
 TERM_LIMIT    = 1
 FRESH_LAG     = 184
+LATE_BRANCH   = 2
 
 # Terms 0 and 6 (|x|^2, window lags 0 and 2, aligned) in Q2.12
 PIM_TERMS = ((1, 2048, 1229), (3, -901, 1065))
@@ -205,9 +207,9 @@ def expect_solve(case, capture, expected, text):
     case.run_to(capture + SOLVE_WAIT + 600)
 
 
-def committed_42():
+def committed_42(branch=0):
     lag = BASE - PIM_DELAY - 9
-    return status_word(RESULT_COMMITTED, lag, PIM_DELAY, terms=1)
+    return status_word(RESULT_COMMITTED, lag, PIM_DELAY, terms=1, branch=branch)
 
 
 def form_reenabled(case, start):
@@ -282,12 +284,42 @@ def form_fresh(case, start):
                  "B = 0 after a core reset, the first TX sample of branch 0 well after the capture strobe")
 
 
+def form_lagging(case, start):
+    late = LATE_BRANCH
+    case.tx_off.add(late)
+    case.op(OP_WAIT, start + SCRIPT_START)
+    case.write(REG_ENABLE, 0xF & ~(1 << late))
+    case.op(OP_DEADLINE, start + FIRST_STROBE - 20)
+    case.run_to(start + FIRST_STROBE)
+    case.strobe("form 5: strobe: every branch but branch %d enabled" % late)
+
+    # The other branches count LEAD_SAMPLES samples ahead of the late one, so
+    # an index taken from one of their samples would move Delta.
+    enabled = start + FIRST_STROBE + BRANCHES * LEAD_SAMPLES
+    case.op(OP_WAIT, enabled - STROBE_MARGIN)
+    case.write(REG_ENABLE, 0xF)
+    case.op(OP_DEADLINE, enabled - 10)
+    case.run_to(enabled)
+    case.strobe("form 5: strobe: branch %d enabled, %d samples after the others" % (late, LEAD_SAMPLES))
+    case.tx_off.discard(late)
+    case.events.append((case.now, "form 5: first TX sample of branch %d since the core reset" % late))
+
+    case.op(OP_WAIT, enabled + 1)
+    case.write(REG_SOLVE, solve_word(late, BASE, TERM_LIMIT))
+    capture = enabled + STROBE_MARGIN
+    case.op(OP_DEADLINE, capture - 10)
+    case.run_to(capture)
+    case.strobe("form 5: strobe: capture of branch %d started (B = %d, K = %d)" % (late, BASE, TERM_LIMIT))
+    expect_solve(case, capture, committed_42(late),
+                 "branch %d with its sample index %d behind the other branches" % (late, LEAD_SAMPLES))
+
+
 # ---------------------------------------------------------------------------
 # Receive channel
 # ---------------------------------------------------------------------------
 
-def branch_tx(case, start):
-    """Cycles and words of the TX samples of branch 0 from a form's core reset to the next one"""
+def branch_tx(case, start, solved):
+    """Cycles and words of the TX samples of a branch from a form's core reset to the next one"""
     times, words = [], []
     cycle = start
     while case.lines[cycle][0] == 0:
@@ -296,24 +328,25 @@ def branch_tx(case, start):
         rst_n, strobe, valid, branch, data = case.lines[index]
         if rst_n == 0:
             break
-        if valid and branch == 0:
+        if valid and branch == solved:
             times.append(index)
             words.append(data)
     return times, words
 
 
-def receive(case, starts):
+def receive(case, starts, solved):
     """RX of every branch, RX_OFFSET cycles behind the TX interleave
 
-    The RX sample of branch 0 carries a term of the TX sample that its
-    pairing m* (block specification 2.2) gives: two terms at a delay of
-    PIM_DELAY samples in forms 1 to 3, and in form 4 the term of the sample
-    FRESH_LAG + 8 after m*, so that the lag search finds FRESH_LAG when the
-    capture starts with the pairing m0. Samples are counted from each core
-    reset, as the block counts them.
+    The RX sample of the solved branch carries a term of the TX sample that
+    its pairing m* (block specification 2.2) gives: two terms at a delay of
+    PIM_DELAY samples in forms 1 to 3 and 5, and in form 4 the term of the
+    sample FRESH_LAG + 8 after m*, so that the lag search finds FRESH_LAG
+    when the capture starts with the pairing m0. Samples are counted from
+    each core reset, as the block counts them, and the solved branch carries
+    no TX sample while it is disabled.
     """
     noise = random.Random(SEED + 1)
-    tx = [branch_tx(case, start) for start in starts]
+    tx = [branch_tx(case, start, branch) for start, branch in zip(starts, solved)]
     rx = []
     for cycle in range(case.now):
         earlier = cycle - RX_OFFSET
@@ -321,9 +354,9 @@ def receive(case, starts):
             rx.append((0, 0, 0))
             continue
         rx_branch = earlier % BRANCHES
+        form = bisect.bisect_right(starts, cycle)
         value = (0, 0)
-        if rx_branch == 0:
-            form = bisect.bisect_right(starts, cycle)
+        if rx_branch == solved[form - 1]:
             times, words = tx[form - 1]
             pairing = bisect.bisect_right(times, cycle + 1 - L_EST) - 1
             value = channel(form, words, pairing)
@@ -355,13 +388,13 @@ def channel(form, words, pairing):
 def build():
     case = Case()
     starts = []
-    builders = (form_reenabled, form_late, form_idle, form_fresh)
-    for number, builder in enumerate(builders, 1):
+    builders = ((form_reenabled, 0), (form_late, 0), (form_idle, 0), (form_fresh, 0), (form_lagging, LATE_BRANCH))
+    for number, (builder, branch) in enumerate(builders, 1):
         starts.append(case.now)
         case.core_reset("form %d: core reset" % number)
         builder(case, starts[-1])
     case.op(OP_END)
-    rx = receive(case, starts)
+    rx = receive(case, starts, [branch for builder, branch in builders])
 
     stim = []
     for (rst_n, strobe, valid, branch, data), (rx_valid, rx_branch, rx_data) in zip(case.lines, rx):

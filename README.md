@@ -17,7 +17,8 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 run of release 3.0 (run 36, commit e06d37c, on the session's build) gave
 SIGNOFF PASS with 29 checks passed, and the project's own checks passed on
 the same block. The release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, has not been run yet. Release 3.0 repairs three
+from a clean checkout, has not been run yet; `make repair` from a clean
+clone rebuilt the final DEF bit for bit (run 37). Release 3.0 repairs three
 faults that releases 1.0 to 2.1 carry: a fabric reset could write bits that
 the host never sent into a register, a core reset changed `cfg_in_tready`
 and the fabric side's registers at a time unrelated to `clk_fabric`, and
@@ -30,7 +31,7 @@ Release 2.1's change of the TX input gate is not in it: its enable misses
 setup at SS, and its mend needs an RTL change of its own.
 
 The three faults and their repairs are in section 14 of the block
-specification and in the run record *Runs 30 to 36*; the changes for the
+specification and in the run record *Runs 30 to 37*; the changes for the
 chip are in the integration notes and the release notes in `doc/`.
 
 The releases, each built by its make target at the commit named:
@@ -132,8 +133,12 @@ Release 3.0 has these known weaknesses:
 - The sign-off mutant check caught 27 of 30 and 18 of 20 (run 36). The
   survivors are 10, 17 and 28 of the whole draw and 92 and 106 of the
   control draw. Mutant 106 holds open the index gate of branch 2's estimate
-  buffer entry: the bench test `capture_enable` solves branch 0, so it
-  catches the same change on branch 0's entry but not on branch 2's.
+  buffer entry, which the four solves of branch 0 in `capture_enable` did
+  not see. After run 36 the case gained a fifth solve, of branch 2 enabled
+  400 samples after the others, which fails on that mutant
+  (`tests/test_repair_bench.py`); the sign-off's bench and mutant checks
+  have not been run with it. The same change on the entries of branches 1
+  and 3 is still not caught.
 
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
