@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ============================================================
-Runs 30 to 37: release 3.0, the crossing and capture repairs
+Runs 30 to 39: release 3.0, the crossing and capture repairs
 ============================================================
 
 Release 3.0 repairs three faults of the frozen RTL that releases 1.0 to 2.1
@@ -156,8 +156,10 @@ new logic: the parser's drain stuck off (25) and the index gate always open
 the command FIFO, which catches the first; ``capture_enable`` catches the
 second when it is rendered in the source on branch 0's entry. Run 36 left
 mutant 106, on branch 2's entry, alive; after it the case ``capture_enable``
-gained a fifth solve, of branch 2, which fails on that mutant. No sign-off
-run has used the longer case.
+gained a fifth solve, of branch 2, which fails on that mutant. Run 38 ran
+the sign-off's bench, coverage, gate-level and mutant checks with the
+longer case: all passed, and the mutants caught were 27 of 30 and 19 of
+20, mutant 106 among them.
 
 Run 35, of commit 81f7c13, was stopped after LVS failed::
 
@@ -233,6 +235,11 @@ Run  Commit   What
 36   e06d37c  Whole sign-off run: SIGNOFF PASS, 29 checks passed.
 37   e06d37c  ``make repair`` from a clean clone with an empty build folder:
               final DEF MD5 159ca000cc239c00cd161b2dad69636f, as run 36's.
+38   5bcf58f  ``signoff run --only bench,coverage,mutants,gatesim`` with the
+              five-solve ``capture_enable``: bench 16 of 16, coverage, gatesim 24 of 24 and mutants passed;
+              mutants caught 27 of 30 and 19 of 20, 106 among them.
+39   5bcf58f  ``make final``: release 1.0's final DEF equal to its released MD5
+              sum aa80dbbc1d37dcf27db8ebea57149f15 after the flow's changes.
 ===  =======  ===============================================================
 
 Not run: a release run with ``--release`` from a clean clone, and CI after

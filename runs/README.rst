@@ -24,7 +24,7 @@ marks the spare cells of release 2.0 on the block of runs 25 and 26, and
 ``pimc_repair.png`` (``make repair-picture``) those of release 3.0 on the
 block of run 36. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's, runs 20 to 26 of the re-spin's and runs 31 to 37 of release
+second's, runs 20 to 26 of the re-spin's and runs 31 to 39 of release
 3.0's; the cell count and area are
 the sign-off command's, spares included.
 
@@ -484,6 +484,30 @@ the sign-off command's, spares included.
      - -
      - 0
      - 0
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 38
+     - 5bcf58f
+     - 3
+     - sign-off bench, coverage, gate-level and mutant checks with the five-solve capture case: all passed, mutants 27/30 and 19/20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``17_release30.rst``
+   * - 39
+     - 5bcf58f
+     - 3
+     - ``make final``: release 1.0 rebuilt, final DEF equal to its released MD5 sum
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - -
      - ``17_release30.rst``

@@ -31,14 +31,14 @@ Release 2.1's change of the TX input gate is not in it: its enable misses
 setup at SS, and its mend needs an RTL change of its own.
 
 The three faults and their repairs are in section 14 of the block
-specification and in the run record *Runs 30 to 37*; the changes for the
+specification and in the run record *Runs 30 to 39*; the changes for the
 chip are in the integration notes and the release notes in `doc/`.
 
 The releases, each built by its make target at the commit named:
 
 | Release | Commit | Built by | Final DEF MD5 |
 |---|---|---|---|
-| 1.0 | 6e8eded | `make final`, at this and every later commit | aa80dbbc1d37dcf27db8ebea57149f15 |
+| 1.0 | 6e8eded | `make final`, at every later commit (run 39 rebuilt it at 5bcf58f) | aa80dbbc1d37dcf27db8ebea57149f15 |
 | 1.1 | 8a1d1e6 | `make eco`, the first ECO on release 1.0's routed block, at ce7946e | 5a222c35a41fc572cff96cf022a1ab6f |
 | 1.2 | f441bf3 | `make recovery`, the second ECO on release 1.1's routed block, at ce7946e | b4ecf747168606b29769c14b1d7a1d19 |
 | 2.0 | 43e6968 | `make respin`, the re-spin from the twice-patched RTL, at ce7946e | c6e89f6a66496a20d4f0f096a905c202 |
@@ -130,15 +130,14 @@ Release 3.0 has these known weaknesses:
   simulation times, so they hold for zero-delay runs only.
 - The spare flops and clock gates have a clock tree of their own, delayed
   at its head to the main tree's mean arrival, as in release 2.0.
-- The sign-off mutant check caught 27 of 30 and 18 of 20 (run 36). The
-  survivors are 10, 17 and 28 of the whole draw and 92 and 106 of the
-  control draw. Mutant 106 holds open the index gate of branch 2's estimate
+- The sign-off mutant check caught 27 of 30 and 18 of 20 in run 36. Its
+  control survivor 106 held open the index gate of branch 2's estimate
   buffer entry, which the four solves of branch 0 in `capture_enable` did
-  not see. After run 36 the case gained a fifth solve, of branch 2 enabled
-  400 samples after the others, which fails on that mutant
-  (`tests/test_repair_bench.py`); the sign-off's bench and mutant checks
-  have not been run with it. The same change on the entries of branches 1
-  and 3 is still not caught.
+  not see; the case then gained a fifth solve, of branch 2, and run 38
+  (bench, coverage, gate-level and mutant checks of commit 5bcf58f) caught
+  27 of 30 and 19 of 20. The survivors are 10, 17 and 28 of the whole draw
+  and 92 of the control draw, as in earlier releases. The same change on
+  the entries of branches 1 and 3 is not tested.
 
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
