@@ -489,15 +489,15 @@ SIGNOFF_CORES ?= 8
 ci-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-# The test command: unit tests, then the block of release 3.0 from the RTL
+# The test command: unit tests, then the block of release 3.1 from the RTL
 # through detailed routing with its function checks, flow gate, early
 # checks on the placed block, floorplan and scan check, abstract against
 # release 1.0's, equivalence of the routed netlist with the RTL and the
 # scan shift check. The releases before it are built at the commits that
 # the README names.
 ci: test
-	$(MAKE) --no-print-directory -j1 repair-ci-function repair-flow-gate repair-early repair-check-floorplan \
-	  repair-abstract repair-equivalence repair-scan-sim
+	$(MAKE) --no-print-directory -j1 drain-ci-function drain-flow-gate drain-early drain-check-floorplan \
+	  drain-abstract drain-equivalence drain-scan-sim
 
 .PHONY: released-md5
 
@@ -510,9 +510,9 @@ RELEASED_ROOT ?= $(BUILD)
 released-md5:
 	cd $(RELEASED_ROOT) && md5sum --check --strict $(abspath $(RELEASED_MD5))
 
-# The whole sign-off run of release 3.0 and the project's own checks on its
+# The whole sign-off run of release 3.1 and the project's own checks on its
 # block, from a clean build
-signoff: repair-signoff
+signoff: drain-signoff
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -609,7 +609,7 @@ $(eval $(call map_rule,density,2_place))
 $(eval $(call map_rule,congestion,4_groute))
 
 # ------------------------------------------------------------------
-# Release 3.0 re-spin with the crossing and capture repairs
+# Release 3.1 re-spin with the core reset drain repaired
 # ------------------------------------------------------------------
 
-include repair/repair.mk
+include drain/drain.mk

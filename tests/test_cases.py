@@ -57,19 +57,19 @@ def fabric_reset_lengths(folder):
 # Tests
 # ------------------------------------------------------------------
 
-# Release 3.0's crossing tests are built into the bench and have no case files
+# The crossing tests are built into the bench and have no case files
 BUILT_IN_RUNS = {"crossings"}
-REPAIR_DESIGN = ROOT / "repair" / "design.json"
+RELEASE_DESIGN = ROOT / "drain" / "design.json"
 
 
 def test_every_case_is_a_bench_run():
     names = [entry.split("=", 1)[1] for entry in eco_runs() + recovery_runs()]
-    repair = set(bench_runs(REPAIR_DESIGN)) - BUILT_IN_RUNS
-    assert case_folders() == sorted(set(bench_runs()) | set(names) | repair)
+    release = set(bench_runs(RELEASE_DESIGN)) - BUILT_IN_RUNS
+    assert case_folders() == sorted(set(bench_runs()) | set(names) | release)
 
 
-def test_repair_design_keeps_the_run_limit():
-    runs = bench_runs(REPAIR_DESIGN)
+def test_release_design_keeps_the_run_limit():
+    runs = bench_runs(RELEASE_DESIGN)
     assert len(runs) <= MAXIMUM_RUNS
     assert BUILT_IN_RUNS <= set(runs) and "capture_enable" in runs
 
