@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# test_cfg_stress.py    Reset stress of the repaired configuration unit
+# test_cfg_stress.py    Reset stress of the configuration unit
 # ------------------------------------------------------------------
 
 import os
@@ -15,17 +15,23 @@ ROOT = Path(__file__).resolve().parent.parent
 # it is, so that the copies' file lists keep their relative paths.
 BUILD_OPTION = [f"BUILD={Path(os.environ['PIMC_BUILD']).resolve()}"] if "PIMC_BUILD" in os.environ else []
 BUILD = Path(os.environ["PIMC_BUILD"]).resolve() if "PIMC_BUILD" in os.environ else ROOT / "build"
-REPAIR = BUILD / "repair"
-STRESS = REPAIR / "checks" / "stress"
-WORK = REPAIR / "checks" / "tests" / "stress"
+DRAIN = BUILD / "drain"
+STRESS = DRAIN / "checks" / "stress"
+WORK = DRAIN / "checks" / "tests" / "stress"
 
-RUNS = ["zero_1", "zero_2", "zero_3", "short_core", "core_twice", "first_cycle"]
+RUNS = ["zero_1", "zero_2", "zero_3", "short_core", "core_twice", "first_cycle", "queued"]
 SUMMARY = re.compile(r"^rounds (\d+), kinds (\d+) (\d+) (\d+) (\d+) (\d+) (\d+), command words pushed (\d+) and "
                      r"matched (\d+),\nresponse words pushed (\d+), beats taken (\d+), errors (\d+)$", re.M)
 STALE_RESPONSE = re.compile(r"^ERROR [0-9.]+ ns: host took [0-9a-f]{9}, not a pushed response word after position \d+$",
                             re.M)
 NOT_ANSWERED = re.compile(r"^ERROR [0-9.]+ ns: round \d+, .*: quiet write and read not answered", re.M)
 FOREIGN_POP = re.compile(r"^ERROR [0-9.]+ ns: parser popped [0-9a-f]{9}, not a pushed word after position \d+$", re.M)
+QUEUED = re.compile(r"^queued rounds (\d+), response FIFO full in (\d+), whole packets waiting (\d+) and at most (\d+),\n"
+                    r"host inside a packet in (\d+), packets after the resets (\d+), (\d+) before cfg_in_tready fell,\n"
+                    r"core resets of ([0-9.]+) to ([0-9.]+) cycles$", re.M)
+ANSWERED = re.compile(r"^ERROR [0-9.]+ ns: round \d+, .*packets waiting: beat \d+ after the reset was [0-9a-f]{9}, "
+                      r"the reference gives [0-9a-f]{9}$", re.M)
+EXECUTED = re.compile(r"^ERROR [0-9.]+ ns: (CORR|NORM)_FLOOR took [0-9a-f]{8}, sent before the core reset$", re.M)
 
 
 def make(*arguments):
@@ -35,9 +41,9 @@ def make(*arguments):
 
 @pytest.fixture(scope="module")
 def sources():
-    result = make("repair-sources")
+    result = make("drain-sources")
     assert result.returncode == 0, result.stdout + result.stderr
-    return REPAIR / "rtl"
+    return DRAIN / "rtl"
 
 
 def stress(rtl=None, folder=None):
@@ -46,7 +52,7 @@ def stress(rtl=None, folder=None):
     folder = folder or STRESS
     for run in RUNS:
         (folder / f"{run}.log").unlink(missing_ok=True)
-    result = make("repair-cfg-stress", *options)
+    result = make("cfg-stress", *options)
     logs = {run: (folder / f"{run}.log").read_text() for run in RUNS if (folder / f"{run}.log").is_file()}
     assert sorted(logs) == sorted(RUNS), result.stdout + result.stderr
     return result, logs
@@ -61,7 +67,7 @@ def failed(text):
 
 
 def bad_copy(sources, name, source, line, replacement):
-    """The repaired RTL copied with one line of one file replaced"""
+    """Release 3.1's RTL copied with one line of one file replaced"""
     copy = WORK / name
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(sources, copy / "rtl")
@@ -77,10 +83,10 @@ def errors(text):
 
 
 # ------------------------------------------------------------------
-# Repaired RTL
+# Release 3.1
 # ------------------------------------------------------------------
 
-def test_stress_passes_on_repaired_rtl(sources):
+def test_stress_passes_on_release_31(sources):
     result, logs = stress()
     assert result.returncode == 0, result.stdout + result.stderr
     for run, text in logs.items():
@@ -92,8 +98,21 @@ def test_stress_passes_on_repaired_rtl(sources):
     assert summaries["short_core"][:7] == [400, 400, 0, 0, 0, 0, 0]
     assert summaries["core_twice"][:7] == [1000, 0, 0, 0, 0, 1000, 0]
     assert summaries["first_cycle"][0] == 1000 and min(summaries["first_cycle"][1:7]) > 0
+    assert summaries["queued"][:7] == [1000, 1000, 0, 0, 0, 0, 0]
     for run, summary in summaries.items():
         assert summary[7] == summary[8] > 0 and summary[10] > 0 and summary[11] == 0, run
+
+    # Every queued round finds the response FIFO full and about eight whole
+    # packets waiting, and a few packets after the reset are taken before
+    # cfg_in_tready falls
+    queued = QUEUED.search(logs["queued"])
+    assert queued, logs["queued"][-3000:]
+    rounds, full, waiting, most, inside, after, early = (int(value) for value in queued.groups()[:7])
+    shortest, longest = (float(value) for value in queued.groups()[7:])
+    assert rounds == full == 1000
+    assert waiting > 6 * rounds and most >= 14
+    assert inside > 0 and after > 3 * rounds and early > 0
+    assert 3.0 <= shortest < 3.2 and 7.8 < longest <= 8.0
 
     # The delayed runs take both synchronizers from the model
     stress_list = (STRESS / "cfg_sync_stress.f").read_text().split()
@@ -147,3 +166,32 @@ def test_stress_fails_with_reset_in_entry_gate(sources):
     for run in ("zero_1", "zero_2", "zero_3"):
         assert failed(logs[run]), logs[run][-3000:]
         assert FOREIGN_POP.search(logs[run]), errors(logs[run])
+
+
+# Release 3.0 drained only while the synchronized reset was high, one word a
+# cycle, so after a reset of a few cycles the packets that still wait behind
+# a full response FIFO are executed and answered.
+def test_queued_run_fails_on_release_30(sources):
+    result = make("drain-base-sources")
+    assert result.returncode == 0, result.stdout + result.stderr
+    folder = WORK / "release_30"
+    shutil.rmtree(folder, ignore_errors=True)
+    result, logs = stress(DRAIN / "base" / "rtl", folder / "logs")
+    assert result.returncode != 0
+    assert "release_30/logs/queued.log: no pass line" in result.stdout
+    assert failed(logs["queued"]), logs["queued"][-3000:]
+    assert ANSWERED.search(logs["queued"]), errors(logs["queued"])
+    assert EXECUTED.search(logs["queued"]), errors(logs["queued"])
+
+
+# A drain that stops with the reset leaves the same packets to the parser
+def test_queued_run_fails_when_drain_stops_with_reset(sources):
+    copy = bad_copy(sources, "drain_stops_with_reset", "pimc_cfg.sv",
+                    "draining <= core_reset || (draining && !command_drained);",
+                    "draining <= 1'b0;")
+    result, logs = stress(copy / "rtl", copy / "logs")
+    assert result.returncode != 0
+    assert "drain_stops_with_reset/logs/queued.log: no pass line" in result.stdout
+    assert failed(logs["queued"]), logs["queued"][-3000:]
+    assert ANSWERED.search(logs["queued"]), errors(logs["queued"])
+    assert EXECUTED.search(logs["queued"]), errors(logs["queued"])

@@ -10,9 +10,12 @@ module cfg_stress_tb;
   localparam real         FABRIC_PERIOD = 4.06901;
   localparam logic [31:0] CLOSE_BEAT    = 32'hF600_0000;
   localparam logic [31:0] FLOOR_RESET   = 32'd256;
+  localparam logic [31:0] ID_VALUE      = 32'h5049_4D03;
   localparam int          FALL_EDGES    = 3;
   localparam int          QUIET_CYCLES  = 400;
   localparam int          MAX_ERRORS    = 20;
+  localparam int          FIFO_DEPTH    = 16;
+  localparam int          FILL_CYCLES   = 1000;
 
   // Reset kinds
   localparam int CORE_ALONE       = 0;
@@ -165,22 +168,41 @@ module cfg_stress_tb;
   bit both_out  = 1'b0;
   bit both_seen = 1'b0;
 
+  // Armed from a core reset with packets waiting until its check has ended.
+  // Every value numbered below stale_below was sent before the reset.
+  bit stale_armed = 1'b0;
+  int stale_below = 0;
+
   // ------------------------------------------------------------------
   // Host
   // ------------------------------------------------------------------
 
   logic [32:0] host_queue[$];
   logic [32:0] taken[$];
-  bit          take_random  = 1'b1;
-  int          take_percent = 60;
+  bit          take_random    = 1'b1;
+  int          take_percent   = 60;
+  bit          hold_responses = 1'b0;
+  bit          host_in_packet = 1'b0;
+  bit          held_seen      = 1'b0;
+  int          early_starts   = 0;
 
   always @(posedge clk_fabric or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
       cfg_in_tvalid  <= 1'b0;
       cfg_out_tready <= 1'b0;
       host_queue.delete();
+      host_in_packet = 1'b0;
     end else begin
-      if (cfg_in_tvalid && cfg_in_tready) void'(host_queue.pop_front());
+      // In a queued round no packet start may be taken while rst_core_n is
+      // low. Starts taken after it rises, before the fabric side has seen
+      // the reset, are counted.
+      if (cfg_in_tvalid && cfg_in_tready) begin
+        if (stale_armed && !host_in_packet && !rst_core_n) fail("a packet start was taken while rst_core_n was low");
+        if (stale_armed && !host_in_packet && rst_core_n && !held_seen) early_starts++;
+        host_in_packet = !cfg_in_tlast;
+        void'(host_queue.pop_front());
+      end
+      if (dut.core_held === 1'b1) held_seen = 1'b1;
 
       if (host_queue.size() > 0) begin
         cfg_in_tvalid <= 1'b1;
@@ -190,7 +212,7 @@ module cfg_stress_tb;
         cfg_in_tdata  <= $urandom;
       end
 
-      cfg_out_tready <= take_random ? ($urandom_range(99) < take_percent) : 1'b1;
+      cfg_out_tready <= !hold_responses && (take_random ? ($urandom_range(99) < take_percent) : 1'b1);
     end
   end
 
@@ -236,6 +258,8 @@ module cfg_stress_tb;
     if (corr_floor !== FLOOR_RESET && !$isunknown(corr_floor)) begin
       if (!corr_sent.exists(corr_floor))
         fail($sformatf("CORR_FLOOR took %08h, never sent", corr_floor));
+      else if (stale_armed && int'(corr_floor[23:0]) < stale_below)
+        fail($sformatf("CORR_FLOOR took %08h, sent before the core reset", corr_floor));
       else if (int'(corr_floor[23:0]) <= last_corr)
         fail($sformatf("CORR_FLOOR took %08h again or out of order", corr_floor));
       last_corr = corr_floor[23:0];
@@ -246,6 +270,8 @@ module cfg_stress_tb;
     if (norm_floor !== FLOOR_RESET && !$isunknown(norm_floor)) begin
       if (!norm_sent.exists(norm_floor))
         fail($sformatf("NORM_FLOOR took %08h, never sent", norm_floor));
+      else if (stale_armed && int'(norm_floor[23:0]) < stale_below)
+        fail($sformatf("NORM_FLOOR took %08h, sent before the core reset", norm_floor));
       else if (int'(norm_floor[23:0]) <= last_norm)
         fail($sformatf("NORM_FLOOR took %08h again or out of order", norm_floor));
       last_norm = norm_floor[23:0];
@@ -323,8 +349,12 @@ module cfg_stress_tb;
   // Changes only at fabric edges or with the fabric reset
   realtime last_fabric_edge = -1.0;
   realtime last_fabric_fall = -1.0;
+  int      fabric_edges     = 0;
 
-  always @(posedge clk_fabric) last_fabric_edge = $realtime;
+  always @(posedge clk_fabric) begin
+    last_fabric_edge = $realtime;
+    fabric_edges++;
+  end
   always @(negedge rst_fabric_n) last_fabric_fall = $realtime;
 
   always @(cfg_in_tready) begin
@@ -404,11 +434,11 @@ module cfg_stress_tb;
   // Quiet check
   // ------------------------------------------------------------------
 
-  // With +first_cycle the host starts in the first cycle after both
+  // With first_cycle the host starts in the first cycle after both
   // synchronized resets have ended, else three cycles of each clock later.
-  task automatic wait_released;
+  task automatic wait_released(input bit first_cycle);
     wait (rst_core_n === 1'b1 && rst_fabric_n === 1'b1);
-    if ($test$plusargs("first_cycle")) begin
+    if (first_cycle) begin
       wait (core_reset === 1'b0 && fabric_reset === 1'b0);
     end else begin
       repeat (3) @(posedge clk_core);
@@ -449,6 +479,201 @@ module cfg_stress_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Packets waiting at a core reset
+  // ------------------------------------------------------------------
+
+  // Packet mix by choice: a write of one floor, a write of both, and four
+  // reads of one word
+  function automatic int packet_words(input int choice);
+    return choice == 0 ? 2 : choice == 1 ? 3 : 1;
+  endfunction
+
+  function automatic void queue_choice(input int choice);
+    case (choice)
+      0:       queue_write_floor($urandom_range(1), 1);
+      1:       queue_write_floor(0, 2);
+      2:       queue_read(12'h00A, 2);
+      3:       queue_read(12'h000, 13);
+      4:       queue_read(12'h00A, 1);
+      default: queue_read(12'h00B, 1);
+    endcase
+  endfunction
+
+  // Words in the command FIFO, which are the last ones pushed
+  function automatic int command_words;
+    return 5'(dut.u_command_fifo.write_binary - dut.u_command_fifo.read_binary);
+  endfunction
+
+  // Packet starts not yet taken from the host
+  function automatic int host_starts;
+    int starts = host_in_packet ? -1 : 0;
+    foreach (host_queue[index]) starts += host_queue[index][32];
+    return starts;
+  endfunction
+
+  // The host holds cfg_out_tready low and sends packets of the mix until
+  // the response FIFO is full and the command FIFO holds at least target
+  // words. With overflow the host sends one packet at a time until one does
+  // not fit, and then waits inside it. It sends nothing else until the
+  // reset has ended, so no first beat is taken while rst_core_n is low. A
+  // packet that starts in the last three core cycles of the reset, which
+  // the interface lets be executed, therefore never occurs, and every
+  // packet sent before the reset must vanish.
+  task automatic fill_behind_responses(input int target, input bit overflow);
+    int cycle;
+
+    take_random    = 1'b0;
+    hold_responses = 1'b1;
+    for (cycle = 0; cycle < FILL_CYCLES; cycle++) begin
+      int held;
+      int choice;
+
+      @(posedge clk_fabric);
+      #0.01;
+      held = command_words() + host_queue.size();
+      if (dut.response_full === 1'b1 && host_starts() == 0 &&
+          (host_queue.size() > 0 ? cfg_in_tready === 1'b0 : held >= target))
+        break;
+      if (held >= (overflow ? FIFO_DEPTH : target) || (overflow && host_queue.size() > 0)) continue;
+
+      choice = $urandom_range(5);
+      if (!overflow && packet_words(choice) > FIFO_DEPTH - held) choice = 4 + $urandom_range(1);
+      queue_choice(choice);
+    end
+
+    if (cycle >= FILL_CYCLES)
+      fail($sformatf("no full response FIFO with %0d command words after %0d fabric cycles", target, FILL_CYCLES));
+  endtask
+
+  int  queued_rounds   = 0;
+  int  full_rounds     = 0;
+  int  waiting_total   = 0;
+  int  waiting_most    = 0;
+  int  inside_rounds   = 0;
+  int  after_total     = 0;
+  real shortest_reset  = 1.0e9;
+  real longest_reset   = 0.0;
+  int  fall_edges      = 0;
+
+  // Called just before rst_core_n falls
+  function automatic void note_waiting(input real length);
+    int whole = 0;
+    bit open  = 1'b0;
+
+    for (int index = pushed_commands.size() - command_words(); index < pushed_commands.size(); index++) begin
+      if (pushed_commands[index][33]) open = 1'b1;
+      if (open && pushed_commands[index][32]) begin
+        whole++;
+        open = 1'b0;
+      end
+    end
+
+    if (host_starts() != 0) fail("a packet start waits at the host as the core reset comes");
+    queued_rounds++;
+    full_rounds    += dut.response_full === 1'b1;
+    waiting_total  += whole;
+    waiting_most    = whole > waiting_most ? whole : waiting_most;
+    inside_rounds  += host_queue.size() > 0;
+    shortest_reset  = length < shortest_reset ? length : shortest_reset;
+    longest_reset   = length > longest_reset ? length : longest_reset;
+    stale_below     = sequence_number;
+    stale_armed     = 1'b1;
+    held_seen       = 1'b0;
+    fall_edges      = fabric_edges;
+  endfunction
+
+  // Reference of the registers that the mix reads, from the core reset on
+  logic [31:0] corr_model;
+  logic [31:0] norm_model;
+  logic [32:0] expected[$];
+
+  function automatic logic [31:0] model_read(input int address);
+    case (address)
+      12'h000: return ID_VALUE;
+      12'h00A: return corr_model;
+      12'h00B: return norm_model;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // A packet of the mix, with its response from the reference
+  function automatic void queue_expected(input int choice);
+    int          first;
+    logic [31:0] word;
+    int          count;
+    int          address;
+
+    first = host_queue.size();
+    queue_choice(choice);
+    word    = host_queue[first][31:0];
+    count   = word[23:16];
+    address = word[11:0];
+
+    if (word[31:28] == 4'd1) begin
+      for (int index = 0; index < count; index++) begin
+        if (address + index == 12'h00A) corr_model = host_queue[first + 1 + index][31:0];
+        else                            norm_model = host_queue[first + 1 + index][31:0];
+      end
+      expected.push_back({1'b1, word});
+    end else begin
+      expected.push_back({1'b0, word});
+      for (int index = 0; index < count; index++)
+        expected.push_back({index == count - 1, model_read(address + index)});
+    end
+    after_total++;
+  endfunction
+
+  // After the reset the host takes the beat that it was offered and the
+  // closing beat of its packet, if open. Every further beat must answer a
+  // packet sent after the reset, exactly as the reference gives.
+  task automatic queued_check(input string what);
+    int start;
+    int beats;
+
+    #0.01;
+    expected.delete();
+    corr_model = FLOOR_RESET;
+    norm_model = FLOOR_RESET;
+    repeat ($urandom_range(1, 6)) queue_expected($urandom_range(5));
+    queue_expected(1);
+    queue_expected(2);
+
+    // Responses held until the fabric side has seen the reset. Words from
+    // the response FIFO can still be loaded in the first FALL_EDGES cycles
+    // after the fall, and a host that takes beats then gets more of them.
+    while (fabric_edges < fall_edges + FALL_EDGES) @(posedge clk_fabric);
+    #0.01;
+    if (offered ? !offered_beat[32] : packet_open) expected.push_front({1'b1, CLOSE_BEAT});
+    if (offered) expected.push_front(offered_beat);
+
+    start          = taken.size();
+    hold_responses = 1'b0;
+    for (int cycle = 0; cycle < QUIET_CYCLES; cycle++) begin
+      @(posedge clk_fabric);
+      if (taken.size() >= start + expected.size()) break;
+    end
+    repeat (QUIET_CYCLES / 8) @(posedge clk_fabric);
+    #0.01;
+
+    beats = taken.size() - start;
+    for (int index = 0; index < expected.size() && index < beats; index++) begin
+      if (taken[start + index] !== expected[index]) begin
+        fail($sformatf("%s: beat %0d after the reset was %09h, the reference gives %09h", what, index,
+                       taken[start + index], expected[index]));
+        break;
+      end
+    end
+    if (beats != expected.size())
+      fail($sformatf("%s: %0d beats after the reset, the reference gives %0d", what, beats, expected.size()));
+    if (corr_floor !== corr_model || norm_floor !== norm_model)
+      fail($sformatf("%s: floors %08h %08h after the reset, the reference gives %08h %08h", what, corr_floor,
+                     norm_floor, corr_model, norm_model));
+
+    stale_armed = 1'b0;
+    take_random = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
   // Reset pulses
   // ------------------------------------------------------------------
 
@@ -479,16 +704,18 @@ module cfg_stress_tb;
     int rounds;
     int only_kind;
     int errors_before;
+    bit queued;
 
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 200;
     if (!$value$plusargs("only_kind=%d", only_kind)) only_kind = -1;
+    queued = $test$plusargs("queued");
 
     // Power-up, both resets low from time zero
     #(3 * FABRIC_PERIOD + 0.5);
     rst_fabric_n = 1'b1;
     #1.3;
     rst_core_n = 1'b1;
-    wait_released();
+    wait_released($test$plusargs("first_cycle"));
     both_out  = 1'b1;
     both_seen = 1'b1;
     quiet_check("power-up");
@@ -500,30 +727,44 @@ module cfg_stress_tb;
       real   fabric_length;
       real   gap;
       string what;
+      bit    queued_round;
+      bit    overflow;
 
       kind = only_kind >= 0 ? only_kind : $urandom_range(KINDS - 1);
       kind_count[kind]++;
+      queued_round = queued && kind == CORE_ALONE;
 
-      // Traffic fills the FIFOs, then the reset comes at a random instant
-      traffic_on   = 1'b1;
-      stretch      = $urandom_range(1, 4068) / 1000.0;
-      take_percent = $urandom_range(10, 100);
-      repeat ($urandom_range(5, 60)) @(posedge clk_fabric);
-      #($urandom_range(0, 4068) / 1000.0);
-      traffic_on = 1'b0;
+      // Traffic fills the FIFOs, then the reset comes at a random instant.
+      // With +queued a core reset alone finds whole packets waiting.
+      if (queued_round) begin
+        stretch  = $urandom_range(1, 4068) / 1000.0;
+        overflow = $urandom_range(2) == 0;
+        fill_behind_responses(overflow ? FIFO_DEPTH : $urandom_range(6, FIFO_DEPTH), overflow);
+        repeat ($urandom_range(0, 20)) @(posedge clk_fabric);
+        #($urandom_range(0, 4068) / 1000.0);
+      end else begin
+        traffic_on   = 1'b1;
+        stretch      = $urandom_range(1, 4068) / 1000.0;
+        take_percent = $urandom_range(10, 100);
+        repeat ($urandom_range(5, 60)) @(posedge clk_fabric);
+        #($urandom_range(0, 4068) / 1000.0);
+        traffic_on = 1'b0;
+      end
 
       // Three to six, or three to 21, core cycles; a short core reset is
       // the three-cycle minimum plus up to a cycle
       core_length = CORE_PERIOD * (3 + $urandom_range(0, 3) * ($urandom_range(1) ? 1 : 6)) +
                     $urandom_range(0, 677) / 1000.0;
       if ($test$plusargs("short_core")) core_length = CORE_PERIOD * 3 + $urandom_range(0, 677) / 1000.0;
+      if (queued_round) core_length = CORE_PERIOD * (3 + $urandom_range(0, 4)) + $urandom_range(0, 677) / 1000.0;
       fabric_length = FABRIC_PERIOD * (3 + $urandom_range(0, 3)) + $urandom_range(0, 4068) / 1000.0;
       gap           = $urandom_range(0, 20000) / 1000.0;
 
       both_out = 1'b0;
       case (kind)
         CORE_ALONE: begin
-          what = $sformatf("core alone %0.3f ns", core_length);
+          what = $sformatf("core alone %0.3f ns%s", core_length, queued_round ? ", packets waiting" : "");
+          if (queued_round) note_waiting(core_length / CORE_PERIOD);
           core_pulse(core_length);
         end
         FABRIC_ALONE: begin
@@ -564,9 +805,11 @@ module cfg_stress_tb;
         end
       endcase
 
-      wait_released();
+      // A queued round starts the host in the first cycle at random too
+      wait_released($test$plusargs("first_cycle") || (queued_round && $urandom_range(1)));
       both_out = 1'b1;
-      quiet_check($sformatf("round %0d, %s", round, what));
+      if (queued_round) queued_check($sformatf("round %0d, %s", round, what));
+      else              quiet_check($sformatf("round %0d, %s", round, what));
 
       if (errors != errors_before) $display("round %0d with errors: %s", round, what);
       errors_before = errors;
@@ -578,6 +821,13 @@ module cfg_stress_tb;
              rounds, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
              pushed_commands.size(), command_position);
     $display("response words pushed %0d, beats taken %0d, errors %0d", pushed_responses.size(), taken.size(), errors);
+    if (queued) begin
+      $display("queued rounds %0d, response FIFO full in %0d, whole packets waiting %0d and at most %0d,",
+               queued_rounds, full_rounds, waiting_total, waiting_most);
+      $display("host inside a packet in %0d, packets after the resets %0d, %0d before cfg_in_tready fell,",
+               inside_rounds, after_total, early_starts);
+      $display("core resets of %0.2f to %0.2f cycles", shortest_reset, longest_reset);
+    end
     if (errors == 0) $display("STRESS PASS");
     else             $display("STRESS FAIL");
     $finish;

@@ -2,16 +2,19 @@
 # stress.mk    Reset stress runs of the configuration unit
 # ------------------------------------------------------------------
 
-.PHONY: repair-cfg-stress
+.PHONY: cfg-stress
 
-CFG_STRESS_RTL     ?= $(REPAIR_DIR)/rtl
-CFG_STRESS_DIR     ?= $(REPAIR_DIR)/checks/stress
+# CFG_STRESS_RTL names the folder of the RTL under test, and
+# CFG_STRESS_SOURCES the target that writes it
+CFG_STRESS_RTL     ?= $(DRAIN_DIR)/rtl
+CFG_STRESS_DIR     ?= $(DRAIN_DIR)/checks/stress
+CFG_STRESS_SOURCES ?= $(DRAIN_LIST)
 CFG_STRESS_BENCH   := repair/stress/cfg_stress_tb.sv
 CFG_STRESS_SYNC    := repair/stress/sync_stress.sv
 CFG_STRESS_MODULES := pimc_pkg pimc_clock_gate pimc_sync pimc_reset_sync pimc_async_fifo pimc_cfg_fabric \
                       pimc_cfg_parser pimc_sat_counters pimc_cfg_registers pimc_cfg
 CFG_STRESS_FILES    = $(foreach module,$(CFG_STRESS_MODULES),$(CFG_STRESS_RTL)/$(module).sv)
-CFG_STRESS_RUNS    := zero_1 zero_2 zero_3 short_core core_twice first_cycle
+CFG_STRESS_RUNS    := zero_1 zero_2 zero_3 short_core core_twice first_cycle queued
 CFG_STRESS_LOGS     = $(foreach run,$(CFG_STRESS_RUNS),$(CFG_STRESS_DIR)/$(run).log)
 
 # ------------------------------------------------------------------
@@ -42,6 +45,10 @@ $(CFG_STRESS_DIR)/core_twice.log:   STRESS_ARGS := +rounds=1000 +only_kind=4
 # synchronized resets have ended
 $(CFG_STRESS_DIR)/first_cycle.log:  STRESS_ARGS := +rounds=1000 +first_cycle
 
+# Core resets of three to eight cycles, each while whole packets wait in the
+# command FIFO behind a full response FIFO
+$(CFG_STRESS_DIR)/queued.log:       STRESS_ARGS := +rounds=1000 +only_kind=0 +queued
+
 # A run that fails still leaves its log, which then lacks the pass line
 $(CFG_STRESS_LOGS): FORCE
 	$(call four_state_sim,$(STRESS_LIST),$(XCHECK_CELL_MODELS),$(CFG_STRESS_BENCH) $(STRESS_ARGS),cfg_stress_tb,$(STRESS_SEED),) \
@@ -53,7 +60,7 @@ $(CFG_STRESS_LOGS): FORCE
 
 # The runs go side by side, in the caller's job slots where make was
 # given -j
-repair-cfg-stress: $(REPAIR_LIST)
+cfg-stress: $(CFG_STRESS_SOURCES)
 	@mkdir -p $(CFG_STRESS_DIR)
 	printf '%s\n' $(CFG_STRESS_FILES) > $(CFG_STRESS_DIR)/cfg.f
 	printf '%s\n' $(filter-out %/pimc_sync.sv %/pimc_reset_sync.sv,$(CFG_STRESS_FILES)) $(CFG_STRESS_SYNC) \
