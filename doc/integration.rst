@@ -480,3 +480,34 @@ Liberty                Rebuilt from the release 3.0 layout, one session a corner
 The SPEF, netlists and SDC of release 3.0 come from ``make repair-views``.
 A top closed with release 2.0's views must be timed again with release
 3.0's; its routing against the abstract needs no change.
+
+14. Release 3.1
+===============
+
+Release 3.1 is a re-spin of release 3.0's function with the drain of the
+command FIFO after a core reset repaired (block specification, section 15).
+It takes the place of release 3.0 in the next revision of the chip. What
+changes for the chip against release 3.0 is listed below.
+
+=====================  ========================================================================
+Item                   Change
+=====================  ========================================================================
+Function and ports     No port is added or changed. A core reset discards every command word
+                       taken before it, whole packets that wait in the command FIFO
+                       included, and keeps every word taken after ``rst_core_n`` rises
+                       (interface specification, section 5.2)
+Pins and outline       None. The abstract LEF (``views/drain/pimc.lef``) is equal, byte for
+                       byte, to release 1.0's
+Masks                  Every layer: the block is built afresh from the RTL
+Netlist                Six registers more in ``u_cfg`` and one clock gate; synthesis at the
+                       higher effort, 94,245 placed cells with the spare islands of
+                       release 2.0
+Scan                   16 chains of 1,193 or 1,194 flops, 19,089 in all, rebuilt by the flow;
+                       the chain file is ``build/drain/pnr/scan_chains.txt``
+Liberty                Rebuilt from the release 3.1 layout, one session a corner
+                       (``views/drain/pimc_*.lib``)
+=====================  ========================================================================
+
+The SPEF, netlists and SDC of release 3.1 come from ``make drain-views``.
+A top closed with release 3.0's views must be timed again with release
+3.1's; its routing against the abstract needs no change.

@@ -300,9 +300,12 @@ the response FIFO. From release 3.0 the fabric side learns of it through a
 synchronizer on ``clk_fabric``, so that ``cfg_in_tready`` and the response
 port change only at ``clk_fabric`` edges. ``cfg_in_tready`` falls after the
 second or third rising edge of ``clk_fabric`` that follows the assertion of
-``rst_core_n`` and stays low until both domains are out of reset. Beats taken
-before it falls are kept in the command FIFO, and the block discards the
-words of the packets that the reset cuts.
+``rst_core_n`` and stays low until both domains are out of reset. The block
+discards every command word taken before the reset or while it lasts, whole
+packets that wait in the command FIFO included, except as the next
+paragraph allows for its last three core cycles, and keeps every word taken
+after ``rst_core_n`` rises (from release 3.1). A discarded packet is never
+executed and gets no response.
 
 A command packet that the host is sending when the core reset comes, or
 whose first beat is taken while ``rst_core_n`` is low, is discarded up to

@@ -6,10 +6,66 @@
 Gangjin-PIMC release notes
 =================================
 
-1. Release 3.0
+1. Release 3.1
 ==============
 
 1.1 Release
+-----------
+
+Release 3.1 is release 3.0's function with the drain of the command FIFO
+after a core reset repaired, built afresh from the RTL through release
+3.0's flow with spare cells, in release 1.0's outline with its pins (block
+specification, section 15). A core reset now discards every command word
+taken before it, also whole packets that wait in the command FIFO behind a
+full response FIFO, and keeps every word taken after ``rst_core_n`` rises.
+Its RTL is release 3.0's copy with the patch ``drain/rtl.patch``, and
+``make drain`` builds it in ``build/drain``. Synthesis runs at the higher
+effort, which brings the placed cells back below release 2.0's. The
+abstract equals release 1.0's byte for byte.
+
+The whole sign-off run of commit a67af24 (run 49) gave SIGNOFF PASS, 29
+checks passed. Release 3.0 is built by ``make repair`` at commit e06d37c, where its final
+DEF rebuilt bit for bit (run 37); releases 1.1 to 2.1 are built at commit
+ce7946e, and release 1.0 by ``make final`` at every commit.
+
+1.2 Figures
+-----------
+
+From run 49 and the project's own scripts on the same layout:
+
+========================================  =================  ================================
+Figure                                    Limit              Release 3.1
+========================================  =================  ================================
+Setup slack at SS, func and shift         >= 0               +11.3 ps, +1150 ps
+Hold slack at FF and SS                   >= 0               +7.8 ps, +28.0 ps
+Full-load standard-cell power             <= 76.09 mW        74.07 mW (release 3.0: 75.71 mW)
+Partial and idle of full load             <= 55%, <= 15%     40.50%, 7.29%
+SLVT share and gated flops, spares apart  <= 25%, >= 90%     11.18%, 98.04%
+Static IR drop                            <= 3%              2.25% VDD, 1.64% VSS
+Sign-off power check                      <= 120.12 mW       118.19 mW
+Register skew, port skew                  <= 34.9, 20.5 ps   33.5, 13.1 ps
+Placed cells, spares included             about 85,000       94,245 (874 spares)
+========================================  =================  ================================
+
+1.3 For the chip
+----------------
+
+- Ports, pins, outline and abstract are release 1.0's; every mask is new.
+- After a core reset, no command packet taken before it is executed or
+  answered, however many wait (interface specification, section 5.2).
+- The timing views (``views/drain/pimc_*.lib``) come from release 3.1's
+  own layout, and the 16 scan chains hold 19,089 flops.
+
+1.4 Open items
+--------------
+
+None of release 3.1. The drain fault that it repairs stays open in release
+3.0, with the bench rounds that fail on its RTL (``tb/pending``).
+
+2. Release 3.0
+==============
+
+2.1 Release
 -----------
 
 Release 3.0 is release 2.0's function with three repairs, built afresh from
@@ -28,7 +84,7 @@ ci`` from a fresh clone of d9f2c6c passed in 32 minutes (run 34). Releases
 files rebuilt bit for bit (run 30); release 1.0 is built by ``make final``
 at every commit.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 From run 36 and the project's own scripts on the same layout:
@@ -47,7 +103,7 @@ Register skew, port skew                  <= 34.9, 20.5 ps   30.1, 19.4 ps
 Placed cells, spares included             about 85,000       97,642 (874 spares)
 ========================================  =================  ================================
 
-1.3 For the chip
+2.3 For the chip
 ----------------
 
 - Ports, pins, outline and abstract are release 1.0's; every mask is new.
@@ -58,16 +114,17 @@ Placed cells, spares included             about 85,000       97,642 (874 spares)
 - The timing views (``views/repair/pimc_*.lib``) come from release 3.0's
   own layout, and the 16 scan chains hold 19,083 flops.
 
-1.4 Open items
+2.4 Open items
 --------------
 
-None of release 3.0. The faults that it repairs stay open in releases 1.0
-to 2.1, each with the bench test that fails on their RTL (``tb/pending``).
+The drain of the command FIFO after a short core reset, repaired in
+release 3.1 (``tb/pending``). The faults that release 3.0 repairs stay open
+in releases 1.0 to 2.1, each with the bench test that fails on their RTL.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.1 is the first metal-only change of the re-spin: release 2.0's
@@ -88,7 +145,7 @@ configurations (run 28) was stopped after release 1.0's pass and is to be
 run again. ``make ci`` from a clean clone of c7cabb4 (run 29) rebuilt
 release 2.1's final DEF bit for bit (MD5 2320361acb41179e171501b3fed61d81).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 From run 27 and the project's own scripts on the same layout:
@@ -108,7 +165,7 @@ Sign-off power check                      <= 119.74 mW       119.37 mW
 Register skew, port skew                  <= 34.9, 20.5 ps   27.8, 13.8 ps
 ========================================  =================  ================================
 
-2.3 For the chip
+3.3 For the chip
 ----------------
 
 - Ports, pins, outline, abstract and base layers are release 2.0's. A chip
@@ -117,7 +174,7 @@ Register skew, port skew                  <= 34.9, 20.5 ps   27.8, 13.8 ps
 - The timing views (``views/metal/pimc_*.lib``) come from release 2.1's own
   layout.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The new enable misses setup at SS by 73.6 ps (``tb/pending``). The gate's
@@ -127,10 +184,10 @@ required time before any spare cell. Three structures were tried (run
 record *Runs 27 and 28*, section 4). The mend is an RTL change of the
 base, so release 2.1 is not fit for a chip revision as built.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.0 is the block for the next revision of the chip: release 1.2's
@@ -156,7 +213,7 @@ SIGNOFF_CORES=12 THREADS=12`` from a clean checkout of it, with
 SIGNOFF PASS under the release bars on the four configurations (run 26),
 and the project's own scripts passed on all four blocks. No item is open.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 From run 26 and the project's own scripts on the same layout:
@@ -177,7 +234,7 @@ Register skew                             <= 34.9 ps      27.7 ps
 Port skew                                 <= 20.5 ps      13.8 ps
 ========================================  ==============  ========================================
 
-3.3 For the chip
+4.3 For the chip
 ----------------
 
 - Ports, pins, pin layers, outline, notch and power grid are release
@@ -189,16 +246,16 @@ Port skew                                 <= 20.5 ps      13.8 ps
 - Function, register map and power figures are release 1.2's within the
   figures above; the spares take 0.112 mW in every run.
 
-3.4 Not run
+4.4 Not run
 -----------
 
 The first metal-only change that the spares serve was planned only at
-release 2.0. Release 2.1 builds it (section 2).
+release 2.0. Release 2.1 builds it (section 3).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 is release 1.1 with a second ECO that lowers the full-load
@@ -236,7 +293,7 @@ and power by unit, the clock report and clock groups, the cell statistics,
 the floorplan and scan check, the view checks and the pin-access check.
 Later commits change documents and the way the CI script installs pytest.
 
-4.2 Views
+5.2 Views
 ---------
 
 The views of release 1.2 are built by ``make recovery-views`` into
@@ -245,10 +302,10 @@ three Liberty models are committed under ``views/recovery/``, and the
 sign-off run of the ECO holds them equal to the rebuilt ones. The abstract
 is equal, byte for byte, to release 1.1's, so pins, pin order and outline
 are unchanged. The Liberty models are rebuilt, one session a corner. The
-view checks passed as for release 1.0 (section 6.2), with ``make
+view checks passed as for release 1.0 (section 7.2), with ``make
 pin-access`` routing a test top to all 70 RX pins without a violation.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The targets of the requirements and of this release, and the results of
@@ -280,10 +337,10 @@ The full-load power is that of ``workload_clipped``. The bounds on rerouted
 nets and on the sign-off power figure are derived in the run record, and
 the skew bounds are release 1.0's 29.9 and 18.5 ps plus 5 and 2 ps.
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
-The limits of release 1.0 (section 6.4) hold, with 94,829 placed cells.
+The limits of release 1.0 (section 7.4) hold, with 94,829 placed cells.
 The block's worst setup path in the flow's timing is the flag register's
 input (+5.2 ps). The partial-load power falls by less than the full load,
 so its share rises from 36.1% to 40.2%. The units whose clocks run without
@@ -292,7 +349,7 @@ work in the partial and idle runs, listed in section 6 of the run record
 output gates, ``u_bulk.u_gate_input`` and the counters' event gate), are
 left for a later release.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 ``tb/pending`` lists nothing. The mutant check of this configuration
@@ -309,10 +366,10 @@ The project's equivalence proof takes the release's synthesis of the
 twice-patched RTL as its reference, because taken straight against the RTL
 the checker gave no answer.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO: four saturation
@@ -345,7 +402,7 @@ equivalence proofs, the power figures, the clock report, the cell
 statistics, the floorplan and scan check, the view checks and the
 pin-access check. Later commits change documents and pictures only.
 
-5.2 Views
+6.2 Views
 ---------
 
 The views of release 1.1 are built by ``make eco-views`` into
@@ -354,11 +411,11 @@ the three Liberty models are committed under ``views/eco/``, and the ECO's
 sign-off run holds them equal to the rebuilt ones. The abstract is equal,
 byte for byte, to release 1.0's: the pins, their order and the outline are
 unchanged. The Liberty models are rebuilt from the ECO's block. The view
-checks passed as for release 1.0 (section 6.2), with ``make pin-access``
+checks passed as for release 1.0 (section 7.2), with ``make pin-access``
 routing a test top to all 70 RX pins without a violation. The netlist
 holds the 73 new flops on the scan chains (integration notes, section 9).
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run on the
@@ -387,16 +444,16 @@ full-load case with one clipped RX sample of each branch in 500 cycles.
 The setup figure is that of a counter path, the hold figure that of a
 release path.
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
-The limits of release 1.0 (section 6.4) hold, with 94,739 placed cells.
+The limits of release 1.0 (section 7.4) hold, with 94,739 placed cells.
 The counters' clock branch arrives up to 25 ps after the latest register
 of release 1.0 at SS, so the largest register skew is 72.9 ps (29.9 ps in
 release 1.0) and the port skew 39.4 ps (18.5 ps). The counters' paths meet
 setup with 6.2 ps and the flag's with 8.0 ps by the flow's extraction.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The ECO's mutant check draws in the
@@ -410,10 +467,10 @@ specification, and the case ``commit_strobe`` places strobes zero, one and
 two cycles after a staged ENABLE and NCO_STEP write. The release RTL passes
 it, so no RTL change followed.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 is the ``pimc`` block at commit 6e8eded, with ``LANES`` = 3
@@ -431,7 +488,7 @@ cell statistics, the view checks and the pin-access check. The run record
 *Runs 12 to 14: RX pins on the notch edges* gives the report lines. Later
 commits change documents and pictures only.
 
-6.2 Views
+7.2 Views
 ---------
 
 The hand-off views are built by ``make views`` into ``build/views`` and are
@@ -456,7 +513,7 @@ View                     Checks passed
 ``pimc_*.saif``          Written by ``make power`` for the three workloads
 =======================  =====================================================
 
-6.3 Targets and results
+7.3 Targets and results
 -----------------------
 
 The targets of the requirements and the results of the release run are
@@ -477,7 +534,7 @@ RX samples per cycle                      1.0             1.0
 Die area of the frozen outline            49,735 um2      49,734 um2
 ========================================  ==============  ========================================
 
-6.4 Known limits
+7.4 Known limits
 ----------------
 
 The limits below hold for this release and are stated in the README and
@@ -493,7 +550,7 @@ the integration notes:
 - The sign-off rtl check rests 1,058 of 57,775 compare points on random
   cycles, and its DRC deck ran on 103 of the die's 512 windows.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 Nothing is open in ``signoff/pending``. The sign-off mutant check leaves

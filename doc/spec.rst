@@ -648,13 +648,21 @@ resets, cannot end the core side's reset early. The command FIFO and the
 fabric's packet state are not reset by a core reset.
 
 Each command word carries a packet start flag, set on the first beat of a
-packet. While the core reset lasts, the parser pops and drops every word
-that the core had seen one cycle earlier. After any reset it drops the words
-up to the next start flag, which belong to a packet that the reset cut. The
-cycle of delay keeps a word that is taken after ``rst_core_n`` rises out of
-the drain: such a word reaches the core at least two core cycles after the
-synchronized reset has seen the pin rise. A fabric reset empties both FIFOs,
-and the parser neither pops nor pushes while in reset.
+packet. A core reset drains the command FIFO (from release 3.1). In every
+cycle of the synchronized core reset the FIFO's drain mark takes the write
+pointer that the core had seen one cycle earlier, and it keeps the value of
+the reset's last cycle. From the reset's first cycle until the read pointer
+reaches the mark, the parser pops one word a cycle and drops it, also after
+the reset has ended, so every word taken before the reset is dropped
+however many wait. The 16 entries are drained before the parser leaves its
+own reset, 24 core cycles after the core reset at the earliest, and a
+drained word never becomes a beat. After any reset the parser also drops
+the words up to the next start flag, which belong to a packet that the
+reset cut. The cycle of delay keeps a word that is taken after
+``rst_core_n`` rises out of the drain: such a word reaches the core at
+least two core cycles after the synchronized reset has seen the pin rise. A
+fabric reset empties both FIFOs, and the parser neither pops nor pushes
+while in reset.
 
 8. Clock gating and power
 =========================
@@ -1505,3 +1513,83 @@ SRAM, release 2.0, sign-off power check          45.39 mW
 Every other target of the requirements must hold on release 3.0 from its
 own runs, as for release 2.0, and its abstract must equal release 1.0's
 byte for byte.
+
+15. Release 3.1
+===============
+
+Release 3.1 is the block for the next revision of the chip in place of
+release 3.0. It carries release 3.0's function with the drain of the
+command FIFO after a core reset repaired, built afresh from the RTL through
+release 3.0's flow, in release 1.0's outline and with its pins and
+abstract, and with the spare islands of section 12.3.
+
+15.1 Sources
+------------
+
+The RTL is release 3.0's copy with one more patch, which repairs the
+following and changes no port.
+
+=================================  ==========================================  =======
+Fault                              Repair                                      Section
+=================================  ==========================================  =======
+After a core reset of a few        The command FIFO keeps a drain mark, the    7.2
+cycles, whole packets that wait    write pointer of the reset's last cycle,
+in the command FIFO are executed   and the parser drops words until its read
+and answered. The drain lasted     pointer reaches the mark, after the reset
+only while the synchronized reset  too. A drained word never becomes a beat.
+was high and popped one word a
+cycle.
+=================================  ==========================================  =======
+
+The patch adds 6 registers and one clock gate in ``u_cfg``: the 5-bit mark
+behind its own gate, enabled by the core reset or the FIFO's read reset,
+and the drain flag. The testbench is release 3.0's
+with one more patch, whose rounds of the fault fail on release 3.0's RTL.
+
+15.2 Synthesis
+--------------
+
+Release 3.0's synthesis came out 3,111 cells larger than release 2.0's
+(86,311 against 83,200), although its patch added 35 registers. About 170 of
+them lie in the configuration unit. The rest lie in units that the patch
+does not touch, the de-rotator, the solver and the lanes, whose cell mix
+moved from complex gates and full adders to small, fast gates and SLVT
+cells. The trigger is the term ``response_held`` in the fabric side's
+response load. With it, synthesis gives each clock a timing aim of its
+own, plans the core clock's operators against a looser period, and then
+maps them back to 678 ps with many more small cells. Without the term the
+aim stays one figure, but the term is needed for the function (section
+7.2, step 3 of the handshake).
+
+Release 3.1 is synthesized at the higher effort, which plans the
+operators again. The counts are given below, each from the release's own
+synthesis script.
+
+=============================  ==========  ==========
+Synthesis                      Cells       Registers
+=============================  ==========  ==========
+Release 2.0, normal effort     83,200      19,056
+Release 3.0, normal effort     86,311      19,091
+Release 3.1, normal effort     84,522      19,097
+Release 3.1, higher effort     82,693      19,097
+=============================  ==========  ==========
+
+15.3 Layout
+-----------
+
+The layout is release 3.0's flow. Global routing repairs hold ahead of
+setup, because the setup repair is taken back whole when it costs hold
+slack, and the SRAM write-data inputs reach it missing hold. The routing
+ECO of the edge band has steps of its own (``drain/edge_eco.tcl``), for the
+scan pin pairs of chains 6 and 7 and of chain 14 and for three line ends by
+the notch that the router left past release 1.0's obstructions. The clock
+tree needs no ECO. The abstract must then equal release 1.0's byte for
+byte.
+
+15.4 Sign-off and targets
+-------------------------
+
+Release 3.1 has its own sign-off configuration, ``pimc-drain``, in the form
+of release 3.0's (section 14.3) with the same goals. Every target of the
+requirements must hold on release 3.1 from its own runs, and the placed
+cell count must not exceed release 2.0's 94,949.

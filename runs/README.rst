@@ -22,10 +22,11 @@ release 1.1 added, on the block of run 17, and ``pimc_recovery.png``
 block of runs 18 and 19. ``pimc_respin.png`` (``make respin-picture``)
 marks the spare cells of release 2.0 on the block of runs 25 and 26, and
 ``pimc_repair.png`` (``make repair-picture``) those of release 3.0 on the
-block of run 36. Runs
+block of run 36, and ``pimc_drain.png`` (``make drain-picture``) those of
+release 3.1 on the block of run 49. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
-second's, runs 20 to 26 of the re-spin's and runs 31 to 39 of release
-3.0's; the cell count and area are
+second's, runs 20 to 26 of the re-spin's, runs 31 to 39 of release
+3.0's and runs 40 to 49 of release 3.1's; the cell count and area are
 the sign-off command's, spares included.
 
 .. list-table::
@@ -511,3 +512,123 @@ the sign-off command's, spares included.
      - -
      - -
      - ``17_release30.rst``
+   * - 40
+     - 353240e
+     - 3
+     - release 3.1, normal synthesis effort: global route refused, setup repair taken back for hold
+     - -46.0
+     - -0.240
+     - +10.3
+     - 0
+     - not run
+     - -
+     - -
+     - ``18_release31.rst``
+   * - 41
+     - 353240e
+     - 3
+     - release 3.1, hold repaired ahead of setup at global route: routed, abstract equal, no edge ECO
+     - +9.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 96,182
+     - -
+     - ``18_release31.rst``
+   * - 42
+     - 353240e
+     - 3
+     - sign-off timing checks of run 41 (parasitics, slack, clocks, electrical): SIGNOFF PARTIAL, 4 passed
+     - +14.9
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+     - -
+     - ``18_release31.rst``
+   * - 43
+     - 353240e
+     - 3
+     - synthesis only: releases 2.0, 3.0 and 3.1 with parts of the patches and at the higher effort
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``18_release31.rst``
+   * - 44
+     - 353240e
+     - 3
+     - release 3.1 at the higher synthesis effort: routed, two scan pin shorts at the south edge
+     - +5.7
+     - 0
+     - +9.5
+     - 0
+     - 2
+     - 94,245
+     - -
+     - ``18_release31.rst``
+   * - 45
+     - 6d5c91d
+     - 3
+     - edge ECO steps 1 to 3: 0 DRC, abstract off by three line ends by the notch
+     - +5.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 94,245
+     - -
+     - ``18_release31.rst``
+   * - 46
+     - 6d5c91d
+     - 3
+     - edge ECO step 4: 0 DRC, abstract equal, flow gate pass
+     - +5.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 94,245
+     - -
+     - ``18_release31.rst``
+   * - 47
+     - 6d5c91d
+     - 3
+     - sign-off timing checks of run 46: SIGNOFF PARTIAL, 4 passed; skews 33.5 and 13.1 ps
+     - +11.3
+     - 0
+     - +7.8
+     - -
+     - -
+     - -
+     - -
+     - ``18_release31.rst``
+   * - 48
+     - 6d5c91d
+     - 3
+     - release 3.1 whole sign-off run, recorded: SIGNOFF FAIL, gatesim (bench host model from a random start)
+     - +11.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 94,245
+     - 15,120
+     - ``18_release31.rst``
+   * - 49
+     - a67af24
+     - 3
+     - release 3.1 whole sign-off run, recorded: SIGNOFF PASS, 29 checks
+     - +11.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 94,245
+     - 15,120
+     - ``18_release31.rst``

@@ -16,6 +16,23 @@ pimc,setup_slack_ns,0.011691
 pimc,synth_cells,82840
 pimc,timed_endpoints,77622
 pimc,wire_length_um,704296
+pimc-drain,bench_cycles,62362
+pimc-drain,bench_rx_samples_per_cycle,1
+pimc-drain,bench_window_end_ns,30210.3
+pimc-drain,bench_window_start_ns,1703.14
+pimc-drain,cell_area_um2,15119.6
+pimc-drain,core_area_um2,47709.4
+pimc-drain,die_area_um2,49734.5
+pimc-drain,excepted_endpoints,270
+pimc-drain,exceptions,14
+pimc-drain,hold_slack_ns,0.007781
+pimc-drain,max_delays_ns,0.678
+pimc-drain,period_ns,0.678168
+pimc-drain,power_mw,118.186
+pimc-drain,setup_slack_ns,0.011347
+pimc-drain,synth_cells,82683
+pimc-drain,timed_endpoints,78092
+pimc-drain,wire_length_um,687994
 pimc-eco,bench_cycles,62362
 pimc-eco,bench_rx_samples_per_cycle,1
 pimc-eco,bench_window_end_ns,30210.3
