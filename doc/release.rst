@@ -23,15 +23,17 @@ Its RTL is release 3.0's copy with the patch ``drain/rtl.patch``, and
 effort, which brings the placed cells back below release 2.0's. The
 abstract equals release 1.0's byte for byte.
 
-The whole sign-off run of commit a67af24 (run 49) gave SIGNOFF PASS, 29
-checks passed. Release 3.0 is built by ``make repair`` at commit e06d37c, where its final
+The release run from a clean checkout of commit 94d2814 (run 52) gave
+SIGNOFF PASS, 30 checks passed, and rebuilt the final DEF of the whole
+sign-off run of commit a67af24 (run 49) bit for bit. ``make ci`` from a
+fresh clone passed in 24 minutes (run 51). Release 3.0 is built by ``make repair`` at commit e06d37c, where its final
 DEF rebuilt bit for bit (run 37); releases 1.1 to 2.1 are built at commit
 ce7946e, and release 1.0 by ``make final`` at every commit.
 
 1.2 Figures
 -----------
 
-From run 49 and the project's own scripts on the same layout:
+From runs 49 and 52 and the project's own scripts on the same layout:
 
 ========================================  =================  ================================
 Figure                                    Limit              Release 3.1

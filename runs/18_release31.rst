@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ================================================
-Runs 40 to 49: release 3.1, the core reset drain
+Runs 40 to 52: release 3.1, the core reset drain
 ================================================
 
 Release 3.0 drained the command FIFO only while the synchronized core reset
@@ -146,10 +146,28 @@ It gave setup +11.3 ps (func, SS), hold +7.8 ps (FF), power 118.19 mW, IR
 drop 2.25% on VDD and 1.64% on VSS, 94,245 placed cells and mutants caught
 27 of 30 and 19 of 20 (survivors 10, 17, 28 and 92, as in release 3.0).
 
+Run 52, the release run: ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 94d2814 with an empty build folder, at
+``THREADS=8`` and ``SIGNOFF_CORES=12``. It synthesized, laid out and wrote
+the views afresh, gave the final DEF MD5 a7fe6d04f1ff0e1fcc6fa967b0e720b9
+of run 49, and took 38 minutes in all::
+
+    PASS  lock         2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS pimc-drain: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal run 49's. Run 50, the same run in a clone outside the
+project's parent folder, found no locked limits there (lock not
+applicable) and was stopped after LVS; its final DEF had the same MD5.
+
 5. Own checks
 =============
 
-The project's own scripts on the block of run 49 gave::
+The project's own scripts on the block of run 49 gave the following, and
+the same again in run 52::
 
     PASS obstructions: 0.000 um2 blocked where the released abstract is open   (make drain-abstract)
     FLOW GATE PASS                                                             (make drain-flow-gate)
@@ -186,9 +204,15 @@ Run  Commit   What
 48   6d5c91d  Whole sign-off run, recorded: SIGNOFF FAIL, gatesim on the
               bench's host model.
 49   a67af24  Whole sign-off run, recorded: SIGNOFF PASS, 29 checks passed.
+50   94d2814  Release run in a clean clone outside the project's parent
+              folder: lock not applicable, stopped after LVS.
+51   94d2814  ``make ci`` from a fresh clone at ``THREADS=4`` beside runs 50
+              and 52: passed in 1,453 s.
+52   94d2814  Release run from a clean clone with an empty build folder:
+              SIGNOFF PASS, 30 checks passed, final DEF equal to run 49's.
 ===  =======  ===============================================================
 
 Runs 40 to 47 ran on the working tree. The commit named is the first that
 holds the run's RTL (runs 40 to 44) or its whole layout (runs 45 to 47);
-run 40 used the groute stage of commit 01e0509. Not run at this commit: the release run from
-a clean checkout, and CI of release 3.1's build.
+run 40 used the groute stage of commit 01e0509. Not run: test mode followed by a core reset
+alone, and a lane count other than 3 on the new drain rounds.

@@ -26,7 +26,7 @@ block of run 36, and ``pimc_drain.png`` (``make drain-picture``) those of
 release 3.1 on the block of run 49. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
 second's, runs 20 to 26 of the re-spin's, runs 31 to 39 of release
-3.0's and runs 40 to 49 of release 3.1's; the cell count and area are
+3.0's and runs 40 to 52 of release 3.1's; the cell count and area are
 the sign-off command's, spares included.
 
 .. list-table::
@@ -624,6 +624,42 @@ the sign-off command's, spares included.
      - a67af24
      - 3
      - release 3.1 whole sign-off run, recorded: SIGNOFF PASS, 29 checks
+     - +11.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 94,245
+     - 15,120
+     - ``18_release31.rst``
+   * - 50
+     - 94d2814
+     - 3
+     - release 3.1 release run in a clean clone outside the project's parent folder: lock not applicable, stopped after LVS
+     - +11.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 94,245
+     - 15,120
+     - ``18_release31.rst``
+   * - 51
+     - 94d2814
+     - 3
+     - ``make ci`` from a fresh clone at THREADS=4: passed in 1,453 s
+     - +5.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - -
+     - -
+     - ``18_release31.rst``
+   * - 52
+     - 94d2814
+     - 3
+     - release 3.1 release run from a clean clone (``--release``): SIGNOFF PASS, 30 checks, final DEF equal to run 49's
      - +11.3
      - 0
      - +7.8

@@ -13,11 +13,13 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 
 ![Routed block of release 3.1, spare islands marked](runs/pimc_drain.png)
 
-**Status: release 3.1 passes its whole sign-off run.** The whole sign-off
-run of release 3.1 (run 49, commit a67af24, on the session's build) gave
-SIGNOFF PASS with 29 checks passed, and the project's own checks passed on
-the same block. The release run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, has not been run at this commit.
+**Status: release 3.1 is signed off.** The release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 94d2814 with an
+empty build folder (run 52), rebuilt the block from the RTL to the same
+final DEF as run 49, gave SIGNOFF PASS with 30 checks passed, the record
+among them, and the project's own checks passed on the same block. The
+whole sign-off run of commit a67af24 on the session's build (run 49) had
+given SIGNOFF PASS with 29 checks passed.
 
 Release 3.1 repairs a fault of release 3.0: after a core reset of a few
 cycles, whole command packets that waited in the command FIFO behind a full
@@ -29,7 +31,7 @@ cells (`make drain`, in `build/drain`), in release 1.0's outline with its
 pins. Its abstract equals release 1.0's byte for byte, so it takes release
 3.0's place in the next revision of the chip. The fault and its repair are
 in sections 7.2 and 15 of the block specification, section 5.2 of the
-interface specification and the run record *Runs 40 to 49*; the changes
+interface specification and the run record *Runs 40 to 52*; the changes
 for the chip are in the integration notes and the release notes in `doc/`.
 
 The releases, each built by its make target at the commit named:
@@ -207,9 +209,9 @@ size from the RTL through detailed routing, the edge ECO stage and the GDS,
 the gate on the final stage's reports, the early checks on the placed
 block, the floorplan and scan check, the comparison of the abstract with
 release 1.0's, the equivalence proof of the routed netlist and the scan
-shift check. `make ci` of release 3.0's build took 1,939 s (32 minutes)
-from a fresh clone at `THREADS=4`, beside a whole sign-off run on 12 cores
-of the same machine of 15 cores and 47 GB (run 34). Other targets:
+shift check. `make ci` from a fresh clone of 94d2814 took 1,453 s (24
+minutes) at `THREADS=4`, beside the release run on 8 and 12 cores of the
+same machine of 15 cores and 47 GB (run 51). Other targets:
 
 | Target | Result |
 |---|---|
