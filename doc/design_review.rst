@@ -563,7 +563,7 @@ each. Its numbers R1 to R5 belong to this review.
        (block specification 7.2).
      - The bench test ``crossings`` (its core reset rounds with P2 in the
        first cycle), the locked case ``counters`` and the stress bench
-       (``make repair-cfg-stress``, run ``first_cycle``)
+       (``make cfg-stress``, run ``first_cycle``)
      - Pass on release 3.0's RTL; the first form failed 2 of 46 rounds of
        the bench test and the case ``counters``
    * - R2
