@@ -503,16 +503,33 @@ ci: test
 
 # The final DEF of each release, 1.0, 1.1, 1.2 and 2.0, against the MD5
 # sums of its release; RELEASED_ROOT names the build folder of a checkout
-# that builds them.
+# that builds them. RELEASED_ONLY, when set, names the entries to check,
+# each of which must be listed once.
 RELEASED_MD5  ?= runs/released.md5
 RELEASED_ROOT ?= $(BUILD)
+RELEASED_ONLY ?=
 
 released-md5:
-	cd $(RELEASED_ROOT) && md5sum --check --strict $(abspath $(RELEASED_MD5))
+	@set -e; sums=$$(mktemp); trap 'rm -f "$$sums" "$$sums.one"' EXIT; \
+	if [ -z "$(RELEASED_ONLY)" ]; then cp $(abspath $(RELEASED_MD5)) "$$sums"; else \
+	  for name in $(RELEASED_ONLY); do \
+	    awk -v name="$$name" '$$2 == name' $(abspath $(RELEASED_MD5)) > "$$sums.one"; \
+	    test "$$(wc -l < "$$sums.one")" -eq 1 || { echo "released-md5: $$name is not listed once in $(RELEASED_MD5)"; exit 1; }; \
+	    cat "$$sums.one" >> "$$sums"; \
+	  done; \
+	fi; \
+	cd $(RELEASED_ROOT) && md5sum --check --strict "$$sums"
+
+# Release 1.0 rebuilt by make final at this commit, against its released sum
+.PHONY: released-final
+released-final: final
+	$(MAKE) --no-print-directory released-md5 RELEASED_ONLY=pnr/6_final.def
 
 # The whole sign-off run of release 3.1 and the project's own checks on its
-# block, from a clean build
-signoff: drain-signoff
+# block, from a clean build, then release 1.0's rebuild
+signoff:
+	$(MAKE) --no-print-directory drain-signoff
+	$(MAKE) --no-print-directory released-final
 
 # ------------------------------------------------------------------
 # Hand-off views
