@@ -141,14 +141,21 @@ EDGE_STAGE          := $(if $(EDGE_ECO),5_1_edge,5_route)
 CLOCK_ECO           ?=
 ROUTED_STAGE        := $(if $(CLOCK_ECO),5_2_clock,$(EDGE_STAGE))
 
-export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS EDGE_ECO CLOCK_ECO
+# A hold repair ahead of the setup repair in global routing
+# (flow/groute.tcl) when set; none when empty, as in release 1.0. It enters
+# the stamp of that stage alone.
+GROUTE_HOLD_FIRST   ?=
+GROUTE_VARS         := $(if $(GROUTE_HOLD_FIRST),GROUTE_HOLD_FIRST=$(GROUTE_HOLD_FIRST))
+
+export PLATFORM_DIR FLOW_SDC PNR_DIR SPARE_PITCH SPARE_PREFIX EDGE_KEEPOUTS EDGE_ECO CLOCK_ECO GROUTE_HOLD_FIRST
 export PNR_REPORTS := $(PNR_DIR)/reports
 
-# stage_rule,NAME,SCRIPT,INPUT[,MORE]: stamp and run one layout stage on
-# INPUT, whose stamp also holds the files MORE
+# stage_rule,NAME,SCRIPT,INPUT[,MORE[,SETTINGS]]: stamp and run one layout
+# stage on INPUT, whose stamp also holds the files MORE and the settings
+# SETTINGS
 define stage_rule
 $(PNR_DIR)/$(1).stamp: $(3) $(4) FORCE
-	$$(call stamp,$(3) $(2) $(4) $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS))
+	$$(call stamp,$(3) $(2) $(4) $(FLOW_COMMON) $(FLOW_SDCS),$(LAYOUT_VARS) $(5))
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@mkdir -p $(PNR_REPORTS)
@@ -175,7 +182,7 @@ ifeq ($(LAYOUT_FROZEN),)
 $(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stage_rule,2_place,flow/place.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb))
-$(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb))
+$(eval $(call stage_rule,4_groute,flow/groute.tcl,$(PNR_DIR)/3_cts.odb,,$(GROUTE_VARS)))
 $(eval $(call stage_rule,5_route,flow/route.tcl,$(PNR_DIR)/4_groute.odb,$(EDGE_KEEPOUTS)))
 ifneq ($(EDGE_ECO),)
 $(eval $(call stage_rule,5_1_edge,flow/edge_eco.tcl,$(PNR_DIR)/5_route.odb,$(EDGE_KEEPOUTS) $(EDGE_ECO)))

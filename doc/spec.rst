@@ -1578,7 +1578,8 @@ Release 3.1, higher effort     82,693      19,097
 -----------
 
 The layout is release 3.0's flow. Global routing repairs hold ahead of
-setup, because the setup repair is taken back whole when it costs hold
+setup (the make variable ``GROUTE_HOLD_FIRST``, which release 3.1's build
+alone sets), because the setup repair is taken back whole when it costs hold
 slack, and the SRAM write-data inputs reach it missing hold. The routing
 ECO of the edge band has steps of its own (``drain/edge_eco.tcl``), for the
 scan pin pairs of chains 6 and 7 and of chain 14 and for three line ends by

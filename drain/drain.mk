@@ -32,10 +32,14 @@ DRAIN_SPARE_PREFIX := spare_
         drain-power drain-power-units drain-clock-report drain-cell-stats drain-maps drain-picture \
         drain-early drain-ci-function drain-signoff
 
+# Global routing repairs hold ahead of setup: otherwise its setup repair is
+# taken back whole, for costing hold at the SRAM write-data inputs.
+DRAIN_GROUTE_HOLD_FIRST := 1
+
 # The layout build: release 1.0's stages with the repaired sources, own
-# folders and spares
+# folders, spares and the hold repair ahead of setup
 DRAIN_BUILD_VARS = PNR_DIR=$(DRAIN_PNR) SYNTH_DIR=$(DRAIN_SYNTH) RTL_FILELIST=$(DRAIN_LIST) SYNTH_EFFORT=$(DRAIN_SYNTH_EFFORT) \
-                    SPARE_PITCH=$(DRAIN_SPARE_PITCH) SPARE_PREFIX=$(DRAIN_SPARE_PREFIX) \
+                    SPARE_PITCH=$(DRAIN_SPARE_PITCH) SPARE_PREFIX=$(DRAIN_SPARE_PREFIX) GROUTE_HOLD_FIRST=$(DRAIN_GROUTE_HOLD_FIRST) \
                     EDGE_KEEPOUTS_FROM=$(DRAIN_ABSTRACT) EDGE_KEEPOUTS_FLAGS=--around EDGE_ECO=$(wildcard drain/edge_eco.tcl) \
                     CLOCK_ECO=$(wildcard drain/clock_eco.tcl)
 

@@ -27,11 +27,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/4_groute_before_repair.rpt
 report_worst_slack -min >> $reports/4_groute_before_repair.rpt
 
-# Hold goes first on the routed estimates. The setup repair is taken back
-# whole when it costs hold slack, and the SRAM write-data inputs, which
-# need hold buffers of their own, can start it missing hold.
+# With GROUTE_HOLD_FIRST set, hold goes first on the routed estimates. The
+# setup repair is taken back whole when it costs hold slack, and the SRAM
+# write-data inputs, which need hold buffers of their own, can start it
+# missing hold.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists ::env(GROUTE_HOLD_FIRST)] && $::env(GROUTE_HOLD_FIRST) ne ""} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
