@@ -23,17 +23,20 @@ Its RTL is release 3.0's copy with the patch ``drain/rtl.patch``, and
 effort, which brings the placed cells back below release 2.0's. The
 abstract equals release 1.0's byte for byte.
 
-The release run from a clean checkout of commit 94d2814 (run 52) gave
-SIGNOFF PASS, 30 checks passed, and rebuilt the final DEF of the whole
-sign-off run of commit a67af24 (run 49) bit for bit. ``make ci`` from a
-fresh clone passed in 24 minutes (run 51). Release 3.0 is built by ``make repair`` at commit e06d37c, where its final
-DEF rebuilt bit for bit (run 37); releases 1.1 to 2.1 are built at commit
-ce7946e, and release 1.0 by ``make final`` at every commit.
+The release run from a clean checkout of commit 107fe66 (run 55) gave
+SIGNOFF PASS, 30 checks passed, rebuilt the final DEF of the whole
+sign-off run of commit a67af24 (run 49) bit for bit, and then rebuilt
+release 1.0 by ``make final`` to its released final DEF. ``make ci`` from a
+fresh clone passed in 26 minutes (run 56). Global routing repairs hold
+ahead of setup in release 3.1's build alone. Release 3.0 is built by
+``make repair`` at commit e06d37c, where its final DEF rebuilt bit for bit
+(run 37); releases 1.1 to 2.1 are built at commit ce7946e, and release 1.0
+by ``make final`` at every commit but 6d5c91d to e1fb799.
 
 1.2 Figures
 -----------
 
-From runs 49 and 52 and the project's own scripts on the same layout:
+From runs 49 and 55 and the project's own scripts on the same layout:
 
 ========================================  =================  ================================
 Figure                                    Limit              Release 3.1
@@ -83,8 +86,7 @@ byte for byte. Release 2.1's change of the TX input gate is not in it.
 The whole sign-off run of commit e06d37c (run 36) gave SIGNOFF PASS, 29 checks passed. ``make
 ci`` from a fresh clone of d9f2c6c passed in 32 minutes (run 34). Releases
 1.1 to 2.1 are built at commit ce7946e, where all five earlier final DEF
-files rebuilt bit for bit (run 30); release 1.0 is built by ``make final``
-at every commit.
+files rebuilt bit for bit (run 30).
 
 2.2 Figures
 -----------

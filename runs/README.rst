@@ -26,8 +26,9 @@ block of run 36, and ``pimc_drain.png`` (``make drain-picture``) those of
 release 3.1 on the block of run 49. Runs
 15 to 17 are of the first ECO's configuration, runs 18 and 19 of the
 second's, runs 20 to 26 of the re-spin's, runs 31 to 39 of release
-3.0's and runs 40 to 52 of release 3.1's; the cell count and area are
-the sign-off command's, spares included.
+3.0's, runs 40 to 52 of release 3.1's and runs 53 to 56 of release 1.0's
+rebuild beside release 3.1; the cell count and area are the sign-off
+command's, spares included.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +669,51 @@ the sign-off command's, spares included.
      - 94,245
      - 15,120
      - ``18_release31.rst``
+   * - 53
+     - e1fb799
+     - 3
+     - ``make released-final`` without the mend: release 1.0's global routing repaired hold first, final DEF d1cbc363b41df82c29dc8d16f4702c3a, FAILED
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``19_release10_rebuild.rst``
+   * - 54
+     - 107fe66
+     - 3
+     - ``make final`` and ``make drain`` on the session's build: global routing databases unchanged, release 1.0 OK against its released sum, release 3.1's DEF a7fe6d04f1ff0e1fcc6fa967b0e720b9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``19_release10_rebuild.rst``
+   * - 55
+     - 107fe66
+     - 3
+     - release run from a clean clone (``--release``): SIGNOFF PASS, 30 checks, release 3.1's final DEF equal to run 49's; then release 1.0 rebuilt, OK against its released sum
+     - +11.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 94,245
+     - 15,120
+     - ``19_release10_rebuild.rst``
+   * - 56
+     - 107fe66
+     - 3
+     - ``make ci`` from a fresh clone at THREADS=4: passed in 1,568 s
+     - +5.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - -
+     - -
+     - ``19_release10_rebuild.rst``

@@ -14,12 +14,13 @@ on a slot strobe. The block has `LANES` = 3 lanes and 10 SRAM macros
 ![Routed block of release 3.1, spare islands marked](runs/pimc_drain.png)
 
 **Status: release 3.1 is signed off.** The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 94d2814 with an
-empty build folder (run 52), rebuilt the block from the RTL to the same
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 107fe66 with an
+empty build folder (run 55), rebuilt the block from the RTL to the same
 final DEF as run 49, gave SIGNOFF PASS with 30 checks passed, the record
-among them, and the project's own checks passed on the same block. The
-whole sign-off run of commit a67af24 on the session's build (run 49) had
-given SIGNOFF PASS with 29 checks passed.
+among them, and the project's own checks passed on the same block; it then
+rebuilt release 1.0 by `make final` to its released final DEF. The whole
+sign-off run of commit a67af24 on the session's build (run 49) had given
+SIGNOFF PASS with 29 checks passed.
 
 Release 3.1 repairs a fault of release 3.0: after a core reset of a few
 cycles, whole command packets that waited in the command FIFO behind a full
@@ -38,7 +39,7 @@ The releases, each built by its make target at the commit named:
 
 | Release | Commit | Built by | Final DEF MD5 |
 |---|---|---|---|
-| 1.0 | 6e8eded | `make final`, at every later commit | aa80dbbc1d37dcf27db8ebea57149f15 |
+| 1.0 | 6e8eded | `make final`, at every later commit but 6d5c91d to e1fb799 | aa80dbbc1d37dcf27db8ebea57149f15 |
 | 1.1 | 8a1d1e6 | `make eco`, the first ECO on release 1.0's routed block, at ce7946e | 5a222c35a41fc572cff96cf022a1ab6f |
 | 1.2 | f441bf3 | `make recovery`, the second ECO on release 1.1's routed block, at ce7946e | b4ecf747168606b29769c14b1d7a1d19 |
 | 2.0 | 43e6968 | `make respin`, the re-spin from the twice-patched RTL, at ce7946e | c6e89f6a66496a20d4f0f096a905c202 |
@@ -48,7 +49,11 @@ The releases, each built by its make target at the commit named:
 
 At commit ce7946e all five releases up to 2.1 were rebuilt and their final
 DEF files equalled these sums (run 30), and at e06d37c release 3.0's did
-(run 37). From commit 6d5c91d on, the make include, edge and clock ECO
+(run 37). At commit 107fe66 the release run rebuilt releases 3.1 and 1.0 to
+their sums (run 55). Global routing repairs hold ahead of setup in release
+3.1's build alone (make variable `GROUTE_HOLD_FIRST`), and `make signoff`
+ends by rebuilding release 1.0 and checking its sum (`make
+released-final`). From commit 6d5c91d on, the make include, edge and clock ECO
 steps and bench tests of release 3.0 (`repair/`) stay in the tree outside
 the build and CI, as those of the ECOs and of releases 2.0 and 2.1 (`eco/`,
 `respin/`) have since commit 0030db9. Release 3.1 still applies the RTL,
@@ -157,6 +162,9 @@ Release 3.1 has these known weaknesses:
   never took. With that bench, four of eight random starts of release
   3.0's RTL failed the crossings test (run 48), so release 3.0's passes of
   the gate-level check rested on their draw.
+- Release 1.0's rebuild is checked against its released sum in the release
+  run alone (`make signoff`), not in CI, so a flow change that alters it
+  shows only there. Releases 1.1 to 3.0 are not rebuilt at this commit.
 
 The weaknesses below are known from releases 1.0 to 1.2 and stay:
 
@@ -209,14 +217,15 @@ size from the RTL through detailed routing, the edge ECO stage and the GDS,
 the gate on the final stage's reports, the early checks on the placed
 block, the floorplan and scan check, the comparison of the abstract with
 release 1.0's, the equivalence proof of the routed netlist and the scan
-shift check. `make ci` from a fresh clone of 94d2814 took 1,453 s (24
+shift check. `make ci` from a fresh clone of 107fe66 took 1,568 s (26
 minutes) at `THREADS=4`, beside the release run on 8 and 12 cores of the
-same machine of 15 cores and 47 GB (run 51). Other targets:
+same machine of 15 cores and 47 GB (run 56). Other targets:
 
 | Target | Result |
 |---|---|
 | `make drain` | Release 3.1's routed block and GDS in `build/drain/pnr` (about 9 minutes after synthesis at `THREADS=8`) |
-| `make signoff` | Release 3.1's whole sign-off run and the project's own checks on its block (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | Release 3.1's whole sign-off run and the project's own checks on its block (`SIGNOFF_FLAGS=--release` for a release), then `make released-final` (about 52 minutes in all from an empty build folder, run 55) |
+| `make released-final` | Release 1.0 rebuilt by `make final`, its final DEF against its entry of `runs/released.md5` |
 | `make drain-views`, `drain-abstract` | Abstract LEF, Liberty per corner, netlist, SPEF and SDC in `build/drain/views`; the abstract against release 1.0's, strictly and byte for byte |
 | `make drain-power`, `drain-power-units` | The three power figures from gate-level activity, and power by unit with each clock gate's duty |
 | `make drain-clock-report` | Skew and insertion delay per clock |
